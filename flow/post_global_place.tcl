@@ -1,0 +1,4 @@
+# spare clusters join the placement, then the chains are stitched by location
+# with the spare flops on them
+source $::env(PROJECT_DIR)/flow/spares.tcl
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl

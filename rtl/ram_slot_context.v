@@ -1,0 +1,19 @@
+module ram_slot_context (
+    input         clk,
+    input         enable,
+    input         write,
+    input  [7:0]  address,
+    input  [31:0] write_data,
+    output [31:0] read_data
+);
+
+    fakeram7_256x32 macro (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule

@@ -1,0 +1,199 @@
+module ring_slice #(
+    parameter INDEX = 0,
+    parameter RING_BITS = 6
+) (
+    input                   clk,
+    input                   rst_n,
+    input                   scan_en,
+
+    input                   pick_valid,
+    input  [RING_BITS - 1:0] pick_ring,
+
+    input                   enq_valid,
+    input  [RING_BITS - 1:0] enq_ring,
+    input                   enq_alloc,
+    input  [14:0]           enq_key,
+    input  [7:0]            enq_entry,
+    input                   enq_dir,
+
+    input                   refresh_valid,
+    input  [RING_BITS - 1:0] refresh_ring,
+    input  [7:0]            refresh_entry,
+    input                   refresh_dir,
+
+    input                   restore_valid,
+    input  [RING_BITS - 1:0] restore_ring,
+    input  [7:0]            restore_entry,
+    input                   restore_dir,
+    input                   restore_successor_valid,
+    input  [7:0]            restore_successor_entry,
+    input                   restore_successor_dir,
+    input                   restore_queued,
+    input  [3:0]            restore_wait,
+
+    input                   final_valid,
+    input  [RING_BITS - 1:0] final_ring,
+    input  [7:0]            final_entry,
+
+    input                   release_valid,
+    input  [RING_BITS - 1:0] release_ring,
+    input                   release_queued,
+    input  [3:0]            release_entry,
+
+    input                   arb_valid,
+    input  [14:0]           arb_key,
+
+    input  [1:0]            credit_ok,
+    input  [15:0]           done_mask,
+
+    output                  ready,
+    output                  match,
+    output                  valid,
+    output [1:0]            controller,
+    output [7:0]            head,
+    output                  head_dir,
+    output [7:0]            tail,
+    output                  occupied,
+    output                  replay,
+    output [3:0]            wait_entry,
+    output                  release_candidate,
+    output                  head_credit,
+    output                  released
+);
+
+    reg        ready_q;
+    reg        valid_q;
+    reg [7:0]  head_q;
+    reg        head_dir_q;
+    reg [7:0]  next;
+    reg        next_dir;
+    reg        pending_any;
+    reg        pending_multiple;
+    reg        occupied_q;
+    reg        blocked;
+    reg        queued;
+    reg [3:0]  wait_q;
+    reg        replay_q;
+
+    wire pick_here = pick_valid & (pick_ring == INDEX);
+    wire enq_here = enq_valid & (enq_ring == INDEX);
+    wire restore_here = restore_valid & (restore_ring == INDEX);
+    wire final_here = final_valid & (final_ring == INDEX);
+    wire release_here = release_valid & (release_ring == INDEX);
+    wire refresh_here = refresh_valid & (refresh_ring == INDEX) & pending_multiple;
+
+    // key and tail change together on every enqueue
+    wire       enq_clock;
+    reg [14:0] key;
+    reg [7:0]  tail_q;
+
+    clock_gate enq_gate (
+        .clk(clk),
+        .enable(enq_here),
+        .test_enable(scan_en),
+        .gated_clk(enq_clock)
+    );
+
+    always @(posedge enq_clock) begin
+        key <= enq_key;
+        tail_q <= enq_entry;
+    end
+
+    assign match = valid_q & (key == arb_key);
+
+    // the last request of the ring leaves
+    wire emptied = final_here & (final_entry == tail_q) & ~enq_here;
+    assign released = emptied & ~(arb_valid & match);
+
+    // the pick selects between two precomputed states
+    wire [7:0] pick_entry = refresh_here ? refresh_entry : next;
+    wire       pick_dir = refresh_here ? refresh_dir : next_dir;
+    wire       pick_last = (pick_entry == tail_q);
+    wire       pending_one = pending_any & ~pending_multiple;
+    wire       empty_after_pick = pick_here ? ~pending_multiple : ~pending_any;
+    wire       one_after_pick = pick_here ? (pending_multiple & pick_last) : pending_one;
+    wire       any_kept = pending_any | enq_here;
+    wire       multiple_kept = pending_multiple | (pending_any & enq_here);
+    wire       any_picked = pending_multiple | enq_here;
+    wire       multiple_picked = pending_multiple & (~pick_last | enq_here);
+    wire       blocked_kept = blocked & ~release_here;
+
+    wire dir_if_picked = (enq_here & pending_one) ? enq_dir : pick_dir;
+    wire dir_if_kept = (enq_here & ~pending_any) ? enq_dir : head_dir_q;
+    wire ready_if_picked = ~restore_here & ~blocked_kept & any_picked & credit_ok[dir_if_picked];
+    wire ready_if_kept = ~restore_here & ~blocked_kept & any_kept & credit_ok[dir_if_kept];
+
+    wire [7:0] successor_entry = restore_successor_valid ? restore_successor_entry : (pending_any ? head_q : enq_entry);
+    wire       successor_dir = restore_successor_valid ? restore_successor_dir : (pending_any ? head_dir_q : enq_dir);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready_q <= 1'b0;
+            valid_q <= 1'b0;
+            pending_any <= 1'b0;
+            pending_multiple <= 1'b0;
+            occupied_q <= 1'b0;
+            blocked <= 1'b0;
+            replay_q <= 1'b0;
+        end else begin
+            ready_q <= pick_here ? ready_if_picked : ready_if_kept;
+            valid_q <= (valid_q & ~released) | (enq_here & enq_alloc);
+            occupied_q <= (occupied_q & ~emptied) | enq_here;
+            if (restore_here) begin
+                pending_any <= 1'b1;
+                pending_multiple <= (restore_entry != tail_q) | enq_here;
+                blocked <= 1'b1;
+                replay_q <= 1'b0;
+            end else begin
+                pending_any <= pick_here ? any_picked : any_kept;
+                pending_multiple <= pick_here ? multiple_picked : multiple_kept;
+                blocked <= blocked_kept;
+                replay_q <= release_here | (replay_q & ~pick_here);
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (restore_here) begin
+            head_q <= restore_entry;
+            head_dir_q <= restore_dir;
+        end else if (enq_here & empty_after_pick) begin
+            head_q <= enq_entry;
+            head_dir_q <= enq_dir;
+        end else if (pick_here) begin
+            head_q <= pick_entry;
+            head_dir_q <= pick_dir;
+        end
+
+        if (restore_here) begin
+            next <= successor_entry;
+            next_dir <= successor_dir;
+        end else if (enq_here & one_after_pick) begin
+            next <= enq_entry;
+            next_dir <= enq_dir;
+        end else if (refresh_here) begin
+            next <= refresh_entry;
+            next_dir <= refresh_dir;
+        end
+
+        if (restore_here) begin
+            queued <= restore_queued;
+            wait_q <= restore_wait;
+        end else if (release_here & release_queued) begin
+            wait_q <= release_entry;
+        end
+    end
+
+    assign ready = ready_q;
+    assign valid = valid_q;
+    assign controller = key[14:13];
+    assign head = head_q;
+    assign head_dir = head_dir_q;
+    assign tail = tail_q;
+    assign occupied = occupied_q;
+    assign replay = replay_q;
+    assign wait_entry = wait_q;
+    assign head_credit = credit_ok[head_dir_q];
+    assign release_candidate = blocked & ~queued & done_mask[wait_q] & head_credit;
+
+endmodule

@@ -1,0 +1,146 @@
+module scheduler #(
+    parameter RINGS = 64,
+    parameter RING_BITS = 6
+) (
+    input                      clk,
+    input                      rst_n,
+
+    input  [RINGS - 1:0]       slice_ready,
+    input  [RINGS * 8 - 1:0]   slice_head,
+    input  [RINGS - 1:0]       slice_head_dir,
+    input  [RINGS * 2 - 1:0]   slice_controller,
+    input  [RINGS - 1:0]       slice_replay,
+    input  [RINGS * 4 - 1:0]   slice_wait,
+
+    input                      slot_wanted,
+    input                      restore_valid,
+    input  [RING_BITS - 1:0]   restore_ring,
+
+    input  [3:0]               read_occupancy,
+    input  [3:0]               write_occupancy,
+    input  [2:0]               later_valid,
+    input  [2:0]               later_dir,
+
+    output                     pick_valid,
+    output [RING_BITS - 1:0]   pick_ring,
+    output [1:0]               credit_ok,
+
+    output                     s3_valid,
+    output [RING_BITS - 1:0]   s3_ring,
+    output [7:0]               s3_entry,
+    output                     s3_dir,
+    output [1:0]               s3_controller,
+    output                     s3_replay,
+    output [3:0]               s3_wait
+);
+
+    reg [RING_BITS - 1:0] pointer;
+    reg [1:0]             withhold_count;
+    reg                   withhold;
+    reg [1:0]             credit_q;
+
+    reg                   s3_valid_q;
+    reg [RING_BITS - 1:0] s3_ring_q;
+    reg [7:0]             s3_entry_q;
+    reg                   s3_dir_q;
+    reg [1:0]             s3_controller_q;
+    reg                   s3_replay_q;
+    reg [3:0]             s3_wait_q;
+
+    // rings after the pointer first, then from ring 0
+    wire [RINGS - 1:0] after_pointer;
+    genvar i;
+    generate
+        for (i = 0; i < RINGS; i = i + 1) begin : order
+            if (i == 0) begin : first
+                assign after_pointer[i] = 1'b0;
+            end else begin : others
+                assign after_pointer[i] = (i > pointer);
+            end
+        end
+    endgenerate
+
+    wire                   upper_found;
+    wire [RING_BITS - 1:0] upper_index;
+    wire                   any_found;
+    wire [RING_BITS - 1:0] any_index;
+    priority_encoder #(.WIDTH(RINGS), .INDEX_BITS(RING_BITS)) upper_tree (
+        .request(slice_ready & after_pointer),
+        .found(upper_found),
+        .index(upper_index)
+    );
+    priority_encoder #(.WIDTH(RINGS), .INDEX_BITS(RING_BITS)) any_tree (
+        .request(slice_ready),
+        .found(any_found),
+        .index(any_index)
+    );
+
+    assign pick_ring = upper_found ? upper_index : any_index;
+    assign pick_valid = any_found & ~withhold;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pointer <= {RING_BITS{1'b0}};
+        end else if (pick_valid) begin
+            pointer <= pick_ring;
+        end
+    end
+
+    // one pick in four is left out while a fill or sweep step waits
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            withhold_count <= 2'd0;
+            withhold <= 1'b0;
+        end else begin
+            withhold_count <= slot_wanted ? withhold_count + 2'd1 : 2'd0;
+            withhold <= slot_wanted & (withhold_count == 2'd2);
+        end
+    end
+
+    // egress credit: queue, pipeline and the picks of the next three edges fit in ten
+    wire [3:0] stage_valid = {later_valid, s3_valid_q};
+    wire [3:0] stage_dir = {later_dir, s3_dir_q};
+    wire [3:0] read_stages = stage_valid & ~stage_dir;
+    wire [3:0] write_stages = stage_valid & stage_dir;
+    wire [3:0] read_count = read_occupancy + {3'd0, read_stages[0]} + {3'd0, read_stages[1]} + {3'd0, read_stages[2]} + {3'd0, read_stages[3]};
+    wire [3:0] write_count = write_occupancy + {3'd0, write_stages[0]} + {3'd0, write_stages[1]} + {3'd0, write_stages[2]} + {3'd0, write_stages[3]};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credit_q <= 2'b00;
+        end else begin
+            credit_q <= {write_count <= 4'd7, read_count <= 4'd7};
+        end
+    end
+
+    assign credit_ok = credit_q;
+
+    // pick register
+    wire squash_pick = restore_valid & (restore_ring == pick_ring);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s3_valid_q <= 1'b0;
+        end else begin
+            s3_valid_q <= pick_valid & ~squash_pick;
+        end
+    end
+
+    always @(posedge clk) begin
+        s3_ring_q <= pick_ring;
+        s3_entry_q <= slice_head[pick_ring * 8 +: 8];
+        s3_dir_q <= slice_head_dir[pick_ring];
+        s3_controller_q <= slice_controller[pick_ring * 2 +: 2];
+        s3_replay_q <= slice_replay[pick_ring];
+        s3_wait_q <= slice_wait[pick_ring * 4 +: 4];
+    end
+
+    assign s3_valid = s3_valid_q;
+    assign s3_ring = s3_ring_q;
+    assign s3_entry = s3_entry_q;
+    assign s3_dir = s3_dir_q;
+    assign s3_controller = s3_controller_q;
+    assign s3_replay = s3_replay_q;
+    assign s3_wait = s3_wait_q;
+
+endmodule

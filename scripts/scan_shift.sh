@@ -1,0 +1,55 @@
+#!/bin/bash
+# usage: scripts/scan_shift.sh NETLIST CHAIN_FILE [MODEL.v ...]
+# Shifts a random pattern through every scan chain of a netlist with scan_en and
+# test_mode high, and fails if any chain does not return it after its length.
+set -eu
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=$(realpath "$1")
+chain_file=$(realpath "$2")
+shift 2
+if [ $# -gt 0 ]; then
+  models=("$@")
+else
+  models=("$root"/models/*.v)
+fi
+for model in "${models[@]}"; do
+  [ -f "$model" ] || { echo "scan shift: model $model not found"; exit 1; }
+done
+threads=${THREADS:-2}
+work=${SCAN_SHIFT_WORK:-$root/build/scan_shift}
+library=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+mkdir -p "$work"
+
+# cell models from the kit's typical Liberty, every Vt
+if [ ! -s "$work/cells.v" ]; then
+  read_commands=""
+  for vt in RVT LVT SLVT; do
+    for lib in AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz OA_${vt}_TT_nldm_211120.lib.gz \
+               SIMPLE_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib; do
+      read_commands+="read_liberty -ignore_miss_func $library/asap7sc7p5t_$lib; "
+    done
+  done
+  yosys -q -p "$read_commands write_verilog -noattr $work/cells.v" >"$work/yosys.log" 2>&1
+
+  # taps, fill and decap have no logic but may stand in a netlist
+  awk '/^MACRO/ { name = $2 } /^ *CLASS CORE (SPACER|WELLTAP)/ { print "module " name " ();\nendmodule" }' \
+    "$library"/../../lef/asap7sc7p5t_28_*_1x_220121a.lef >>"$work/cells.v"
+fi
+
+# chain lengths from the stitching order
+plusargs=()
+for chain in 0 1 2 3 4 5 6 7; do
+  length=$(awk -v chain=$chain 'NR > 1 && $1 == chain { count++ } END { print count + 0 }' "$chain_file")
+  if [ "$length" -eq 0 ]; then
+    echo "scan shift: chain $chain is not in $chain_file"
+    exit 1
+  fi
+  plusargs+=("+length$chain=$length")
+done
+
+verilator --binary --timing -j "$threads" --top-module scan_shift_tb --Mdir "$work/obj" -o scan_shift \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -Wno-MULTIDRIVEN \
+  "$work/cells.v" "$root/tests/scan_shift/icg_model.v" "${models[@]}" "$netlist" \
+  "$root/tests/scan_shift/scan_shift_tb.sv" >"$work/verilator.log" 2>&1 \
+  || { tail -20 "$work/verilator.log"; echo "scan shift: netlist did not compile"; exit 1; }
+"$work/obj/scan_shift" "${plusargs[@]}"
