@@ -52,19 +52,24 @@ set_input_delay {*}$outside -min 0 $iommu_inputs
 set_output_delay {*}$outside -max 440 $iommu_outputs
 set_output_delay {*}$outside -min 0 $iommu_outputs
 
-# configuration ring ports
+# scan chains 0 to 6; the ports are idle in this mode, and the controllers'
+# budget keeps the chain ends timed at the core clock
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$outside -max 625 $scan_core_inputs
+set_input_delay {*}$outside -min 0 $scan_core_inputs
+set_output_delay {*}$outside -max 625 $scan_core_outputs
+set_output_delay {*}$outside -min 0 $scan_core_outputs
+
+# configuration ring ports and scan chain 7
 set ring [at_mean_arrival cfg_clk]
-set ring_inputs [get_ports {cfg_in_valid cfg_in_data[*]}]
-set ring_outputs [get_ports {cfg_out_valid cfg_out_data[*]}]
+set ring_inputs [get_ports {cfg_in_valid cfg_in_data[*] scan_in[7]}]
+set ring_outputs [get_ports {cfg_out_valid cfg_out_data[*] scan_out[7]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# scan ports carry data only while scan_en is high, and the shift mode
-# times them
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
 
 # asynchronous resets: assertion is asynchronous and release passes the
 # two-flop reset synchronizer, so the ports only need a bound of one period

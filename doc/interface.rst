@@ -459,3 +459,129 @@ STATUS
      - protocol error, sticky, write 1 to clear
    * - 31:12
      - zero
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one ring, page,
+tracker entry, slot, register or port, or says that their order is free.
+Order on AR or AW means the order of acceptance on that port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - two requests of one ring
+     - They are issued in the order in which the controller port accepted
+       them. If both are reads, or both writes, they are accepted on AR, or
+       on AW, in that order. The order between a read on AR and a write on
+       AW is free.
+   * - requests of different rings, of one controller or several
+     - Order free. A later request may be issued before an earlier one,
+       for example while the earlier one's ring waits for a translation.
+   * - a read and a write of one address
+     - Order free, also within one ring.
+   * - one transaction ID of a controller on two rings
+     - Not allowed (see `Controller request`_).
+   * - requests of one ring behind a request that missed
+     - They wait. None is issued before the request that missed.
+   * - misses on one page (guest function and guest page number) while its
+       translation request is outstanding
+     - No further request is sent. The requests that missed wait for its
+       completion and use it.
+   * - a miss on a page whose completion has already arrived
+     - If the completion was a success and is still held, the request waits
+       for it and uses it. Otherwise a further translation request for the
+       page may be sent. At most one request for a page is outstanding at a
+       time.
+   * - a completion and a tracker entry with no request outstanding, or two
+       completions for one entry
+     - The completion without a request is accepted and dropped, and sets
+       the protocol error bit.
+   * - a ring write of a slot-context word and requests of that controller
+     - The write takes effect between two requests of that controller in
+       port order. Requests before it use the old word and requests after it
+       the new one. Every request accepted on the port after the write's
+       response has left the node uses the new word. Requests of other
+       controllers are unaffected.
+   * - a ring read of a slot-context word and requests of that controller
+     - No effect on the requests.
+   * - an invalidation and a hit or replay in flight
+     - A request accepted on AR or AW on the clock edge that ends the cycle
+       of ``iommu_invalidate_done``, or later, reflects the invalidation. One
+       accepted earlier may carry the old translation or the new one.
+   * - an invalidation and a completion accepted before it
+     - The completion is written to the cache and then swept, so no request
+       accepted after the strobe uses it.
+   * - an invalidation and a translation request outstanding
+     - The completion arrives after the invalidation on the completion port
+       and must reflect it. The engine uses it as given.
+   * - an invalidation and rings waiting on a completed translation of a
+       page it covers
+     - The translation is discarded, and the waiting requests look the page
+       up again.
+   * - two invalidations
+     - One at a time. ``iommu_cpl_ready`` is low from the acceptance of one
+       until its strobe.
+   * - a translation completion and an invalidation on the completion port
+     - Taken in the order of the port.
+   * - a register write to a counter and an event it counts, in one cycle
+     - The counter is cleared and the event is counted, so it reads one.
+   * - a write of 1 to STATUS bit 8 or 11 and an event that sets it, in one
+       cycle
+     - The event wins. The bit stays set.
+   * - two register accesses
+     - One at a time. A request for this node while it answers, and any
+       packet that arrives while it sends a response, are dropped.
+   * - a register access and the clearing sweep
+     - The access waits for the end of the sweep.
+   * - packets of other nodes
+     - Passed on unchanged, one ``cfg_clk`` cycle later, in order.
+
+Invalidation acknowledgement
+----------------------------
+
+``iommu_invalidate_done`` is asserted for one cycle, with the invalidation's
+tag, once no address translated with the mapping before the invalidation is
+left in the engine. Every request that read the cache or a held translation
+before the sweep's last write has then been accepted on AR or AW. The strobe
+does not mean that those transfers are complete. Their data may still be in
+the fabric, so the IOMMU interface logic must itself wait for the transfers
+outstanding in the fabric before it reports the invalidation complete. The
+strobe is always accepted and never waits for the request port.
+
+Resets at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Seen at the ports
+   * - ``rst_n``
+     - A transfer whose valid and ready were both high on the first ``clk``
+       edge after the assertion still takes place, and the receiver's reset
+       then discards it. From the second edge until the end of the 256-cycle
+       clearing sweep after the release, every ``xhcN_req_ready`` and
+       ``iommu_cpl_ready`` is low, ``axi_arvalid``, ``axi_awvalid`` and
+       ``iommu_req_valid`` are low, and ``iommu_invalidate_done`` is not
+       asserted. Every request that the engine had accepted and not issued
+       is discarded. Nothing outstanding survives on either side of the
+       IOMMU interface, because the IOMMU interface logic takes ``rst_n`` as
+       well. That logic resets within two ``clk`` cycles and sends no
+       completion or acknowledgement for a request or invalidation from
+       before the reset.
+       Registers read their reset values after the sweep, and the slot
+       contexts read as zero (not valid). A ring access in flight is served
+       after the sweep and answered.
+   * - ``cfg_rst_n``
+     - While it is asserted, ``cfg_out_valid`` is low and ring input is
+       ignored. A packet being received, passed on or sent is cut off, and a
+       register access in flight is lost without a response. The core and the
+       registers keep running and keep their values.
+
+The minimum assertion is two cycles of the reset's own clock, with both clocks
+running. The two resets are independent.

@@ -45,7 +45,8 @@ proc on_track { layer position } {
   return [expr { $best / double($dbu) }]
 }
 
-# spreads pins evenly along an edge between two coordinates, alternating over
+# spreads pins evenly along an edge; the pins are FIRM, so the flow's own pin
+# placer leaves them where they are between two coordinates, alternating over
 # the given layers; edge is west, east, south or the notch's west and south
 # edges, where the pins stand just outside the notch
 proc spread_pins { names layers edge from to } {
@@ -63,7 +64,7 @@ proc spread_pins { names layers edge from to } {
       notch_west { set location [list [expr { $::notch_x - $::pin_length / 2 }] $along]; set size [list $::pin_length $width] }
       notch_south { set location [list $along [expr { $::notch_y - $::pin_length / 2 }]]; set size [list $width $::pin_length] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr index
   }
 }

@@ -136,7 +136,7 @@ dict for {root chain_list} $chain_clocks {
     set members [lrange $ordered $start [expr { $start + $length - 1 }]]
     set start [expr { $start + $length }]
 
-    # a synchronizer's first stage must not drive scan_out
+    # a flop that captures from the other clock (a synchronizer's first stage) must not drive scan_out
     if { [dict exists $crossing [[lindex $members end] getName]] } {
       set moved 0
       for { set position [expr { [llength $members] - 2 }] } { $position >= 0 } { incr position -1 } {

@@ -18,6 +18,13 @@ set die_x1 [expr { [$die xMax] / double($dbu) }]
 set die_y1 [expr { [$die yMax] / double($dbu) }]
 set notch_x [expr { $die_x1 - 0.40 * ($die_x1 - $die_x0) }]
 set notch_y [expr { $die_y1 - 0.35 * ($die_y1 - $die_y0) }]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { ![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] } {
+    set notch_x [expr { [$box xMin] / double($dbu) }]
+    set notch_y [expr { [$box yMin] / double($dbu) }]
+  }
+}
 set points [[$block getDieAreaPolygon] getPoints]
 for { set index 0 } { $index < [$points size] } { incr index } {
   set point [$points get $index]
@@ -66,7 +73,7 @@ proc spare_free { x y keepouts } {
   return 1
 }
 
-# nearest free point on a 1 um spiral
+# nearest free point, searched in rings 1 um apart
 proc spare_nearest_free { x y keepouts } {
   upvar 1 core_x0 core_x0 core_y0 core_y0 core_x1 core_x1 core_y1 core_y1 notch_x notch_x notch_y notch_y
   for { set radius 0 } { $radius <= 60 } { incr radius } {
@@ -92,13 +99,18 @@ proc spare_nearest_free { x y keepouts } {
   error "spares: no free place within 60 um of ($x, $y)"
 }
 
-# worst sample point of the L core and its distance to the nearest cluster
+# worst point of the L core on a 2 um sample grid that includes its edges,
+# and its distance to the nearest cluster
 proc spare_worst_point { centres } {
   upvar 1 core_x0 x0 core_y0 y0 core_x1 x1 core_y1 y1 notch_x nx notch_y ny
   set worst {}
   set worst_distance -1
-  for { set x $x0 } { $x <= $x1 } { set x [expr { $x + 2.0 }] } {
-    for { set y $y0 } { $y <= $y1 } { set y [expr { $y + 2.0 }] } {
+  set columns [expr { int(ceil(($x1 - $x0) / 2.0)) }]
+  set rows [expr { int(ceil(($y1 - $y0) / 2.0)) }]
+  for { set column 0 } { $column <= $columns } { incr column } {
+    set x [expr { $x0 + $column * ($x1 - $x0) / $columns }]
+    for { set row 0 } { $row <= $rows } { incr row } {
+      set y [expr { $y0 + $row * ($y1 - $y0) / $rows }]
       if { $x > $nx && $y > $ny } {
         continue
       }

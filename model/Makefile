@@ -5,10 +5,13 @@ BUILD ?= ../build/model
 TIME_LIMIT ?= 300
 
 MODELS = messages pipeline
-FAULTS = messages:strobe_acknowledge messages:notch_reset \
+FAULTS = messages:strobe_acknowledge messages:notch_reset messages:fills_before_sweep \
          pipeline:drain_marker pipeline:reservation_return pipeline:withhold_pick
 
-RUMUR_FLAGS = --threads $(THREADS) --deadlock-detection off --pack-state off --colour off
+# a state set of 512 MB from the start saves the pipeline model a tenth of
+# its time in rehashing
+RUMUR_FLAGS = --threads $(THREADS) --deadlock-detection off --pack-state off --colour off \
+              --set-capacity 536870912
 
 .PHONY: all planted clean
 .SECONDARY:

@@ -1,19 +1,18 @@
--- engine and IOMMU messages: translation request and completion, invalidation
--- request and acknowledgement, core reset
-
 const
   entries: 2;
   pages: 2;
   tags: 2;
 
-  -- planted faults; make planted runs each one set false and expects an error
+  -- planted faults, each cleared by make planted, which expects an error
   strobe_acknowledge: true;
   notch_reset: true;
+  fills_before_sweep: true;
 
 type
   entry_id: 0..entries-1;
   page_id: 0..pages-1;
   tag_id: 0..tags-1;
+  -- scope pages stands for all pages
   scope_id: 0..pages;
 
   entry_state: enum { free, wanted, sent, completed };
@@ -21,8 +20,8 @@ type
   port_state: enum { empty, request, acknowledgement };
   message_kind: enum { translation_completion, invalidation_request };
 
-  -- revoked and revoker are ghost fields: the copy was made before an invalidation
-  -- that covers it, and that invalidation's tag
+  -- revoked and revoker are ghost fields, set when the copy was made before
+  -- an invalidation that covers it, with that invalidation's tag
   copy: record
     valid: boolean;
     page: page_id;
@@ -30,10 +29,11 @@ type
     revoker: tag_id;
   end;
 
-  entry_t: record
+  tracker_entry: record
     state: entry_state;
     page: page_id;
     ok: boolean;
+    fill: boolean;
     revoked: boolean;
     revoker: tag_id;
   end;
@@ -49,8 +49,7 @@ type
   end;
 
 var
-  entry: array [entry_id] of entry_t;
-  fill: copy;
+  entry: array [entry_id] of tracker_entry;
   line: array [page_id] of copy;
   port: port_state;
   presented: entry_id;
@@ -80,7 +79,7 @@ end;
 
 function completion_ready(): boolean;
 begin
-  return !clearing & invalidation.state = idle & !fill.valid;
+  return !clearing & invalidation.state = idle;
 end;
 
 procedure clear_copy(var c: copy);
@@ -96,6 +95,7 @@ begin
   entry[e].state := free;
   undefine entry[e].page;
   undefine entry[e].ok;
+  entry[e].fill := false;
   entry[e].revoked := false;
   undefine entry[e].revoker;
 end;
@@ -113,7 +113,6 @@ begin
   for e: entry_id do
     free_entry(e);
   end;
-  clear_copy(fill);
   for p: page_id do
     clear_copy(line[p]);
   end;
@@ -141,16 +140,17 @@ begin
   end;
 end;
 
--- the IOMMU side takes the acknowledgement of invalidation t
+-- acknowledgement taken by the IOMMU side
 procedure take_acknowledgement(t: tag_id);
 begin
   assert pending[t] "acknowledgement of an invalidation that is not pending";
   for p: page_id do
-    assert !(line[p].revoked & line[p].revoker = t) "revoked page still cached at its acknowledgement";
+    assert !(line[p].revoked & line[p].revoker = t)
+      "revoked page still cached at its acknowledgement";
   end;
-  assert !(fill.revoked & fill.revoker = t) "revoked fill pending at its acknowledgement";
   for e: entry_id do
-    assert !(entry[e].revoked & entry[e].revoker = t) "revoked completion held at its acknowledgement";
+    assert !(entry[e].revoked & entry[e].revoker = t)
+      "revoked completion held at its acknowledgement";
   end;
   pending[t] := false;
   invalidation.state := idle;
@@ -171,7 +171,9 @@ end;
 ruleset p: page_id do
   rule "miss allocates an entry"
     !clearing
-    & !exists e: entry_id do (entry[e].state = wanted | entry[e].state = sent) & entry[e].page = p end
+    & !exists e: entry_id do
+        (entry[e].state = wanted | entry[e].state = sent) & entry[e].page = p
+      end
     & exists e: entry_id do entry[e].state = free end
   ==>
   var chosen: entry_id;
@@ -200,19 +202,28 @@ end;
 
 ruleset e: entry_id do
   rule "replays finished"
-    entry[e].state = completed
+    entry[e].state = completed & !entry[e].fill
   ==>
   begin
     free_entry(e);
   end;
 end;
 
-rule "fill written"
-  fill.valid
-==>
-begin
-  line[fill.page] := fill;
-  clear_copy(fill);
+ruleset e: entry_id do
+  rule "fill written"
+    entry[e].state = completed & entry[e].fill
+  ==>
+  begin
+    line[entry[e].page].valid := true;
+    line[entry[e].page].page := entry[e].page;
+    line[entry[e].page].revoked := entry[e].revoked;
+    if entry[e].revoked then
+      line[entry[e].page].revoker := entry[e].revoker;
+    else
+      undefine line[entry[e].page].revoker;
+    end;
+    entry[e].fill := false;
+  end;
 end;
 
 ruleset p: page_id do
@@ -229,15 +240,11 @@ rule "completion port accepts"
 ==>
 begin
   if output.kind = translation_completion then
-    assert entry[output.entry].state = sent & entry[output.entry].page = output.page "completion for an entry with no request outstanding";
+    assert entry[output.entry].state = sent & entry[output.entry].page = output.page
+      "completion for an entry with no request outstanding";
     entry[output.entry].state := completed;
     entry[output.entry].ok := output.ok;
-    if output.ok then
-      fill.valid := true;
-      fill.page := output.page;
-      fill.revoked := false;
-      undefine fill.revoker;
-    end;
+    entry[output.entry].fill := output.ok;
   else
     assert invalidation.state = idle "invalidation while another runs";
     invalidation.state := sweep;
@@ -253,8 +260,10 @@ begin
   undefine output.scope;
 end;
 
+-- fills of completions accepted before the invalidation go first
 rule "sweep"
   invalidation.state = sweep
+  & (!fills_before_sweep | !exists e: entry_id do entry[e].fill end)
 ==>
 begin
   for p: page_id do
@@ -262,8 +271,9 @@ begin
       clear_copy(line[p]);
     end;
   end;
+  -- an entry whose fill is still pending keeps it
   for e: entry_id do
-    if entry[e].state = completed & covers(invalidation.scope, entry[e].page) then
+    if entry[e].state = completed & !entry[e].fill & covers(invalidation.scope, entry[e].page) then
       free_entry(e);
     end;
   end;
@@ -314,7 +324,8 @@ rule "request port accepts"
 ==>
 begin
   if port = request then
-    assert !(output.valid & output.kind = translation_completion & output.entry = presented) "request for an entry already answered";
+    assert !(output.valid & output.kind = translation_completion & output.entry = presented)
+      "request for an entry already answered";
     walk.valid := true;
     walk.entry := presented;
     walk.page := entry[presented].page;
@@ -353,9 +364,6 @@ ruleset t: tag_id; s: scope_id do
       if line[p].valid & covers(s, p) then
         revoke(line[p].revoked, line[p].revoker, t);
       end;
-    end;
-    if fill.valid & covers(s, fill.page) then
-      revoke(fill.revoked, fill.revoker, t);
     end;
     for e: entry_id do
       if entry[e].state = completed & covers(s, entry[e].page) then

@@ -1,16 +1,12 @@
--- lookup pipeline from the pick (E3) to the egress queue (E7), one rule a
--- clock edge, with the cache set, tracker entry, free-entry queue, ring
--- heads and blocked flags, fill register, sweep and egress queue
-
--- ring 0 holds three requests and ring 1 two, the least that lets the two
--- rings pick in every cycle, so that steady hits can hold off a fill
 const
   rings: 2;
+  -- ring 0 holds three requests and ring 1 two, the least that lets the two
+  -- rings pick in every cycle, so that steady hits can hold off a fill
   depth: 3;
   capacity: 6;
   bound: 6;
 
-  -- planted faults; make planted runs each one set false and expects an error
+  -- planted faults, each cleared by make planted, which expects an error
   drain_marker: true;
   reservation_return: true;
   withhold_pick: true;
@@ -37,7 +33,7 @@ type
     revoked: boolean;
   end;
 
-  ring_t: record
+  ring_slice: record
     size: fullness;
     head: fullness;
     page: array [position] of page_id;
@@ -46,8 +42,8 @@ type
     holder: boolean;
   end;
 
-  state_t: record
-    ring: array [ring_id] of ring_t;
+  engine_state: record
+    ring: array [ring_id] of ring_slice;
     pointer: ring_id;
     s3: stage;
     s4: stage;
@@ -62,6 +58,7 @@ type
       state: entry_state;
       page: page_id;
       ok: boolean;
+      fill: boolean;
       revoked: boolean;
       waiting: array [ring_id] of boolean;
       replaying: array [ring_id] of boolean;
@@ -71,10 +68,6 @@ type
     queue: record
       size: 0..rings;
       ring: array [ring_id] of ring_id;
-    end;
-    fill: record
-      valid: boolean;
-      page: page_id;
     end;
     sweep: record
       state: sweep_state;
@@ -92,7 +85,7 @@ type
   end;
 
 var
-  st: state_t;
+  st: engine_state;
 
 function covers(scope: page_id; page: page_id): boolean;
 begin
@@ -101,7 +94,7 @@ end;
 
 function completion_ready(): boolean;
 begin
-  return !st.fill.valid & st.sweep.state = idle;
+  return st.sweep.state = idle;
 end;
 
 procedure clear_stage(var s: stage);
@@ -114,13 +107,13 @@ begin
   undefine s.revoked;
 end;
 
-function in_flight(s: state_t; r: ring_id): boolean;
+function in_flight(s: engine_state; r: ring_id): boolean;
 begin
   return (s.s3.valid & s.s3.ring = r) | (s.s4.valid & s.s4.ring = r)
        | (s.s5.valid & s.s5.ring = r) | (s.s6.valid & s.s6.ring = r);
 end;
 
-function busy(s: state_t): 0..4;
+function busy(s: engine_state): 0..4;
 var n: 0..4;
 begin
   n := 0;
@@ -133,7 +126,7 @@ end;
 
 -- the freed entry goes to the head of the free-entry queue, which is
 -- released alone
-procedure offer_entry(var s: state_t);
+procedure offer_entry(var s: engine_state);
 var h: ring_id;
 begin
   if s.queue.size > 0 then
@@ -158,11 +151,12 @@ begin
   end;
 end;
 
-procedure free_entry(var s: state_t);
+procedure free_entry(var s: engine_state);
 begin
   s.entry.state := free;
   undefine s.entry.page;
   undefine s.entry.ok;
+  s.entry.fill := false;
   s.entry.revoked := false;
   for r: ring_id do
     s.entry.waiting[r] := false;
@@ -171,7 +165,7 @@ begin
   offer_entry(s);
 end;
 
-procedure release_reservation(var s: state_t; r: ring_id);
+procedure release_reservation(var s: engine_state; r: ring_id);
 begin
   s.ring[r].holder := false;
   if reservation_return then
@@ -217,6 +211,7 @@ begin
   st.entry.state := free;
   undefine st.entry.page;
   undefine st.entry.ok;
+  st.entry.fill := false;
   st.entry.revoked := false;
   for r: ring_id do
     st.entry.waiting[r] := false;
@@ -228,8 +223,6 @@ begin
   for r: ring_id do
     undefine st.queue.ring[r];
   end;
-  st.fill.valid := false;
-  undefine st.fill.page;
   st.sweep.state := idle;
   undefine st.sweep.page;
   undefine st.sweep.ahead;
@@ -258,10 +251,7 @@ ruleset ok: boolean do
   begin
     st.entry.state := completed;
     st.entry.ok := ok;
-    if ok then
-      st.fill.valid := true;
-      st.fill.page := st.entry.page;
-    end;
+    st.entry.fill := ok;
   end;
 end;
 
@@ -290,17 +280,18 @@ ruleset scope: page_id do
   end;
 end;
 
--- one clock edge; every read is of st, every write goes to next
+-- one clock edge, reading st and writing next
 
 ruleset ready: boolean do
   rule "clock"
     true
   ==>
   var
-    next: state_t;
+    next: engine_state;
     r: ring_id;
     p: page_id;
     credit: boolean;
+    release_credit: boolean;
     waiting: boolean;
     withhold: boolean;
     picked: boolean;
@@ -323,7 +314,8 @@ ruleset ready: boolean do
 
     -- pick, from registered occupancy and stages
     credit := st.egress.size + busy(st) + 1 <= capacity;
-    waiting := st.fill.valid | st.sweep.state = read | st.sweep.state = write;
+    release_credit := st.egress.size + busy(st) + 2 <= capacity;
+    waiting := st.entry.fill | st.sweep.state = read | st.sweep.state = write;
     withhold := withhold_pick & waiting & st.withheld = 3;
     if !waiting | withhold then
       next.withheld := 0;
@@ -409,7 +401,8 @@ ruleset ready: boolean do
         shift_ring(next.s6, r);
         if next.entry.state = completed & next.entry.replaying[r] then
           next.entry.replaying[r] := false;
-          if !exists q: ring_id do next.entry.waiting[q] | next.entry.replaying[q] end then
+          if !next.entry.fill
+             & !exists q: ring_id do next.entry.waiting[q] | next.entry.replaying[q] end then
             free_entry(next);
           end;
         end;
@@ -424,7 +417,8 @@ ruleset ready: boolean do
         squash(next.s6, r);
         next.ring[r].head := 0;
         next.ring[r].blocked := true;
-        if next.entry.state = requested & next.entry.page = p then
+        if (next.entry.state = requested | next.entry.state = completed & next.entry.ok)
+           & next.entry.page = p then
           next.entry.waiting[r] := true;
           if st.ring[r].holder then
             release_reservation(next, r);
@@ -445,16 +439,20 @@ ruleset ready: boolean do
       end;
     end;
 
-    -- fill or sweep step in a free E5 slot
-    if st.fill.valid | st.sweep.state = read | st.sweep.state = write then
+    -- fill or sweep step in a free E5 slot, fills first, so that a sweep
+    -- starts only once the fills accepted before it are written
+    if st.entry.fill | st.sweep.state = read | st.sweep.state = write then
       if free_slot then
         next.waited := 0;
-        if st.fill.valid then
+        if st.entry.fill then
           next.line.valid := true;
-          next.line.page := st.fill.page;
-          next.line.revoked := false;
-          next.fill.valid := false;
-          undefine next.fill.page;
+          next.line.page := st.entry.page;
+          next.line.revoked := st.entry.revoked;
+          next.entry.fill := false;
+          if next.entry.state = completed
+             & !exists q: ring_id do next.entry.waiting[q] | next.entry.replaying[q] end then
+            free_entry(next);
+          end;
         elsif st.sweep.state = read then
           next.sweep.state := write;
         else
@@ -484,15 +482,16 @@ ruleset ready: boolean do
       end;
     end;
 
-    -- the drain marker enters egress once the last write's readers have
+    -- drain marker, one edge after the last write
     if st.sweep.state = drain then
       next.sweep.state := marker;
       next.sweep.ahead := next.egress.size;
     end;
 
-    -- one ring released by the completed entry, with egress credit
+    -- one ring released by the completed entry, with credit for the pick of
+    -- this cycle and one more
     released := false;
-    if next.entry.state = completed & credit then
+    if next.entry.state = completed & release_credit then
       for q: ring_id do
         if !released & next.entry.waiting[q] then
           released := true;
@@ -505,9 +504,12 @@ ruleset ready: boolean do
 
     -- acknowledgement
     if next.sweep.state = marker & next.sweep.ahead = 0 then
-      assert !(next.s5.valid & next.s5.revoked) & !(next.s6.valid & next.s6.revoked) "revoked translation in the pipeline at the acknowledgement";
-      assert next.egress.revoked = 0 "revoked translation in egress at the acknowledgement";
-      assert !next.line.revoked & !next.entry.revoked "revoked translation held at the acknowledgement";
+      assert !(next.s5.valid & next.s5.revoked) & !(next.s6.valid & next.s6.revoked)
+        "revoked translation in the pipeline at the acknowledgement";
+      assert next.egress.revoked = 0
+        "revoked translation in egress at the acknowledgement";
+      assert !next.line.revoked & !next.entry.revoked
+        "revoked translation held at the acknowledgement";
       next.sweep.state := idle;
       undefine next.sweep.page;
       undefine next.sweep.ahead;
@@ -548,5 +550,5 @@ invariant "no free entry while rings queue"
   st.queue.size > 0 -> !(st.entry.state = free & !st.entry.reserved);
 
 liveness "everything can drain"
-  st.sweep.state = idle & st.entry.state = free & !st.entry.reserved & !st.fill.valid
+  st.sweep.state = idle & st.entry.state = free & !st.entry.reserved
   & st.egress.size = 0 & forall r: ring_id do st.ring[r].size = 0 end;

@@ -200,10 +200,10 @@ module dma_translator #(
         end
     endgenerate
 
-    assign xhc0_req_ready = port_ready[0];
-    assign xhc1_req_ready = port_ready[1];
-    assign xhc2_req_ready = port_ready[2];
-    assign xhc3_req_ready = port_ready[3];
+    assign xhc0_req_ready = port_ready[0] & core_rst_n;
+    assign xhc1_req_ready = port_ready[1] & core_rst_n;
+    assign xhc2_req_ready = port_ready[2] & core_rst_n;
+    assign xhc3_req_ready = port_ready[3] & core_rst_n;
     assign ctx_ack = |port_ack;
     assign ctx_rdata = context_data[ctx_controller * 32 +: 32];
 
@@ -229,7 +229,6 @@ module dma_translator #(
     wire [RING_BITS - 1:0] restore_ring;
     wire [7:0]             restore_entry;
     wire                   restore_dir;
-    wire                   restore_successor_valid;
     wire [7:0]             restore_successor_entry;
     wire                   restore_successor_dir;
     wire                   restore_queued;
@@ -246,6 +245,7 @@ module dma_translator #(
     wire [14:0]            arb_key;
     wire [1:0]             credit_ok;
     wire [15:0]            done_mask;
+    wire [127:0]           read_data;
 
     wire [RINGS - 1:0]     slice_ready;
     wire [RINGS - 1:0]     slice_match;
@@ -255,6 +255,8 @@ module dma_translator #(
     wire [RINGS - 1:0]     slice_head_dir;
     wire [RINGS * 8 - 1:0] slice_tail;
     wire [RINGS - 1:0]     slice_occupied;
+    wire [RINGS - 1:0]     slice_pending;
+    wire                   final_last;
     wire [RINGS - 1:0]     slice_replay;
     wire [RINGS * 4 - 1:0] slice_wait;
     wire [RINGS - 1:0]     slice_candidate;
@@ -295,8 +297,6 @@ module dma_translator #(
         .final_entry(final_entry)
     );
 
-    wire [127:0] read_data;
-
     genvar r;
     generate
         for (r = 0; r < RINGS; r = r + 1) begin : slices
@@ -320,14 +320,13 @@ module dma_translator #(
                 .restore_ring(restore_ring),
                 .restore_entry(restore_entry),
                 .restore_dir(restore_dir),
-                .restore_successor_valid(restore_successor_valid),
                 .restore_successor_entry(restore_successor_entry),
                 .restore_successor_dir(restore_successor_dir),
                 .restore_queued(restore_queued),
                 .restore_wait(restore_wait),
                 .final_valid(final_valid),
                 .final_ring(final_ring),
-                .final_entry(final_entry),
+                .final_last(final_last),
                 .release_valid(release_valid),
                 .release_ring(release_ring),
                 .release_queued(release_queued),
@@ -344,6 +343,7 @@ module dma_translator #(
                 .head_dir(slice_head_dir[r]),
                 .tail(slice_tail[r * 8 +: 8]),
                 .occupied(slice_occupied[r]),
+                .pending(slice_pending[r]),
                 .replay(slice_replay[r]),
                 .wait_entry(slice_wait[r * 4 +: 4]),
                 .release_candidate(slice_candidate[r]),
@@ -391,7 +391,6 @@ module dma_translator #(
     // cache lookup
     wire        fill_valid;
     wire [7:0]  fill_set;
-    wire [2:0]  fill_way;
     wire [33:0] fill_tag;
     wire [63:0] fill_data;
     wire        fill_taken;
@@ -406,6 +405,7 @@ module dma_translator #(
     wire        sweep_taken;
     wire        sweep_result_valid;
     wire [7:0]  sweep_result;
+    wire [7:0]  sweep_result_set;
     wire        replay_usable;
     wire        replay_ok;
     wire        replay_read;
@@ -424,9 +424,8 @@ module dma_translator #(
     wire [35:0] miss_page;
     wire        miss_dir;
     wire [15:0] miss_requester;
-    wire [2:0]  miss_victim;
 
-    lookup #(.RING_BITS(RING_BITS)) lookup_unit (
+    lookup #(.RINGS(RINGS), .RING_BITS(RING_BITS)) lookup_unit (
         .clk(clk),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
@@ -442,7 +441,6 @@ module dma_translator #(
         .read_data(read_data),
         .fill_valid(fill_valid),
         .fill_set(fill_set),
-        .fill_way(fill_way),
         .fill_tag(fill_tag),
         .fill_data(fill_data),
         .fill_taken(fill_taken),
@@ -456,6 +454,7 @@ module dma_translator #(
         .sweep_taken(sweep_taken),
         .sweep_result_valid(sweep_result_valid),
         .sweep_result(sweep_result),
+        .sweep_result_set(sweep_result_set),
         .replay_usable(replay_usable),
         .replay_ok(replay_ok),
         .replay_read(replay_read),
@@ -469,7 +468,6 @@ module dma_translator #(
         .restore_ring(restore_ring),
         .restore_entry(restore_entry),
         .restore_dir(restore_dir),
-        .restore_successor_valid(restore_successor_valid),
         .restore_successor_entry(restore_successor_entry),
         .restore_successor_dir(restore_successor_dir),
         .restore_queued(restore_queued),
@@ -478,6 +476,13 @@ module dma_translator #(
         .final_ring(final_ring),
         .final_entry(final_entry),
         .final_controller(final_controller),
+        .final_last(final_last),
+        .slice_head(slice_head),
+        .slice_head_dir(slice_head_dir),
+        .slice_tail(slice_tail),
+        .slice_pending(slice_pending),
+        .enq_entry(enq_entry),
+        .enq_dir(enq_dir),
         .issue_valid(issue_valid),
         .issue_dir(issue_dir),
         .issue_payload(issue_payload),
@@ -489,7 +494,6 @@ module dma_translator #(
         .miss_page(miss_page),
         .miss_dir(miss_dir),
         .miss_requester(miss_requester),
-        .miss_victim(miss_victim),
         .hit_event(hit_event),
         .miss_event(miss_event)
     );
@@ -506,6 +510,10 @@ module dma_translator #(
     wire [35:0] clear_page;
     wire        clear_taken;
 
+    // ready outputs fall with the reset itself, not at the next edge
+    wire cpl_ready;
+    assign iommu_cpl_ready = cpl_ready & core_rst_n;
+
     miss_tracker #(.RINGS(RINGS), .RING_BITS(RING_BITS)) tracker_unit (
         .clk(clk),
         .rst_n(core_rst_n),
@@ -513,7 +521,7 @@ module dma_translator #(
         .clearing(clearing),
         .inval_busy(inval_busy),
         .iommu_cpl_valid(iommu_cpl_valid),
-        .iommu_cpl_ready(iommu_cpl_ready),
+        .iommu_cpl_ready(cpl_ready),
         .iommu_cpl_data(iommu_cpl_data),
         .iommu_req_valid(iommu_req_valid),
         .iommu_req_ready(iommu_req_ready),
@@ -537,7 +545,6 @@ module dma_translator #(
         .miss_page(miss_page),
         .miss_dir(miss_dir),
         .miss_requester(miss_requester),
-        .miss_victim(miss_victim),
         .replay_usable(replay_usable),
         .replay_ok(replay_ok),
         .replay_read(replay_read),
@@ -547,7 +554,6 @@ module dma_translator #(
         .miss_wait(miss_wait),
         .fill_valid(fill_valid),
         .fill_set(fill_set),
-        .fill_way(fill_way),
         .fill_tag(fill_tag),
         .fill_data(fill_data),
         .fill_taken(fill_taken),
@@ -591,6 +597,7 @@ module dma_translator #(
         .sweep_taken(sweep_taken),
         .sweep_result_valid(sweep_result_valid),
         .sweep_result(sweep_result),
+        .sweep_result_set(sweep_result_set),
         .clear_valid(clear_valid),
         .clear_scope(clear_scope),
         .clear_function(clear_function),

@@ -195,8 +195,21 @@ module intake #(
     assign enq_dir = s1_fields[0];
 
     // free entries and free slices
-    wire [255:0] taken_entry = {255'd0, s1_valid} << entry_candidate;
-    wire [255:0] returned_entry = {255'd0, final_valid} << final_entry;
+    wire [255:0] taken_entry;
+    wire [255:0] returned_entry;
+
+    row_decoder take_decoder (
+        .enable(s1_valid),
+        .address(entry_candidate),
+        .select(taken_entry)
+    );
+
+    row_decoder return_decoder (
+        .enable(final_valid),
+        .address(final_entry),
+        .select(returned_entry)
+    );
+
     wire [255:0] free_next = (free_entries & ~taken_entry) | returned_entry;
     wire       entry_found;
     wire [7:0] entry_next;
@@ -206,8 +219,13 @@ module intake #(
         .index(entry_next)
     );
 
-    wire [RINGS - 1:0] allocated = {{(RINGS - 1){1'b0}}, s1_allocating} << slice_candidate;
-    wire [RINGS - 1:0] slice_free = ~slice_valid & ~allocated;
+    wire [RINGS - 1:0] slice_free;
+    genvar ring;
+    generate
+        for (ring = 0; ring < RINGS; ring = ring + 1) begin : free_ring
+            assign slice_free[ring] = ~slice_valid[ring] & ~(s1_allocating & (slice_candidate == ring));
+        end
+    endgenerate
     wire                   slice_found;
     wire [RING_BITS - 1:0] slice_next;
     priority_encoder #(.WIDTH(RINGS), .INDEX_BITS(RING_BITS)) slice_encoder (
@@ -234,6 +252,14 @@ module intake #(
     wire [8:0] link_word = {entry_candidate, s1_fields[0]};
     wire [256 * 9 - 1:0] link_table;
 
+    wire [255:0] link_select;
+
+    row_decoder link_decoder (
+        .enable(link_write),
+        .address(link_row),
+        .select(link_select)
+    );
+
     genvar row;
     generate
         for (row = 0; row < 256; row = row + 1) begin : link
@@ -241,7 +267,7 @@ module intake #(
             reg [8:0] word;
             clock_gate gate (
                 .clk(clk),
-                .enable(link_write & (link_row == row)),
+                .enable(link_select[row]),
                 .test_enable(scan_en),
                 .gated_clk(row_clock)
             );

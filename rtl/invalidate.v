@@ -24,6 +24,7 @@ module invalidate (
     input         sweep_taken,
     input         sweep_result_valid,
     input  [7:0]  sweep_result,
+    input  [7:0]  sweep_result_set,
 
     output        clear_valid,
     output [1:0]  clear_scope,
@@ -43,12 +44,10 @@ module invalidate (
 
     localparam IDLE = 3'd0;
     localparam FILLS = 3'd1;
-    localparam READ = 3'd2;
-    localparam RESULT = 3'd3;
-    localparam WRITE = 3'd4;
-    localparam DRAIN = 3'd5;
-    localparam LOAD = 3'd6;
-    localparam COUNT = 3'd7;
+    localparam SWEEP = 3'd2;
+    localparam DRAIN = 3'd3;
+    localparam LOAD = 3'd4;
+    localparam COUNT = 3'd5;
 
     reg        clearing_q;
     reg [7:0]  clear_count;
@@ -58,8 +57,13 @@ module invalidate (
     reg [1:0]  scope;
     reg [4:0]  guest_function;
     reg [35:0] guest_page;
-    reg [7:0]  set;
-    reg [7:0]  mask;
+    reg [7:0]  read_set;
+    reg        reads_left;
+    reg [1:0]  room;
+    reg [1:0]  writes;
+    reg [15:0] write_first;
+    reg [15:0] write_second;
+    reg [15:0] write_third;
     reg [3:0]  read_marker;
     reg [3:0]  write_marker;
     reg        done_q;
@@ -75,8 +79,20 @@ module invalidate (
         end
     end
 
-    // invalidation sweep
-    wire last_set = (scope == 2'd0) | (set == 8'd255);
+    // invalidation sweep: reads run ahead, every read holds room for the write it may need
+    wire sweeping = (phase == SWEEP);
+    wire blind = scope[1];
+    wire write_ready = (writes != 2'd0);
+    wire read_open = sweeping & reads_left & (blind | (room != 2'd0));
+    wire issue_write = sweep_taken & write_ready;
+    wire issue_read = sweep_taken & ~write_ready;
+    wire result_write = sweep_result_valid & (sweep_result != 8'd0);
+    wire result_empty = sweep_result_valid & (sweep_result == 8'd0);
+    wire room_taken = issue_read & ~blind;
+    wire finished = sweeping & ~reads_left & (room == 2'd3) & ~write_ready;
+    wire [15:0] result_entry = {sweep_result_set, sweep_result};
+    wire [1:0] writes_kept = writes - {1'b0, issue_write};
+
     wire fills_written = ~fill_pending_any;
     wire [3:0] read_marker_next = read_marker - {3'd0, read_accepted & (read_marker != 4'd0)};
     wire [3:0] write_marker_next = write_marker - {3'd0, write_accepted & (write_marker != 4'd0)};
@@ -86,8 +102,12 @@ module invalidate (
         if (!rst_n) begin
             phase <= IDLE;
             done_q <= 1'b0;
+            room <= 2'd3;
+            writes <= 2'd0;
         end else begin
             done_q <= 1'b0;
+            room <= room - {1'b0, room_taken} + {1'b0, issue_write} + {1'b0, result_empty};
+            writes <= writes_kept + {1'b0, result_write};
             case (phase)
                 IDLE: begin
                     if (start) begin
@@ -96,28 +116,12 @@ module invalidate (
                 end
                 FILLS: begin
                     if (clear_taken) begin
-                        phase <= READ;
+                        phase <= SWEEP;
                     end
                 end
-                READ: begin
-                    if (sweep_taken) begin
-                        phase <= RESULT;
-                    end
-                end
-                RESULT: begin
-                    if (sweep_result_valid) begin
-                        if (sweep_result != 8'd0) begin
-                            phase <= WRITE;
-                        end else if (last_set) begin
-                            phase <= DRAIN;
-                        end else begin
-                            phase <= READ;
-                        end
-                    end
-                end
-                WRITE: begin
-                    if (sweep_taken) begin
-                        phase <= last_set ? DRAIN : READ;
+                SWEEP: begin
+                    if (finished) begin
+                        phase <= DRAIN;
                     end
                 end
                 DRAIN: begin
@@ -136,21 +140,33 @@ module invalidate (
         end
     end
 
-    wire next_set = ((phase == RESULT) & sweep_result_valid & (sweep_result == 8'd0)) | ((phase == WRITE) & sweep_taken);
-
     always @(posedge clk) begin
         if (start) begin
             tag <= start_tag;
             scope <= start_scope;
             guest_function <= start_function;
             guest_page <= start_page;
-            set <= (start_scope == 2'd0) ? start_page[7:0] : 8'd0;
-        end else if (next_set) begin
-            set <= set + 8'd1;
+            read_set <= (start_scope == 2'd0) ? start_page[7:0] : 8'd0;
+            reads_left <= 1'b1;
+        end else if (issue_read) begin
+            read_set <= read_set + 8'd1;
+            reads_left <= (scope != 2'd0) & (read_set != 8'd255);
         end
-        if (sweep_result_valid) begin
-            mask <= sweep_result;
+
+        if (issue_write) begin
+            write_first <= write_second;
+            write_second <= write_third;
         end
+        if (result_write & (writes_kept == 2'd0)) begin
+            write_first <= result_entry;
+        end
+        if (result_write & (writes_kept == 2'd1)) begin
+            write_second <= result_entry;
+        end
+        if (result_write & (writes_kept == 2'd2)) begin
+            write_third <= result_entry;
+        end
+
         if (phase == LOAD) begin
             read_marker <= read_occupancy;
             write_marker <= write_occupancy;
@@ -163,10 +179,10 @@ module invalidate (
     assign clearing = clearing_q;
     assign clear_index = clear_count;
 
-    assign sweep_valid = (phase == READ) | (phase == WRITE);
-    assign sweep_read = (phase == READ);
-    assign sweep_set = set;
-    assign sweep_mask = mask;
+    assign sweep_valid = write_ready | read_open;
+    assign sweep_read = ~write_ready & ~blind;
+    assign sweep_set = write_ready ? write_first[15:8] : read_set;
+    assign sweep_mask = write_ready ? write_first[7:0] : 8'hff;
     assign sweep_scope = scope;
     assign sweep_function = guest_function;
     assign sweep_tag = guest_page[35:8];

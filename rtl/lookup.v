@@ -1,4 +1,5 @@
 module lookup #(
+    parameter RINGS = 64,
     parameter RING_BITS = 6
 ) (
     input                    clk,
@@ -18,7 +19,6 @@ module lookup #(
 
     input                    fill_valid,
     input  [7:0]             fill_set,
-    input  [2:0]             fill_way,
     input  [33:0]            fill_tag,
     input  [63:0]            fill_data,
     output                   fill_taken,
@@ -33,6 +33,7 @@ module lookup #(
     output                   sweep_taken,
     output                   sweep_result_valid,
     output [7:0]             sweep_result,
+    output [7:0]             sweep_result_set,
 
     input                    replay_usable,
     input                    replay_ok,
@@ -50,7 +51,6 @@ module lookup #(
     output [RING_BITS - 1:0] restore_ring,
     output [7:0]             restore_entry,
     output                   restore_dir,
-    output                   restore_successor_valid,
     output [7:0]             restore_successor_entry,
     output                   restore_successor_dir,
     output                   restore_queued,
@@ -60,6 +60,14 @@ module lookup #(
     output [RING_BITS - 1:0] final_ring,
     output [7:0]             final_entry,
     output [1:0]             final_controller,
+    output                   final_last,
+
+    input  [RINGS * 8 - 1:0] slice_head,
+    input  [RINGS - 1:0]     slice_head_dir,
+    input  [RINGS * 8 - 1:0] slice_tail,
+    input  [RINGS - 1:0]     slice_pending,
+    input  [7:0]             enq_entry,
+    input                    enq_dir,
 
     output                   issue_valid,
     output                   issue_dir,
@@ -73,7 +81,6 @@ module lookup #(
     output [35:0]            miss_page,
     output                   miss_dir,
     output [15:0]            miss_requester,
-    output [2:0]             miss_victim,
 
     output                   hit_event,
     output                   miss_event
@@ -105,6 +112,7 @@ module lookup #(
     reg                   s5_fill;
     reg [2:0]             s5_fill_way;
     reg                   s5_sweep;
+    reg                   s5_probe;
 
     // E6 stage
     reg                   s6_valid_q;
@@ -129,16 +137,24 @@ module lookup #(
     reg [2:0]             s6_fill_way;
     reg                   s6_sweep;
     reg [7:0]             s6_sweep_mask;
+    reg                   s6_probe;
+    reg [7:0]             s6_valid_ways;
+
+    reg                   probing;
+    reg                   armed;
+    reg [2:0]             fill_way;
 
     wire squash_s3 = restore_valid & (restore_ring == s3_ring);
     wire squash_s4 = restore_valid & (restore_ring == s4_ring);
     wire squash_s5 = restore_valid & (restore_ring == s5_ring);
 
     // cache macro slot: a request, else the clearing sweep, a fill or a sweep step
-    wire       slot_free = ~s4_valid;
-    wire       fill_go = fill_valid & slot_free & ~clearing;
-    wire       sweep_go = sweep_valid & slot_free & ~clearing;
-    wire [7:0] idle_set = clearing ? clear_index : (fill_go ? fill_set : sweep_set);
+    // a fill first reads the set's tags to choose its way, then writes in a later slot
+    wire       slot_free = ~s4_valid & ~clearing;
+    wire       probe_go = fill_valid & ~probing & ~armed & slot_free;
+    wire       fill_go = armed & slot_free;
+    wire       sweep_go = sweep_valid & slot_free;
+    wire [7:0] idle_set = clearing ? clear_index : (fill_valid ? fill_set : sweep_set);
     wire [7:0] set = s4_valid ? read_data[19:12] : idle_set;
     wire       tag_write = clearing | fill_go | (sweep_go & ~sweep_read);
     wire [33:0] tag_wdata = fill_go ? fill_tag : 34'd0;
@@ -153,7 +169,7 @@ module lookup #(
             wire sweep_here = sweep_go & (sweep_read | sweep_mask[way]);
             ram_tag tag (
                 .clk(clk),
-                .enable(clearing | s4_valid | fill_here | sweep_here),
+                .enable(clearing | s4_valid | probe_go | fill_here | sweep_here),
                 .write(tag_write),
                 .address(set),
                 .write_data(tag_wdata),
@@ -181,16 +197,24 @@ module lookup #(
             s6_valid_q <= 1'b0;
             s5_fill <= 1'b0;
             s5_sweep <= 1'b0;
+            s5_probe <= 1'b0;
             s6_fill <= 1'b0;
             s6_sweep <= 1'b0;
+            s6_probe <= 1'b0;
+            probing <= 1'b0;
+            armed <= 1'b0;
         end else begin
             s4_valid <= s3_valid & ~squash_s3;
             s5_valid <= s4_valid & ~squash_s4;
             s6_valid_q <= s5_valid & ~squash_s5;
             s5_fill <= fill_go;
             s5_sweep <= sweep_go & sweep_read;
+            s5_probe <= probe_go;
             s6_fill <= s5_fill;
             s6_sweep <= s5_sweep;
+            s6_probe <= s5_probe;
+            probing <= (probing & ~s6_probe) | probe_go;
+            armed <= (armed & ~fill_go) | s6_probe;
         end
     end
 
@@ -231,19 +255,21 @@ module lookup #(
     end
 
     // tag compare, shared by lookups and sweep reads
-    wire [4:0]  compare_function = s5_sweep ? sweep_function : s5_function;
-    wire [27:0] compare_tag = s5_sweep ? sweep_tag : s5_address[47:20];
+    wire [4:0]  compare_function = s5_sweep ? sweep_function : (s5_probe ? fill_tag[32:28] : s5_function);
+    wire [27:0] compare_tag = s5_sweep ? sweep_tag : (s5_probe ? fill_tag[27:0] : s5_address[47:20]);
     wire        ignore_function = s5_sweep & sweep_scope[1];
     wire        ignore_tag = s5_sweep & (sweep_scope != 2'd0);
     wire [7:0]  hit;
     wire [63:0] selected;
     wire [8 * 64 - 1:0] masked;
+    wire [7:0]  way_valid;
 
     generate
         for (way = 0; way < 8; way = way + 1) begin : compare
             wire [33:0] word = tag_rdata[way * 34 +: 34];
             wire function_equal = (word[32:28] == compare_function);
             wire tag_equal = (word[27:0] == compare_tag);
+            assign way_valid[way] = word[33];
             assign hit[way] = word[33] & (ignore_function | function_equal) & (ignore_tag | tag_equal);
             if (way == 0) begin : first
                 assign masked[63:0] = data_rdata[63:0] & {64{hit[0]}};
@@ -274,6 +300,14 @@ module lookup #(
     wire [7:0] plru_row = clearing ? clear_index : s6_set;
     wire       plru_write = clearing | plru_update;
 
+    wire [255:0] plru_select;
+
+    row_decoder plru_decoder (
+        .enable(plru_write),
+        .address(plru_row),
+        .select(plru_select)
+    );
+
     genvar row;
     generate
         for (row = 0; row < 256; row = row + 1) begin : plru
@@ -281,7 +315,7 @@ module lookup #(
             reg [6:0] bits;
             clock_gate gate (
                 .clk(clk),
-                .enable(plru_write & (plru_row == row)),
+                .enable(plru_select[row]),
                 .test_enable(scan_en),
                 .gated_clk(row_clock)
             );
@@ -302,10 +336,32 @@ module lookup #(
         s6_permitted <= s5_dir ? selected[53] : selected[52];
         s6_plru <= plru_read;
         s6_sweep_mask <= hit;
+        s6_valid_ways <= way_valid;
+    end
+
+    // fill way: the page's own way, else an empty way, else the plru victim
+    wire [2:0] match_way = {|s6_sweep_mask[7:4], s6_sweep_mask[2] | s6_sweep_mask[3] | s6_sweep_mask[6] | s6_sweep_mask[7],
+                            s6_sweep_mask[1] | s6_sweep_mask[3] | s6_sweep_mask[5] | s6_sweep_mask[7]};
+    wire       empty_found;
+    wire [2:0] empty_way;
+    priority_encoder #(.WIDTH(8), .INDEX_BITS(3)) empty_encoder (
+        .request(~s6_valid_ways),
+        .found(empty_found),
+        .index(empty_way)
+    );
+    wire [1:0] victim_upper = {s6_plru[0], s6_plru[0] ? s6_plru[2] : s6_plru[1]};
+    wire [2:0] victim_way = {victim_upper, s6_plru[3 + victim_upper]};
+    wire [2:0] chosen_way = (|s6_sweep_mask) ? match_way : (empty_found ? empty_way : victim_way);
+
+    always @(posedge clk) begin
+        if (s6_probe) begin
+            fill_way <= chosen_way;
+        end
     end
 
     assign sweep_result_valid = s6_sweep;
     assign sweep_result = s6_sweep_mask;
+    assign sweep_result_set = s6_set;
 
     // outcome
     wire use_entry = s6_replay_q & replay_usable;
@@ -326,6 +382,7 @@ module lookup #(
     assign final_ring = s6_ring;
     assign final_entry = s6_entry;
     assign final_controller = s6_controller;
+    assign final_last = (s6_entry == slice_tail[s6_ring * 8 +: 8]);
 
     // a miss squashes the younger requests of its ring and rewinds the ring
     wire s5_same = s5_valid & (s5_ring == s6_ring);
@@ -336,13 +393,15 @@ module lookup #(
     assign restore_ring = s6_ring;
     assign restore_entry = s6_entry;
     assign restore_dir = s6_dir;
-    assign restore_successor_valid = s5_same | s4_same | s3_same;
-    assign restore_successor_entry = s5_same ? s5_entry : (s4_same ? s4_entry : s3_entry);
-    assign restore_successor_dir = s5_same ? s5_dir : (s4_same ? s4_dir : s3_dir);
+    wire s6_pending = slice_pending[s6_ring];
+    wire [7:0] waiting_entry = s6_pending ? slice_head[s6_ring * 8 +: 8] : enq_entry;
+    wire       waiting_dir = s6_pending ? slice_head_dir[s6_ring] : enq_dir;
+
+    // the oldest younger request in flight, else the ring's unpicked head, else the one being enqueued
+    assign restore_successor_entry = s5_same ? s5_entry : (s4_same ? s4_entry : (s3_same ? s3_entry : waiting_entry));
+    assign restore_successor_dir = s5_same ? s5_dir : (s4_same ? s4_dir : (s3_same ? s3_dir : waiting_dir));
     assign restore_queued = miss_queued;
     assign restore_wait = miss_wait;
-
-    wire [1:0] victim_upper = {s6_plru[0], s6_plru[0] ? s6_plru[2] : s6_plru[1]};
 
     assign s6_valid = s6_valid_q;
     assign s6_replay = s6_replay_q;
@@ -352,7 +411,6 @@ module lookup #(
     assign miss_page = s6_address[47:12];
     assign miss_dir = s6_dir;
     assign miss_requester = s6_requester;
-    assign miss_victim = {victim_upper, s6_plru[3 + victim_upper]};
 
     assign later_valid = {s6_valid_q, s5_valid, s4_valid};
     assign later_dir = {s6_dir, s5_dir, s4_dir};

@@ -37,7 +37,6 @@ module miss_tracker #(
     input  [35:0]              miss_page,
     input                      miss_dir,
     input  [15:0]              miss_requester,
-    input  [2:0]               miss_victim,
     output                     replay_usable,
     output                     replay_ok,
     output                     replay_read,
@@ -48,7 +47,6 @@ module miss_tracker #(
 
     output                     fill_valid,
     output [7:0]               fill_set,
-    output [2:0]               fill_way,
     output [33:0]              fill_tag,
     output [63:0]              fill_data,
     input                      fill_taken,
@@ -90,7 +88,6 @@ module miss_tracker #(
     wire [16 * 36 - 1:0] guest_page;
     wire [15:0]     direction;
     wire [16 * 16 - 1:0] requester;
-    wire [16 * 3 - 1:0]  victim;
     reg [16 * 7 - 1:0]  waiters;
 
     reg             cpl_ready;
@@ -312,19 +309,35 @@ module miss_tracker #(
     assign iommu_req_data = request_word;
     assign xlate_req_event = request_valid & iommu_req_ready;
 
-    // fills
+    // fills, one entry at a time until its write
     wire       fill_any;
-    wire [3:0] fill_entry;
+    wire [3:0] fill_next;
+    reg        filling;
+    reg [3:0]  fill_entry;
     priority_encoder #(.WIDTH(16), .INDEX_BITS(4)) fill_encoder (
         .request(fill_pending),
         .found(fill_any),
-        .index(fill_entry)
+        .index(fill_next)
     );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            filling <= 1'b0;
+        end else begin
+            filling <= (filling & ~fill_taken) | (~filling & fill_any);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (~filling) begin
+            fill_entry <= fill_next;
+        end
+    end
+
     wire [35:0] fill_page = guest_page[fill_entry * 36 +: 36];
 
-    assign fill_valid = fill_any;
+    assign fill_valid = filling;
     assign fill_set = fill_page[7:0];
-    assign fill_way = victim[fill_entry * 3 +: 3];
     assign fill_tag = {1'b1, guest_function[fill_entry * 5 +: 5], fill_page[35:8]};
     assign fill_data = {10'd0, write_permitted[fill_entry], read_permitted[fill_entry], physical_page[fill_entry * 52 +: 52]};
     assign fill_pending_any = fill_any;
@@ -410,7 +423,6 @@ module miss_tracker #(
             reg [35:0] page_q;
             reg        direction_q;
             reg [15:0] requester_q;
-            reg [2:0]  victim_q;
             reg        success_q;
             reg [51:0] physical_q;
             reg        read_q;
@@ -421,7 +433,6 @@ module miss_tracker #(
                 page_q <= miss_page;
                 direction_q <= miss_dir;
                 requester_q <= miss_requester;
-                victim_q <= miss_victim;
             end
 
             always @(posedge result_clock) begin
@@ -435,7 +446,6 @@ module miss_tracker #(
             assign guest_page[e * 36 +: 36] = page_q;
             assign direction[e] = direction_q;
             assign requester[e * 16 +: 16] = requester_q;
-            assign victim[e * 3 +: 3] = victim_q;
             assign success[e] = success_q;
             assign physical_page[e * 52 +: 52] = physical_q;
             assign read_permitted[e] = read_q;

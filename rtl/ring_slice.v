@@ -25,7 +25,6 @@ module ring_slice #(
     input  [RING_BITS - 1:0] restore_ring,
     input  [7:0]            restore_entry,
     input                   restore_dir,
-    input                   restore_successor_valid,
     input  [7:0]            restore_successor_entry,
     input                   restore_successor_dir,
     input                   restore_queued,
@@ -33,7 +32,7 @@ module ring_slice #(
 
     input                   final_valid,
     input  [RING_BITS - 1:0] final_ring,
-    input  [7:0]            final_entry,
+    input                   final_last,
 
     input                   release_valid,
     input  [RING_BITS - 1:0] release_ring,
@@ -54,6 +53,7 @@ module ring_slice #(
     output                  head_dir,
     output [7:0]            tail,
     output                  occupied,
+    output                  pending,
     output                  replay,
     output [3:0]            wait_entry,
     output                  release_candidate,
@@ -102,7 +102,7 @@ module ring_slice #(
     assign match = valid_q & (key == arb_key);
 
     // the last request of the ring leaves
-    wire emptied = final_here & (final_entry == tail_q) & ~enq_here;
+    wire emptied = final_here & final_last & ~enq_here;
     assign released = emptied & ~(arb_valid & match);
 
     // the pick selects between two precomputed states
@@ -123,9 +123,6 @@ module ring_slice #(
     wire ready_if_picked = ~restore_here & ~blocked_kept & any_picked & credit_ok[dir_if_picked];
     wire ready_if_kept = ~restore_here & ~blocked_kept & any_kept & credit_ok[dir_if_kept];
 
-    wire [7:0] successor_entry = restore_successor_valid ? restore_successor_entry : (pending_any ? head_q : enq_entry);
-    wire       successor_dir = restore_successor_valid ? restore_successor_dir : (pending_any ? head_dir_q : enq_dir);
-
     always @(posedge clk) begin
         if (!rst_n) begin
             ready_q <= 1'b0;
@@ -141,7 +138,7 @@ module ring_slice #(
             occupied_q <= (occupied_q & ~emptied) | enq_here;
             if (restore_here) begin
                 pending_any <= 1'b1;
-                pending_multiple <= (restore_entry != tail_q) | enq_here;
+                pending_multiple <= ~final_last | enq_here;
                 blocked <= 1'b1;
                 replay_q <= 1'b0;
             end else begin
@@ -166,8 +163,8 @@ module ring_slice #(
         end
 
         if (restore_here) begin
-            next <= successor_entry;
-            next_dir <= successor_dir;
+            next <= restore_successor_entry;
+            next_dir <= restore_successor_dir;
         end else if (enq_here & one_after_pick) begin
             next <= enq_entry;
             next_dir <= enq_dir;
@@ -191,6 +188,7 @@ module ring_slice #(
     assign head_dir = head_dir_q;
     assign tail = tail_q;
     assign occupied = occupied_q;
+    assign pending = pending_any;
     assign replay = replay_q;
     assign wait_entry = wait_q;
     assign head_credit = credit_ok[head_dir_q];

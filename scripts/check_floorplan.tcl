@@ -4,7 +4,7 @@ foreach name {ODB UTILIZATION_BAND} {
     exit 2
   }
 }
-set config_file [expr { [info exists ::env(CONFIG)] ? $::env(CONFIG) : [file join [file dirname [info script]] .. flow config.mk] }]
+set config_file [expr { [info exists ::env(CONFIG)] ? $::env(CONFIG) : [file normalize [file join [file dirname [info script]] .. flow config.mk]] }]
 lassign $::env(UTILIZATION_BAND) utilization_low utilization_high
 
 read_db $::env(ODB)
@@ -66,7 +66,7 @@ if { ![$polygon isRect] } {
 } else {
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if { [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] } {
+    if { ![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] } {
       set notch [list [um [$box xMin]] [um [$box yMin]] $die_x1 $die_y1]
     }
   }

@@ -1,7 +1,5 @@
 #!/bin/bash
 # usage: scripts/scan_shift.sh NETLIST CHAIN_FILE [MODEL.v ...]
-# Shifts a random pattern through every scan chain of a netlist with scan_en and
-# test_mode high, and fails if any chain does not return it after its length.
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$(realpath "$1")
@@ -47,8 +45,9 @@ for chain in 0 1 2 3 4 5 6 7; do
   plusargs+=("+length$chain=$length")
 done
 
+# the run is a few thousand cycles, so the C++ is built unoptimized
 verilator --binary --timing -j "$threads" --top-module scan_shift_tb --Mdir "$work/obj" -o scan_shift \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -Wno-MULTIDRIVEN \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -Wno-MULTIDRIVEN \
   "$work/cells.v" "$root/tests/scan_shift/icg_model.v" "${models[@]}" "$netlist" \
   "$root/tests/scan_shift/scan_shift_tb.sv" >"$work/verilator.log" 2>&1 \
   || { tail -20 "$work/verilator.log"; echo "scan shift: netlist did not compile"; exit 1; }

@@ -1,9 +1,5 @@
 #!/bin/bash
 # usage: tests/check_floorplan_fails.sh PLACED_ODB [CONFIG]
-# Runs scripts/check_floorplan.tcl on broken copies of a placed database (a
-# macro turned R90, a controller pin moved south, a scan input cut, the last
-# flop of the cfg_clk chain fed from clk) and passes only if each copy fails on
-# the item that was broken.
 set -u
 cd "$(dirname "$0")/.."
 odb=$1

@@ -1,7 +1,5 @@
 #!/bin/bash
 # usage: tests/scan_shift_fails.sh NETLIST CHAIN_FILE [MODEL.v ...]
-# Disconnects the scan input of the middle flop of chain 3 in a copy of the
-# netlist and passes only if scripts/scan_shift.sh then reports chain 3 broken.
 set -u
 cd "$(dirname "$0")/.."
 netlist=$1

@@ -1,0 +1,80 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+RINGS ?= 48
+FLOW_VARIANT ?= base
+RTL_DIR ?= $(CURDIR)/rtl
+
+BUILD = $(CURDIR)/build/flow
+RESULTS = $(BUILD)/results/asap7/dma_translator/$(FLOW_VARIANT)
+REPORTS = $(BUILD)/reports/asap7/dma_translator/$(FLOW_VARIANT)
+STAMPS = $(BUILD)/stamps/$(FLOW_VARIANT)
+
+# the platform sets its own list, so this one must come from the command line;
+# DFFHQx4 has no scan twin
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(BUILD) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	RINGS=$(RINGS) \
+	RTL_DIR=$(RTL_DIR) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+# a stage runs again when the content of its inputs changes: its stamp holds
+# a hash of the input files, the settings and the previous stage's stamp
+SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(RINGS) $(FLOW_VARIANT) $(DONT_USE)
+SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.v)) flow/config.mk constraints/func.sdc constraints/flow.sdc
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
+	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
+PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl \
+	$(wildcard flow/spares.tcl flow/scan_stitch.tcl)
+CTS_INPUTS = $(STAMPS)/place
+ROUTE_INPUTS = $(STAMPS)/cts
+FINAL_INPUTS = $(STAMPS)/route
+
+define stage
+	@mkdir -p $(STAMPS) $(BUILD)/logs
+	@hash=$$( { cat $(2); echo "$(SETTINGS)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ] && [ -f $(3) ]; then \
+		echo "$(1): inputs unchanged, $(3) kept"; \
+	else \
+		rm -f $(STAMPS)/$(1); \
+		start=$$(date +%s); \
+		$(ORFS) $(4) || exit 1; \
+		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/logs/stage_times_$(FLOW_VARIANT).txt; \
+		echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place cts route final clean
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+	@cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,do-floorplan)
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,do-place)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-cts)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-finish)
+
+clean:
+	rm -rf $(BUILD)
+
+# placed timing, area and picture
+.PHONY: place_report
+place_report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	klayout -b -rd cells_file=$(REPORTS)/place_cells.tsv -rd image_file=$(REPORTS)/place_layout.png -r flow/layout_image.py

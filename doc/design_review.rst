@@ -1,0 +1,226 @@
+Design review
+=============
+
+The plan was reviewed by reviewers who had no part in it and who were given
+only the requirements and the plan. Each fault below was shown with a failing
+case and accepted, and the plan was changed as given. Items R1 to R15 came
+from the first review and S1 to S6 from a second one. No requirement was
+eased.
+
+The status says what exists and what has been run. A model run is one of the
+Murphi runs described in the specification (``make -C model`` and ``make -C
+model planted``). Testbench runs are named by their ``+test`` argument, and a
+test written is a case present in that run, which has not been run for this
+table. Flow runs are named by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 17 13
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - Controller 0 sends two requests for a new ring on consecutive cycles.
+       The second is matched at E1 before the first's slice exists at E2, so
+       the ring gets two slices and the second can be issued ahead of a
+       first that missed. The same gap lets a slice be released under a
+       matched request and two ports take one free entry.
+     - E1 sees the E2 result: an equal key takes the slice being allocated,
+       no slice is released while a matched request is in E1 or E2, and the
+       free counts include the E2 allocation.
+     - ``+test=blocked``
+     - test written, run pending
+   * - R2
+     - high
+     - A controller reads X on a busy ring and Y, with the same transaction
+       ID, on an idle ring. Y is issued first, and the fabric, which keeps
+       order per ID, returns Y's data to X.
+     - Order is kept within a ring only. A controller must not have one ID
+       outstanding on two rings, as the interface document states.
+     - assertion in the testbench's controller models, every run
+     - assertion written, run pending
+   * - R3
+     - high
+     - A ring write of a slot context collides with the E1 read of that
+       macro, so a request is tagged with a stale or foreign word. A fill in
+       a cycle without a pick collides with an earlier pick's lookup, and a
+       guest sweep needs a read and a write for each set.
+     - Each macro write takes the slot of the stage that reads the macro. A
+       slot-context write holds its port out of arbitration for a cycle, and
+       fill and sweep steps use free E5 slots, two for each swept set.
+     - ``+test=ring``, ``+test=invalidate``
+     - tests written, run pending
+   * - R4
+     - medium
+     - After a global invalidation 40 rings miss, 16 get entries and 24
+       wait. Every freed entry wakes all 24, and 23 miss again, each time.
+     - Rings wait for an entry in an ordered queue. A freed entry is
+       reserved for the head ring and releases it alone.
+     - ``+test=miss``, pipeline model
+     - model run passed, test written, run pending
+   * - R5
+     - low
+     - The intake entry as first listed needs 139 bits of a 128-bit word.
+     - Controller, slot and endpoint stay in the ring key, which leaves 121
+       bits. The interface document gives the format.
+     - interface document, RTL lint
+     - specified, lint pending
+   * - R6
+     - medium
+     - At the 9-cycle latency limit one direction needs nine credits, so
+       queues of 8 issue 8 requests in 9 cycles.
+     - Queues of 10 entries for each direction. The specification derives
+       9 at the limit.
+     - ``+test=backpressure``
+     - test written, run pending
+   * - R7
+     - high
+     - A page invalidation writes set S at edge W while request X, which
+       read S at W-1, registers its compare at W. The plan waited only for
+       requests translated before the sweep ended, so X was issued with the
+       old page after the acknowledgement.
+     - The sweep's last write is the boundary. The drain marker enters
+       egress behind every request that read before that write.
+     - ``+test=invalidate``, pipeline model
+     - model run passed and planted fault found, test written, run pending
+   * - R8
+     - high
+     - A core reset arrives with translation requests outstanding. New
+       misses reuse the same entries, and a late completion from before the
+       reset fills a new page with an old physical page. Invalidations from
+       before the reset are never acknowledged.
+     - The IOMMU interface logic takes ``rst_n`` with the engine, so
+       nothing outstanding survives on either side.
+     - ``+test=reset_core``, message model
+     - model run passed and planted fault found, test written, run pending
+   * - R9
+     - high
+     - The IOMMU holds its request port with request T presented. The
+       acknowledgement of an invalidation waits behind T, a second
+       invalidation finds the completion port held, and the IOMMU can free
+       its queue only through that port. Nothing moves.
+     - The acknowledgement is a strobe with its tag that is always accepted.
+       One invalidation runs at a time, and the completion port is held off
+       only while it runs.
+     - ``+test=invalidate``, message model
+     - model run passed and planted fault found, test written, run pending
+   * - R10
+     - high
+     - B0's priority pick as a load of the round-robin pointer lets rings 6
+       and 7, released every 20 cycles, keep resetting the pointer, so rings
+       above about 27 are never picked. Saving and restoring the pointer
+       needs 9 flops.
+     - The pick reaches the slices as an encoded number. B0 muxes that
+       number, holds the pointer's load enable during the priority pick and
+       checks the released ring's credit.
+     - ``+test=blocked`` on the B0 revision, gate and flop count in the
+       ECO run record
+     - B0 not built, run pending
+   * - R11
+     - medium
+     - A B0 mux built from spare AOI22 and inverter cells with 30 to 60 um
+       of wire costs 80 to 185 ps at SS, against 60 ps kept in the pick
+       loop, and a metal-only change can neither resize nor buffer.
+     - A spare cluster beside the pick register, 150 ps of slack kept in the
+       pick loop, and a trial B0 netlist timed on the A0 database before A0
+       is released.
+     - ``runs/`` B0 trial timing record, A0 timing of the pick loop
+     - run pending
+   * - R12
+     - medium
+     - Spare flops on a gated clock leaf miss events while the gate is
+       closed.
+     - Spare flops sit on ungated leaves.
+     - CI floorplan and scan check, ``runs/`` clock tree record
+     - run pending
+   * - R13
+     - high
+     - The strip north of the notch's inner corner (125 x 73 um at the
+       first outline) cannot hold four way pairs in one row, which need
+       102.6 um of macros.
+     - The cache groups were rearranged, and S6 replaced the first fix.
+     - ``runs/`` floorplan record, CI floorplan check
+     - run pending
+   * - R14
+     - low
+     - Hold buffers for about 1,400 macro inputs, the clock tree, and the
+       re-costed ring slices and spares put the count at 50,000 to 52,600
+       cells at 64 rings.
+     - The unit table counts buffering, and the first synthesis sets RINGS,
+       expected below 64.
+     - ``runs/`` first synthesis record
+     - run pending
+   * - R15
+     - low
+     - With the clock pin on the south edge the farthest sinks are 277 um
+       away, and the insertion delay is 365 to 385 ps, over the 300 ps
+       target.
+     - Clock pin a third of the way along the south edge, trunk on M6 and
+       M7, insertion target 400 ps.
+     - ``runs/`` clock tree record
+     - run pending
+   * - S1
+     - high
+     - Two rings hit in every cycle, so no fill or sweep step ever finds a
+       free slot. An invalidation then holds the completion port forever,
+       every ring that missed hangs, and revoked translations stay in use.
+     - While a fill or sweep step waits, the pick is withheld in every
+       fourth cycle. A step waits at most five cycles.
+     - ``+test=invalidate``, pipeline model
+     - model run passed and planted fault found, test written, run pending
+   * - S2
+     - high
+     - The slot-context SRAM powers up with any contents. An unprogrammed
+       slot can read as valid and enabled for some guest, hit that guest's
+       cached page, and be issued translated, so the system IOMMU does not
+       check it.
+     - The clearing sweep after a core reset also clears the four
+       slot-context tables, and register accesses wait until it ends.
+     - ``+test=failed``
+     - test written, run pending
+   * - S3
+     - high
+     - The fabric accepts a write to guest A's page and takes its data
+       later. An invalidation of the page is acknowledged meanwhile, the page
+       goes to guest B, and A's data are written into B's memory.
+     - The strobe means only that old addresses have left the engine. The
+       IOMMU interface logic waits for the transfers outstanding in the
+       fabric before it reports the invalidation complete.
+     - interface document, ``+test=invalidate``
+     - specified, test written, run pending
+   * - S4
+     - high
+     - All entries are busy and rings A and B queue for page P. A takes the
+       next freed entry for P. The entry after it is reserved for B, whose
+       replay then hits or merges, and nothing returns that entry, so it is
+       lost, and each repeat loses another.
+     - A reservation that the replay does not need is treated as freed at
+       once and offered to the next queued ring.
+     - ``+test=miss``, pipeline model
+     - model run passed and planted fault found, test written, run pending
+   * - S5
+     - medium
+     - One completion releases rings 5 and 9, but the status register holds
+       only one of them. Or ring 5's priority pick waits for AW credit and
+       the next completion overwrites the register. B0's spares cannot hold
+       several rings.
+     - Waiting rings are released one at a time through STATUS, each only
+       with credit for the pick of its cycle and the next.
+     - ``+test=miss``, ``+test=backpressure``, pipeline model
+     - model run passed, test not written
+   * - S6
+     - high
+     - The west arm beside the notch is 126 um wide, and four pairs turned
+       by 90 degrees need 168 um a row. ASAP7 SRAM abstracts must not be
+       turned by 90 degrees at all, though DRC and LVS on the abstracts
+       would pass.
+     - Macros only in R0, R180, MX and MY. The trial outline is 180 x 257
+       um, so the 90 um strip stacks two 42 um macros, and a level of two
+       ways is 71.4 um wide.
+     - ``runs/`` floorplan record, CI floorplan check
+     - run pending

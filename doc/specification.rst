@@ -1,0 +1,909 @@
+dma_translator specification
+============================
+
+Design
+------
+
+The dma_translator translates the DMA addresses of the four xHCI host
+controllers of the server I/O die, whose device slots are assigned to guests.
+Each controller sends requests that carry a guest address. The engine queues
+every request on its transfer ring, picks one ready ring per cycle, tags the
+request with its slot's guest function and requester ID, translates the guest
+page through an 8-way cache of 2,048 pages, and issues the request on AXI4 AR
+(read) or AW (write). A miss is sent to the IOMMU as a translation request, and
+only the ring that missed waits for the completion. The IOMMU can invalidate
+cached translations at any time.
+
+The block is implemented flat, as one level named ``dma_translator``, in ASAP7
+at 800 MHz at the SS corner (0.63 V, 100 C). Ports, formats, registers and the
+outcome of colliding requests are given in the interface document. This
+document gives the implementation.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 60 14
+
+   * - Unit
+     - Contents
+     - Cells
+   * - ``xhc_port`` x4
+     - two-entry skid register with registered ready, slot-context read
+     - 2,400
+   * - ``intake``
+     - round-robin among the four ports, ring table, free list of 256
+       entries, link table (256 x 9 flops), intake macros
+     - 9,000
+   * - ``ring_slice`` x RINGS
+     - ring key, head, next head, tail, pending and occupancy counts,
+       blocked flag, wait entry
+     - 12,800
+   * - ``scheduler``
+     - round-robin pick over RINGS by a parallel-prefix tree, encoded
+       pointer, egress credits
+     - 1,500
+   * - ``lookup``
+     - set address, eight tag compares, way select, permission check, PLRU
+       state (256 x 7 flops)
+     - 7,000
+   * - ``miss_tracker``
+     - 16 entries, merge match, free-entry queue, IOMMU request, completion
+       and fills
+     - 6,500
+   * - ``invalidate``
+     - sweep sequencer, tracker clearing, drain marker, acknowledgement
+     - 800
+   * - ``egress``
+     - AR and AW queues of 10 entries, credits
+     - 3,000
+   * - ``cfg_node``, ``csr``
+     - ring node (cfg_clk), handshake crossing, registers and counters (clk)
+     - 3,500
+   * - spares
+     - clusters of gates and scan flops
+     - 1,200
+   * - clock gates, synchronizers
+     -
+     - 300
+   * - buffers
+     - hold buffers at macro inputs, clock tree, repair
+     - 4,000 to 6,000
+
+The cell counts are estimates at RINGS = 64 and add up to 52,000 to 54,000. The
+parameter RINGS (48 to 96) is set after the first synthesis to bring the count
+nearest 48,000 (see `Sizes and margins`_).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 1.25 ns in ``func``, 10 ns in ``shift``
+     - every register and macro except the ring node
+   * - ``cfg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - configuration ring node
+
+Each domain has its own reset input. ``reset_sync`` asserts its output
+asynchronously and releases it after two edges of its clock. Every other
+register resets synchronously, because the ASAP7 scan flops have no
+asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 14 30
+
+   * - Reset
+     - Effect of this reset alone
+     - Minimum assertion
+     - Why that is enough
+   * - ``rst_n``
+     - Clears every ``clk`` register, the egress queues and the tracker.
+       AXI valids, ``iommu_req_valid``, ``iommu_invalidate_done`` and every
+       ready output go low. The IOMMU interface logic in the notch takes the
+       same reset, so nothing outstanding survives on either side. After
+       release the clearing sweep runs for 256 cycles. The ring node keeps
+       running and forwards packets.
+     - 2 ``clk`` cycles with the clock running
+     - The synchronized reset is low from the assertion until two edges
+       after the release, so every synchronous register sees at least
+       four reset edges, and the notch logic resets within the same cycles.
+       Nothing in the ``cfg_clk`` domain needs to see the reset (see
+       `Configuration ring and crossing`_).
+   * - ``cfg_rst_n``
+     - Clears the ring node only. The ring output goes idle, and a register
+       access in flight is lost without a response. The core, its registers
+       and the slot contexts keep running and keep their values.
+     - 2 ``cfg_clk`` cycles with both clocks running
+     - The node's held request is low for at least 20 ns, while the ``clk``
+       side needs three ``clk`` cycles (3.75 ns) to see it low and drop its
+       acknowledgement. The acknowledgement is therefore low before the node
+       leaves reset, and an access still in progress is finished without
+       one.
+
+The resets are independent and may overlap in any way. No port accepts a
+transfer while the logic behind it is in reset or in the clearing sweep. The
+ready and valid outputs are registers with a synchronous reset, so a transfer
+on the first ``clk`` edge after the assertion of ``rst_n`` still takes place
+and the reset discards it. From that edge to the end of the clearing sweep,
+every ``xhcN_req_ready`` and ``iommu_cpl_ready`` is low, no AXI or IOMMU
+request is presented, and register accesses wait. While ``cfg_rst_n`` is
+asserted the node ignores ``cfg_in_valid`` and keeps ``cfg_out_valid`` low.
+With ``test_mode`` high both synchronizers are bypassed.
+
+Pipeline
+--------
+
+A request moves through the stages below. Each row names the clock edge and the
+work done in the cycle that ends on it. E0 is the edge on which the controller
+handshake completes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Edge
+     - Stage
+     - Work
+   * - E0
+     - port
+     - The port's skid register takes the request.
+   * - E1
+     - arbitrate
+     - Round-robin among the four ports, ring-table match on controller,
+       slot and endpoint, slot-context macro read of each port's head
+       request.
+   * - E2
+     - enqueue
+     - Ring slice allocated on a first request, entry taken from the free
+       list, intake macros written, the slice's pending count raised.
+   * - E3
+     - pick
+     - One ready ring picked, its head entry registered as an encoded ring
+       number and entry number.
+   * - E4
+     - read
+     - The intake macros read the head entry.
+   * - E5
+     - lookup
+     - The entry's set index reaches the tag and data macros of all eight
+       ways.
+   * - E6
+     - compare
+     - Tag compare, way select and permission check registered. A replay
+       reads its tracker entry here.
+   * - E7
+     - issue
+     - A hit or replay enters the AR or AW egress queue, whose head drives
+       the port, so valid is high after E7. A miss is handed to the tracker.
+
+The E1 match sees the E2 result. A request whose key equals the one being
+allocated at E2 takes that slice, a slice is not released while a matched
+request is in E1 or E2, and the free counts seen at E1 count the E2 allocation.
+Each controller keeps a reserve of 16 intake entries and 4 ring slices, so a
+controller with nothing queued is never shut out.
+
+The hit latency is 7 cycles from E0 to valid on AR or AW, without contention.
+The limit is 9. The two spare cycles are held for two registers that placed
+timing may call for: one between the tag compare and the way select, and one
+that holds the set index before it fans out to the sixteen cache macros. Each
+adds one cycle to the latency and one stage to the credit count below.
+
+The pipeline sustains one request per cycle on hits. A ring is ready when it
+has a request not yet picked, is not blocked, and the egress queue of its head
+request's direction has credit. Each ring slice keeps its head and the entry
+after it, so one busy ring alone also issues a request per cycle. The ready
+mask, the prefix tree and the encoded pointer close in one cycle, and a blocked
+ring is never picked, so it costs the others no pick slot.
+
+A pick advances the ring's head at once. When a request misses, the ring's
+younger requests in the E3, E4 and E5 registers and the pick of the same cycle
+are squashed, the head returns to the missed entry, and the ring is blocked.
+The missed request is always the ring's oldest unissued request, because every
+older one has already entered egress. The lookup pipeline never stalls.
+Requests of a ring enter the egress queues in ring order. An intake entry
+returns to the free list when its request is accepted on AR or AW, and a slice
+is released when its occupancy is zero.
+
+Egress queues
+~~~~~~~~~~~~~
+
+The scheduler picks a ring only if its direction's queue has room for every
+request already picked. The credit counter of each direction is decremented by
+a pick and incremented, one cycle late, by an acceptance on the port, since the
+acceptance is registered at the east edge before it reaches the scheduler.
+
+.. list-table:: Entries needed for one request per cycle in one direction
+   :header-rows: 1
+
+   * - Term
+     - Nominal
+     - At the 9-cycle limit
+   * - picks in flight between E3 and the queue
+     - 4
+     - 6
+   * - the pick of the current cycle
+     - 1
+     - 1
+   * - the head entry being accepted
+     - 1
+     - 1
+   * - registered credit return
+     - 1
+     - 1
+   * - total
+     - 7
+     - 9
+
+Each queue holds 10 entries, one above the limit. With all traffic in one
+direction and the port always ready, the engine therefore issues one request
+per cycle even with both spare stages in use (design review item R6).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 14 8 44
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Organization
+   * - intake
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - two banks of 128 entries, each two macros wide (128 bits), with one
+       read and one write port
+   * - slot context
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 4
+     - one per controller, one word per slot
+   * - cache tags
+     - ``fakeram7_256x34``
+     - 8.93 x 42
+     - 8
+     - one per way, 256 sets
+   * - cache data
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 8
+     - one per way, 256 sets
+
+The word formats are in the interface document. The cache holds 8 ways of 256
+sets, 2,048 pages, indexed by guest page number bits 7:0. The kit ships no
+usable model for the 128x64 macros, so the project models all four kinds behind
+their wrappers. The slot-context, tag and data macros are single port, so every
+macro write takes the slot of the stage that reads that macro. The link table
+(256 x 9), the PLRU state (256 x 7) and the free list are flops.
+
+Misses and the tracker
+----------------------
+
+The tracker holds 16 entries, each matched on guest function and guest page
+number.
+
+.. list-table:: Entry states
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Meaning
+   * - free
+     - Unused, or reserved for the ring at the head of the free-entry queue.
+   * - requested
+     - A translation request is waiting for the IOMMU request port or has
+       been accepted there. Rings that miss on its page merge with it.
+   * - completed
+     - The completion has arrived. The entry holds the result until every
+       ring waiting on it has replayed its head request and its fill is
+       written. Rings that miss on its page merge with it if it holds a
+       success that no invalidation has cleared.
+
+A miss is handled at E7 in this order:
+
+1. If an entry matches that is requested, or completed with a success not
+   cleared, the ring waits on it, and no request is sent.
+2. Otherwise, if a free entry is not reserved for another ring, the ring takes
+   it and a translation request is sent.
+3. Otherwise the ring joins the tail of the free-entry queue.
+
+A failed completion is never merged with, so it is never reused by later
+misses, and a later miss on its page sends a new request. At most one request
+for a page is outstanding at a time. Requested entries are presented on the
+IOMMU request port in round-robin order, one at a time.
+
+A freed entry is reserved for the ring at the head of the free-entry queue and
+releases that ring alone. If the ring's replay no longer needs a new entry,
+because it hits or merges, the reserved entry is treated as freed at once and
+offered to the next queued ring (design review item S4).
+
+A successful completion leaves a fill pending in its entry, which writes the
+PLRU victim way of the set (see `Fill and sweep slots`_). The rings waiting on
+a completed entry are released one at a time, at most one per cycle, lowest
+ring number first. Each release loads STATUS with the ring number and its head
+request's direction and sets bit 8. A ring is released only in a cycle in which
+its head's direction has credit for two picks, the pick of that cycle and one
+more, so that the next pick can always take the recorded ring. The revision B0
+priority pick relies on this (design review item S5).
+
+A released ring replays its head request. The replay reads the tracker at E6
+and, if the entry is still completed and still lists the ring, uses the entry's
+result, whether or not the line has been filled or has been evicted since. The
+entry is freed when its last waiting ring has replayed and its fill has been
+written. A failed completion (status other than success) is never cached, and
+the replays are issued untranslated.
+
+Fill and sweep slots
+--------------------
+
+The tag and data macros are read at E5 by the request picked two cycles before.
+A fill or a sweep step uses the E5 slot of a cycle in which no request reaches
+E5, either because no pick was made two cycles before or because the pick was
+squashed. A fill writes the victim way's tag and data. A sweep step reads a set
+or writes its matching ways.
+
+While a fill or sweep step waits, the scheduler counts the cycles and withholds
+the pick in every fourth one, which frees the E5 slot two cycles later. A
+waiting step is therefore served within six cycles, so steady hit traffic
+cannot hold off a fill or an invalidation (design review item S1). The pipeline
+model confirms the bound. A step can wait five cycles when it starts just
+behind a run of picks. Without a waiting fill or sweep step no pick is
+withheld.
+
+Pending fills are written lowest entry first and have priority over sweep
+steps. ``iommu_cpl_ready`` does not wait for fills. It is low only in reset,
+during the clearing sweep and while an invalidation runs.
+
+Invalidation
+------------
+
+An invalidation request arrives on the completion port and is handled alone.
+``iommu_cpl_ready`` is low from its acceptance until its acknowledgement. The
+sweep starts only when no fill is pending, so every completion accepted before
+the invalidation has been written before its sweep.
+
+.. list-table:: Sweep steps
+   :header-rows: 1
+
+   * - Scope
+     - Steps
+     - E5 slots
+   * - page
+     - read the set, then write the matching ways invalid
+     - 2
+   * - guest function, all
+     - for each of the 256 sets, read, then write the matching ways invalid
+     - 512
+
+At the last write the tracker's completed entries that match the scope are
+cleared. Rings still waiting on a cleared entry are unblocked at once, and
+rings whose replay is in flight lose their claim on it. Their replays miss
+again and send new requests, whose completions follow the invalidation on the
+ordered completion port.
+
+The last write is the boundary for the acknowledgement. A request that read the
+tag macros at E5 before it, or read a tracker entry at E6 before it, may carry
+the old translation. After the last write the only such request still in the
+pipeline is the one in the E6 register, because the write took the E5 slot. The
+drain marker is therefore placed no earlier than the next edge, behind that
+request, by recording the number of entries in each egress queue. With a spare
+stage between E5 and egress in use, the marker waits one more edge for each.
+Placing it later only delays the strobe.
+``iommu_invalidate_done`` is asserted for one cycle, with the tag, on the edge
+on which both recorded counts reach zero.
+
+The strobe means only that no address translated with the old mapping is left
+in the engine. Acceptance on AR or AW does not complete a transfer, so the
+IOMMU interface logic must itself wait for the transfers outstanding in the
+fabric before it reports the invalidation complete (design review item S3).
+
+.. list-table:: Cycles from acceptance to the strobe, at most, with AR and AW always ready
+   :header-rows: 1
+
+   * - Scope
+     - Full hit traffic and 16 fills pending
+   * - page
+     - 130
+   * - guest function, all
+     - 3,200
+
+Under full hit traffic each fill and sweep step waits at most six cycles and
+the marker finds at most ten entries ahead of it in each queue. Without
+traffic a page invalidation takes a few cycles and a guest-function or all
+invalidation about 520.
+
+Clearing sweep
+--------------
+
+The cache tags hold the valid bits and the slot contexts hold each slot's valid
+and enable bits, and SRAM powers up with any contents. After the release of
+``rst_n`` the clearing sweep therefore writes zero to every word of the eight
+tag macros and the four slot-context macros, one address a cycle in all twelve
+at once (design review item S2). It takes 256 cycles. During it no controller
+port is ready, ``iommu_cpl_ready`` is low, and register accesses wait. An
+unprogrammed slot then reads as not valid, so its requests are issued
+untranslated.
+
+Configuration ring and crossing
+-------------------------------
+
+The ring node runs on ``cfg_clk``. It passes a packet for another node, or a
+response, to its output one cycle later. A request for this node is taken off
+the ring, and its register access is handed to the ``clk`` domain by a
+four-phase handshake. The node holds the address, write flag and data in
+registers and raises ``access_req``. The register side synchronizes it with two
+flops, performs the access, and raises ``access_ack`` with the read data and
+error flag held in registers. The node synchronizes the acknowledgement, drops
+its request, and starts the response once the input is idle. The register side
+drops its acknowledgement when it sees the request low, and the node starts no
+new request until it sees the acknowledgement low.
+
+The register side raises ``access_ack`` only for an access during which
+``access_req`` stayed high. A request that falls while its access is in
+progress (``cfg_rst_n``) is finished without an acknowledgement. Otherwise a
+new request raised after a ring-node reset could receive the response of the
+access that was in flight.
+
+A slot-context access takes one arbitration slot of its controller's port, so
+requests accepted from that controller before the slot use the old word and
+later ones the new (design review item R3). An access waits during the clearing
+sweep. A register access in flight across a core reset is served again after
+the sweep, so a write may be applied twice, which is harmless, and a read
+returns the value before or after the reset. Its response is never lost.
+
+A register read is answered about five ``cfg_clk`` cycles after the last flit
+of its request, and a slot-context access takes up to one more. Every path
+between the two domains is bounded by a maximum delay of one ``clk`` period, so
+the held data settle before the synchronized request or acknowledgement is
+seen.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``cfg_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 1.25 ns
+     - 10 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+Every flop is a scan flop. In ``shift`` every clock gate is open through its
+test enable and both reset synchronizers are bypassed. There are eight chains,
+stitched in the layout. Chains 0 to 6 hold the ``clk`` flops, about 2,150 each,
+and chain 7 holds the ``cfg_clk`` flops of the ring node. A chain never spans
+two clocks, so no lockup latch is needed, and no chain ends on a synchronizer's
+first stage. Clock gates are ICGx1 cells with a test enable, and they and the
+synchronizers sit behind wrappers.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare clusters take at least 2% of the cell area. They lie on a grid of at most
+42 um pitch, so every core point is within 30 um of one, with one more cluster
+beside the scheduler's pick register. Each cluster holds about 40 cells: scan
+flops on ungated clock leaves, already on the scan chains, and NAND2, NOR2,
+inverter, AOI22 and XOR2 gates with tied inputs. Spare gates have no mux, so a
+B0 mux is an AOI22 with an inverter.
+
+Revision B0 hooks
+~~~~~~~~~~~~~~~~~
+
+B0 adds two changes by a metal-only ECO within 30 gates and 8 flops from the
+spares, with no instance added or moved and the clock tree untouched. A0 is
+built so that both fit:
+
+- The scheduler hands the pick to the slices as an encoded ring number, and
+  its pointer register has a load enable.
+- Completion releases go one ring at a time through STATUS bits 8:0, each with
+  credit for the next pick, so a priority pick can always take the recorded
+  ring.
+- The pick loop keeps 150 ps of setup slack in A0 for the added mux, the gate
+  that holds the pointer during the priority pick, and the wire to the spare
+  cluster beside the pick register. A trial B0 netlist is timed on the A0
+  database before A0 is released.
+- STATUS bits 31:12 are read through tie wires, and the STATUS write strobe
+  exists, so the sticky unsupported-request bit is one flop and a few gates.
+
+B0 is proved equivalent to its changed RTL, and a GDS XOR against A0 must be
+empty outside metal and via layers.
+
+Floorplan
+---------
+
+The outline is an L. The IOMMU interface logic takes the northeast notch, 40%
+of the width and 35% of the height. The first trial outline is 180 x 257 um,
+which puts the notch's inner corner 90 um below the north edge. That strip is
+tall enough for two 42 um macros stacked. The final outline is set at RTL
+freeze to 52% utilization, counting standard cells, taps and macros over the
+L-shaped core, with the height kept at 246 um or more so that the strip stays
+86 um tall. If a flow step cannot take a polygonal die, the bounding box with
+blockages on every layer over the notch stands in.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - controller ports 0 to 3, controller 0 to the north
+     - 456
+   * - east, below the notch
+     - AR and AW
+     - 232
+   * - notch inner edges
+     - IOMMU request, completion, invalidation acknowledgement
+     - 170
+   * - south
+     - configuration ring, scan, clocks and resets
+     - 56
+
+Data flow from west to east. Each controller's port registers and its
+slot-context macro sit on the west edge, the four intake macros form a column
+east of them, and the ring table, link table, ring slices and scheduler fill
+the centre of the west arm. The lookup hub (way select, permission check, E6
+registers, PLRU) sits at the notch's inner corner, with the miss tracker and
+the IOMMU port logic against the notch's inner edges. The egress queues sit
+between the hub and the east edge below the notch. The ring node, registers
+and scan ports are on the south edge.
+
+The sixteen cache macros form two groups of four ways. Every macro is placed in
+R0, R180, MX or MY. ASAP7 SRAM abstracts may be mirrored but never turned by 90
+degrees, since the process has one gate direction. All macro signal pins are on
+one 42 um edge (M4), with read data in its lower half and address, enables and
+clock at its upper end, and the macros block M1 to M4.
+
+.. list-table:: Cache groups
+   :header-rows: 1
+   :widths: 16 36 24 24
+
+   * - Group
+     - Place
+     - Tag
+     - Data
+   * - north, ways 0 to 3
+     - west arm, north of the inner corner, against the notch
+     - MY
+     - R0
+   * - south, ways 4 to 7
+     - under the notch, below a 12 um hub strip, with a 12 um strip to the
+       east edge for egress
+     - R180
+     - MX
+
+Each group has two levels of 42 um, with two ways a level. A way's tag and
+data macros face each other across a vertical channel of 10 um, which holds
+the pins, the way's tag compare and room for about five hold buffers for each
+macro input. A level reads tag, channel, data, tag, channel, data from west to
+east and is 71.4 um wide. Both levels stack to 84 um in the 90 um strip north
+of the inner corner, and the north group leaves 36 um of that strip to the
+west. Under the notch the south group, 71.4 um wide with the east strip beside
+it, reaches 12 um west of the inner corner. The south group is flipped (R180
+and MX) so that its read data, like the north group's, face the hub, which
+keeps the cache return 42 um shorter than with R0 and MY. Only eight hit bits
+and the selected data travel from the channels to the hub. Orientations and
+channel widths are written in the floorplan script, and the CI floorplan check
+holds the layout to them.
+
+Power
+-----
+
+Signals use M1 to M7. Supply straps are on M8 (east to west) and M9 (north to
+south) only. The standard-cell rails on M1 and M2 and the macros' M4 supply
+pins are joined to the grid by via stacks. The M9 straps come in VDD and VSS
+pairs at a pitch below the narrowest macro width (8.36 um), so that every macro
+is crossed by both rails. The grid is fed at the bump points, modelled as
+source points on the M9 straps at a 50 um pitch for each rail, spread over the
+width of a 16 um pad.
+
+The block is one level, so it holds the whole static IR-drop limit of 3% of the
+supply on each rail (19 mV at 0.63 V). The grid is designed to 1.5% from the
+source points to the via stacks, and leaves 1.5% for the via stacks, the rails
+and the macro pins. The analysis takes 3 mW for each 256x64 macro and 2 mW for
+each smaller macro (56 mW for the 24 macros), and the cells' power from the
+activity of the sustained workload run. The platform gives M8 and M9 no
+resistance, so the flow sets them from the extraction rules before its own drop
+analysis.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - corners
+     - setup and hold at SS (0.63 V, 100 C), hold also at FF
+   * - setup uncertainty
+     - 3% of the period (37.5 ps for ``clk`` in ``func``, 300 ps for 10 ns)
+   * - hold uncertainty
+     - 10 ps
+   * - derates
+     - 5% early and late on cells and nets, 10% on the SRAM macros, which
+       have only a typical view
+   * - port driver
+     - ``BUFx2_ASAP7_75t_R`` on every input, clocks included
+   * - port load
+     - 10 fF on every port
+   * - scan ports in ``shift``
+     - the same driver and load, 4 ns input and output delay
+   * - asynchronous inputs
+     - ``rst_n``, ``cfg_rst_n`` and every path between the domains carry a
+       maximum delay of 1.25 ns without clock latency, and no hold check
+   * - static inputs
+     - ``scan_en`` and ``test_mode`` held by case analysis in each mode
+
+Port budgets count from the mean clock arrival at the registers. Controller
+ready and the AXI and IOMMU outputs come straight from registers, and every
+input goes to a register near its pins, so each port path is one register and
+its wire.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay
+     - Left inside, after uncertainty
+   * - controllers
+     - 625 ps
+     - 587 ps
+   * - AXI
+     - 560 ps
+     - 652 ps
+   * - IOMMU
+     - 440 ps
+     - 772 ps
+   * - configuration ring
+     - 4 ns
+     - 5.7 ns
+
+Two loops are known to be critical. The pick loop (ready mask, prefix tree,
+encoded pointer, and the blocked mask that fans out to every ring slice) must
+close with 150 ps of slack for B0. The cache return (784 bits from sixteen
+macros to the compares and the way select) closes at E6 and has the first spare
+stage held for it. Placed timing at SS, with scan flops, clock gates, derates
+and uncertainty, must come within 5% of the period before the flow goes
+further.
+
+The clock pin sits a third of the way along the south edge, near the centre of
+the sinks, and the tree's trunk is routed on M6 and M7. Insertion delay is
+planned under 400 ps and skew under 40 ps at SS, measured by the project's own
+script. The SRAM clock pins are hung on the register tree.
+
+Sizes and margins
+-----------------
+
+.. list-table:: Macro area
+   :header-rows: 1
+
+   * - Macro
+     - Area each (um2)
+     - Count
+     - Area (um2)
+   * - ``fakeregfile_128x64``
+     - 280.9
+     - 4
+     - 1,124
+   * - ``fakeram7_256x32``
+     - 351.1
+     - 4
+     - 1,405
+   * - ``fakeram7_256x34``
+     - 375.1
+     - 8
+     - 3,001
+   * - ``fakeram_256x64``
+     - 702.2
+     - 8
+     - 5,618
+   * - total
+     -
+     - 24
+     - 11,147
+
+About 15,000 of the cells are flops: the link table, ring slices, PLRU state,
+egress queues, tracker and port registers. At 0.36 um2 for a scan flop
+(``SDFHx1``) and 0.09 um2 for an average other cell, the cell area is about
+8,900 um2 at 53,000 cells and 8,100 um2 at 48,000.
+
+.. list-table:: Utilization of the trial outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bounding box, 180 x 257 um
+     - 46,260 um2
+   * - notch, 72 x 90 um
+     - 6,476 um2
+   * - L-shaped core
+     - 39,784 um2
+   * - macros and cells at 53,000 cells
+     - 20,050 um2
+   * - utilization
+     - 50.4%
+
+At 48,000 cells the 52% outline is about 43,100 um2 of bounding box, for
+example 174 x 248 um, which keeps the strip north of the inner corner above 86
+um. The cell areas are estimates until the first synthesis, and the macro
+timing rests on typical-only views.
+
+Protocol models
+---------------
+
+The ordering and replay rules of the tracker, lookup and invalidation are the
+block's main hazard, so they were model-checked in Murphi before that RTL was
+written. ``make -C model`` builds both models with rumur (the Debian package of
+that name), compiles the verifiers with ``cc -O2 -mcx16``, runs them on one
+thread, and fails when either finds an error or runs for more than five
+minutes. ``make -C model planted`` runs each model with one fault planted and
+fails unless the fault is found.
+
+The message model (``messages.m``) covers the translation request and
+completion, the invalidation request and its acknowledgement strobe, the fills
+and the core reset. A message that a state does not expect is an error. It
+checks that one entry and one page never have two requests outstanding
+(ownership), that no copy of a revoked translation remains in the cache or in a
+tracker entry, pending fills included, at the acknowledgement (data), and that
+from every reachable state a state with nothing outstanding can still be
+reached (liveness).
+
+The pipeline model (``pipeline.m``) runs the lookup pipeline with one rule for
+each clock edge, from the pick to the egress queue, with the cache set, tracker
+entry and its pending fill, free-entry queue, ring heads and blocked flags,
+sweep and drain marker. It has only the stalls and bypasses given above: pick
+with credit, squash, replay, merge, the free-entry queue with its reservation
+and return, fill and sweep slots with the withheld pick, the release rule and
+the drain marker. The mapping is changed before an invalidation is sent, so
+every translation already read is marked revoked. The model checks that no
+request carrying a revoked translation is left in the pipeline or egress at the
+acknowledgement (data), that every request leaves its ring in order (order),
+the invariants of blocked, queued and reserved rings and entries (ownership),
+that a fill or sweep step waits at most five cycles (progress), and that from
+every reachable state the engine can still drain (liveness).
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 14 50 14 12 10
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time
+   * - messages
+     - 2 entries, 2 pages, 2 tags, a walk queue of 1, one output register,
+       one core reset a run
+     - 46,047
+     - 212,917
+     - under 1 s
+   * - pipeline
+     - 2 rings holding 3 and 2 requests, 1 entry, 1 cache line, 2 pages,
+       egress queue of 6, page scope
+     - 4,440,498
+     - 15,274,772
+     - 207 s
+
+Both models found no error. Two rings holding three and two requests are the
+least that can pick in every cycle, which the withheld-pick check needs, and an
+egress queue of six is the least that lets the model's four stages pick in
+every cycle. A first pipeline model, with two rings of three requests and both
+page and all scopes, ran for 14 minutes and was stopped, so the second ring was
+cut to two requests and the sweep to page scope.
+
+.. list-table:: What the models leave out
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Model
+     - Left out
+   * - messages
+     - the pipeline and rings (a miss only allocates an entry), the drain and
+       the slot of a fill (one step each), the clearing sweep's length,
+       completions of kind 2 and 3, the guest-function scope
+   * - pipeline
+     - the stages before the pick and the ring table (R1), slot-context reads
+       and writes (R3), more than one set, way or tracker entry (PLRU, merges
+       across entries, fills of several entries), guest-function and all
+       scopes and their 256-set sweeps, the AW direction, the spare stages,
+       the IOMMU request port, the core reset, the B0 priority pick
+
+Writing the models settled these rules, which the sections above state:
+
+- A miss merges with a requested entry, or with a completed one that holds a
+  success not cleared by an invalidation.
+- The missed request is always its ring's oldest unissued request.
+- A replay is recognized at E6 by its entry still listing the ring.
+- Rings waiting on a cleared entry are unblocked at once.
+- A release needs credit for two picks.
+- Fills go before sweep steps, and an entry is freed only after its fill.
+- The drain marker is placed one edge after the last write.
+- A fill or sweep step may wait five cycles, not four.
+
+The message model allows one core reset a run, so that a reset cannot hide a
+deadlock from the liveness check.
+
+.. list-table:: Planted faults (``make -C model planted``)
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Model and fault
+     - Found
+     - Trace
+   * - messages, acknowledgement sent on the request port (R9)
+     - liveness "everything can finish" violated
+     - 19 steps
+   * - messages, notch logic not reset by ``rst_n`` (R8)
+     - invariant "walk belongs to a sent entry"
+     - 4 steps
+   * - messages, sweep before the pending fills
+     - "revoked completion held at its acknowledgement"
+     - 9 steps
+   * - pipeline, drain marker placed at the last write (R7)
+     - "revoked translation in the pipeline at the acknowledgement"
+     - 13 steps
+   * - pipeline, reservation kept after a replay that hits (S4)
+     - invariant "reservation held by a ring whose replay is to come"
+     - 28 steps
+   * - pipeline, no withheld pick (S1)
+     - "fill or sweep step held off"
+     - 17 steps
+
+Every counterexample became a testbench case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Case
+     - Run
+   * - The IOMMU holds its request port with its walk queue full, a second
+       invalidation waits in its output register, and the engine presents a
+       translation request while the first invalidation drains. The strobe
+       must still come.
+     - ``+test=invalidate``
+   * - A core reset one cycle after the IOMMU accepted a translation request.
+       No completion for that request may reach the engine.
+     - ``+test=reset_core``
+   * - A completion is accepted and an invalidation of its page follows
+       before the fill is written. The fill must be written and then swept.
+     - ``+test=invalidate``
+   * - A replay reads the line of its page at E5 between the read and the
+       write step of a page invalidation, with AR not ready. The request must
+       be accepted on AR before the strobe.
+     - ``+test=invalidate``
+   * - Ring A's translation of a page fails, and ring B misses on the page
+       after the failure and queues. B then allocates the entry, its
+       completion fills the line, and A, released with a reservation after a
+       second miss, hits on replay. The entry must go to the next queued ring
+       or become free.
+     - ``+test=miss``
+   * - Two rings pick in every cycle while a fill waits for a slot. It must
+       be written within six cycles, which a request to its page then shows
+       by hitting.
+     - ``+test=invalidate``
+   * - A sweep step starts just behind three picks of one ring and two of
+       another and is served on the sixth cycle, one later than the bound
+       first written into the model.
+     - ``+test=invalidate``
