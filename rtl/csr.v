@@ -115,7 +115,7 @@ module csr (
         end else if (ack) begin
             ack <= request;
         end else if (context_request) begin
-            ack <= ctx_ack;
+            ack <= ctx_ack & request;
             context_request <= !ctx_ack;
         end else if (context_start) begin
             context_request <= 1'b1;

@@ -244,6 +244,7 @@ module dma_translator #(
     wire                   arb_valid;
     wire [14:0]            arb_key;
     wire [1:0]             credit_ok;
+    wire [1:0]             release_credit;
     wire [15:0]            done_mask;
     wire [127:0]           read_data;
 
@@ -334,6 +335,7 @@ module dma_translator #(
                 .arb_valid(arb_valid),
                 .arb_key(arb_key),
                 .credit_ok(credit_ok),
+                .release_credit(release_credit),
                 .done_mask(done_mask),
                 .ready(slice_ready[r]),
                 .match(slice_match[r]),
@@ -379,6 +381,7 @@ module dma_translator #(
         .pick_valid(pick_valid),
         .pick_ring(pick_ring),
         .credit_ok(credit_ok),
+        .release_credit(release_credit),
         .s3_valid(s3_valid),
         .s3_ring(s3_ring),
         .s3_entry(s3_entry),

@@ -43,6 +43,7 @@ module ring_slice #(
     input  [14:0]           arb_key,
 
     input  [1:0]            credit_ok,
+    input  [1:0]            release_credit,
     input  [15:0]           done_mask,
 
     output                  ready,
@@ -191,7 +192,7 @@ module ring_slice #(
     assign pending = pending_any;
     assign replay = replay_q;
     assign wait_entry = wait_q;
-    assign head_credit = credit_ok[head_dir_q];
+    assign head_credit = release_credit[head_dir_q];
     assign release_candidate = blocked & ~queued & done_mask[wait_q] & head_credit;
 
 endmodule

@@ -24,6 +24,7 @@ module scheduler #(
     output                     pick_valid,
     output [RING_BITS - 1:0]   pick_ring,
     output [1:0]               credit_ok,
+    output [1:0]               release_credit,
 
     output                     s3_valid,
     output [RING_BITS - 1:0]   s3_ring,
@@ -38,6 +39,7 @@ module scheduler #(
     reg [1:0]             withhold_count;
     reg                   withhold;
     reg [1:0]             credit_q;
+    reg [1:0]             release_credit_q;
 
     reg                   s3_valid_q;
     reg [RING_BITS - 1:0] s3_ring_q;
@@ -113,7 +115,18 @@ module scheduler #(
         end
     end
 
+    // a ring is released only with room for its own pick and one more, so a
+    // priority pick of the released ring never waits behind a later release
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            release_credit_q <= 2'b00;
+        end else begin
+            release_credit_q <= {write_count <= 4'd6, read_count <= 4'd6};
+        end
+    end
+
     assign credit_ok = credit_q;
+    assign release_credit = release_credit_q;
 
     // pick register
     wire squash_pick = restore_valid & (restore_ring == pick_ring);
