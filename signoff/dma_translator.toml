@@ -7,6 +7,39 @@ synth = "build/flow/results/asap7/dma_translator/base/1_synth.v"
 odb = "build/flow/results/asap7/dma_translator/base/6_final.odb"
 gds = "build/flow/results/asap7/dma_translator/base/6_final.gds"
 
+# drivers and loads of every port are the specification's choice
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# in shift mode the functional ports keep their functional budgets
+[[timing.port]]
+name = ["xhc*"]
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["iommu_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+# scan ports: 4 ns against their chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,58 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures are at the SS
+corner for setup and FF for hold, with ideal clocks before the clock tree.
+A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synth_r64_first (`synth_first.rst`_)
+     - before b84137a
+     - synthesis, 91,127 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22,717
+   * - synth_r48_first (`synth_first.rst`_)
+     - before b84137a
+     - synthesis, 80,363 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 21,379
+   * - synth_r48_2028 (`synth_first.rst`_)
+     - between b84137a and 66facb5
+     - synthesis, 67,406 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,167
+   * - place_r48 (`place_r48.rst`_)
+     - between b84137a and 66facb5
+     - detailed placement
+     - -105.2
+     - -43.05
+     - -16.2
+     - 0.193
+     - -
+     - 22,185
+
+.. _synth_first.rst: synth_first.rst
+.. _place_r48.rst: place_r48.rst
