@@ -178,7 +178,14 @@ module csr (
         end
     end
 
-    // counters keep an event that comes with a clearing write
+    // counters keep an event that comes with a clearing write; the event
+    // selects a precomputed increment, since some events arrive late from ports
+    wire [31:0] hit_base = clear_hit ? 32'd0 : hit_count;
+    wire [31:0] miss_base = clear_miss ? 32'd0 : miss_count;
+    wire [31:0] xlate_req_base = clear_xlate_req ? 32'd0 : xlate_req_count;
+    wire [31:0] xlate_fail_base = clear_xlate_fail ? 32'd0 : xlate_fail_count;
+    wire [31:0] inval_base = clear_inval ? 32'd0 : inval_count;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             hit_count <= 32'd0;
@@ -188,11 +195,11 @@ module csr (
             inval_count <= 32'd0;
             issue_count <= 32'd0;
         end else begin
-            hit_count <= (clear_hit ? 32'd0 : hit_count) + {31'd0, hit_event};
-            miss_count <= (clear_miss ? 32'd0 : miss_count) + {31'd0, miss_event};
-            xlate_req_count <= (clear_xlate_req ? 32'd0 : xlate_req_count) + {31'd0, xlate_req_event};
-            xlate_fail_count <= (clear_xlate_fail ? 32'd0 : xlate_fail_count) + {31'd0, xlate_fail_event};
-            inval_count <= (clear_inval ? 32'd0 : inval_count) + {31'd0, inval_event};
+            hit_count <= hit_event ? hit_base + 32'd1 : hit_base;
+            miss_count <= miss_event ? miss_base + 32'd1 : miss_base;
+            xlate_req_count <= xlate_req_event ? xlate_req_base + 32'd1 : xlate_req_base;
+            xlate_fail_count <= xlate_fail_event ? xlate_fail_base + 32'd1 : xlate_fail_base;
+            inval_count <= inval_event ? inval_base + 32'd1 : inval_base;
             issue_count <= (clear_issue ? 32'd0 : issue_count) + {31'd0, issue_events[0]} + {31'd0, issue_events[1]};
         end
     end

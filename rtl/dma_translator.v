@@ -249,6 +249,7 @@ module dma_translator #(
     wire [127:0]           read_data;
 
     wire [RINGS - 1:0]     slice_ready;
+    wire [RINGS - 1:0]     slice_picked;
     wire [RINGS - 1:0]     slice_match;
     wire [RINGS - 1:0]     slice_valid;
     wire [RINGS * 2 - 1:0] slice_controller;
@@ -287,8 +288,8 @@ module dma_translator #(
         .enq_key(enq_key),
         .enq_entry(enq_entry),
         .enq_dir(enq_dir),
+        .slice_picked(slice_picked),
         .s3_valid(s3_valid),
-        .s3_ring(s3_ring),
         .s3_entry(s3_entry),
         .refresh_entry(refresh_entry),
         .refresh_dir(refresh_dir),
@@ -313,8 +314,6 @@ module dma_translator #(
                 .enq_key(enq_key),
                 .enq_entry(enq_entry),
                 .enq_dir(enq_dir),
-                .refresh_valid(s3_valid),
-                .refresh_ring(s3_ring),
                 .refresh_entry(refresh_entry),
                 .refresh_dir(refresh_dir),
                 .restore_valid(restore_valid),
@@ -338,6 +337,7 @@ module dma_translator #(
                 .release_credit(release_credit),
                 .done_mask(done_mask),
                 .ready(slice_ready[r]),
+                .picked(slice_picked[r]),
                 .match(slice_match[r]),
                 .valid(slice_valid[r]),
                 .controller(slice_controller[r * 2 +: 2]),

@@ -28,8 +28,8 @@ module intake #(
     output [7:0]               enq_entry,
     output                     enq_dir,
 
+    input  [RINGS - 1:0]       slice_picked,
     input                      s3_valid,
-    input  [RING_BITS - 1:0]   s3_ring,
     input  [7:0]               s3_entry,
     output [7:0]               refresh_entry,
     output                     refresh_dir,
@@ -278,7 +278,19 @@ module intake #(
         end
     endgenerate
 
-    wire [7:0] refresh_row = slice_head[s3_ring * 8 +: 8];
+    // successor read for the ring picked on the last edge, selected by the
+    // slices' registered pick flags so that no ring number is decoded here
+    wire [7:0] refresh_row;
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : refresh_select
+            wire [RINGS - 1:0] head_bit;
+            for (ring = 0; ring < RINGS; ring = ring + 1) begin : gather
+                assign head_bit[ring] = slice_head[ring * 8 + bit_index];
+            end
+            assign refresh_row[bit_index] = |(head_bit & slice_picked);
+        end
+    endgenerate
     wire [8:0] refresh_word = link_table[refresh_row * 9 +: 9];
     assign refresh_entry = refresh_word[8:1];
     assign refresh_dir = refresh_word[0];

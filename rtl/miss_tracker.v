@@ -100,6 +100,7 @@ module miss_tracker #(
     reg [RING_BITS - 1:0] queue_read;
     reg [RING_BITS - 1:0] queue_write;
     reg [RING_BITS:0]     queue_count;
+    reg [RING_BITS - 1:0] queue_head;
 
     reg             strobe_q;
     reg [RING_BITS - 1:0] strobe_ring;
@@ -172,9 +173,16 @@ module miss_tracker #(
     assign replay_write = write_permitted[s6_wait];
     assign replay_page = physical_page[s6_wait * 52 +: 52];
 
-    // rings waiting for a free entry, in order
-    wire [RING_BITS - 1:0] queue_head = queue[queue_read * RING_BITS +: RING_BITS];
-    wire queue_release = ~queue_empty & free_any & slice_head_credit[queue_head];
+    // rings waiting for a free entry, in order; the head ring is held in its
+    // own register so that the release does not wait for the queue read
+    wire [RING_BITS - 1:0] read_after = (queue_read == LAST_RING) ? {RING_BITS{1'b0}} : queue_read + 1'b1;
+    wire [RING_BITS - 1:0] queue_second = queue[read_after * RING_BITS +: RING_BITS];
+    wire                   queue_single = (queue_count == {{RING_BITS{1'b0}}, 1'b1});
+    wire                   queue_release = ~queue_empty & free_any & slice_head_credit[queue_head];
+    wire                   head_from_queue = queue_release & ~queue_single;
+    wire                   head_from_miss = queue_release | queue_empty;
+    wire [RING_BITS:0]     count_up = queue_count + 1'b1;
+    wire [RING_BITS:0]     count_down = queue_count - 1'b1;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -186,9 +194,21 @@ module miss_tracker #(
                 queue_write <= (queue_write == LAST_RING) ? {RING_BITS{1'b0}} : queue_write + 1'b1;
             end
             if (queue_release) begin
-                queue_read <= (queue_read == LAST_RING) ? {RING_BITS{1'b0}} : queue_read + 1'b1;
+                queue_read <= read_after;
             end
-            queue_count <= queue_count + {{RING_BITS{1'b0}}, enqueue} - {{RING_BITS{1'b0}}, queue_release};
+            if (enqueue & ~queue_release) begin
+                queue_count <= count_up;
+            end else if (queue_release & ~enqueue) begin
+                queue_count <= count_down;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (head_from_queue) begin
+            queue_head <= queue_second;
+        end else if (head_from_miss) begin
+            queue_head <= s6_ring;
         end
     end
 

@@ -16,8 +16,6 @@ module ring_slice #(
     input  [7:0]            enq_entry,
     input                   enq_dir,
 
-    input                   refresh_valid,
-    input  [RING_BITS - 1:0] refresh_ring,
     input  [7:0]            refresh_entry,
     input                   refresh_dir,
 
@@ -47,6 +45,7 @@ module ring_slice #(
     input  [15:0]           done_mask,
 
     output                  ready,
+    output                  picked,
     output                  match,
     output                  valid,
     output [1:0]            controller,
@@ -63,6 +62,7 @@ module ring_slice #(
 );
 
     reg        ready_q;
+    reg        picked_q;
     reg        valid_q;
     reg [7:0]  head_q;
     reg        head_dir_q;
@@ -81,7 +81,7 @@ module ring_slice #(
     wire restore_here = restore_valid & (restore_ring == INDEX);
     wire final_here = final_valid & (final_ring == INDEX);
     wire release_here = release_valid & (release_ring == INDEX);
-    wire refresh_here = refresh_valid & (refresh_ring == INDEX) & pending_multiple;
+    wire refresh_here = picked_q & pending_multiple;
 
     // key and tail change together on every enqueue
     wire       enq_clock;
@@ -106,13 +106,12 @@ module ring_slice #(
     wire emptied = final_here & final_last & ~enq_here;
     assign released = emptied & ~(arb_valid & match);
 
-    // the pick selects between two precomputed states
+    // the pick selects between two precomputed states, and the decoded pick
+    // is the last select of every register below
     wire [7:0] pick_entry = refresh_here ? refresh_entry : next;
     wire       pick_dir = refresh_here ? refresh_dir : next_dir;
     wire       pick_last = (pick_entry == tail_q);
     wire       pending_one = pending_any & ~pending_multiple;
-    wire       empty_after_pick = pick_here ? ~pending_multiple : ~pending_any;
-    wire       one_after_pick = pick_here ? (pending_multiple & pick_last) : pending_one;
     wire       any_kept = pending_any | enq_here;
     wire       multiple_kept = pending_multiple | (pending_any & enq_here);
     wire       any_picked = pending_multiple | enq_here;
@@ -124,9 +123,35 @@ module ring_slice #(
     wire ready_if_picked = ~restore_here & ~blocked_kept & any_picked & credit_ok[dir_if_picked];
     wire ready_if_kept = ~restore_here & ~blocked_kept & any_kept & credit_ok[dir_if_kept];
 
+    // restore takes precedence over pick and enqueue
+    wire       any_if_picked = restore_here | any_picked;
+    wire       any_if_kept = restore_here | any_kept;
+    wire       multiple_restored = ~final_last | enq_here;
+    wire       multiple_if_picked = restore_here ? multiple_restored : multiple_picked;
+    wire       multiple_if_kept = restore_here ? multiple_restored : multiple_kept;
+    wire       replay_if_kept = ~restore_here & (release_here | replay_q);
+    wire       replay_if_picked = ~restore_here & release_here;
+
+    wire       enq_head_if_picked = enq_here & ~pending_multiple;
+    wire       enq_head_if_kept = enq_here & ~pending_any;
+    wire [7:0] head_if_picked = restore_here ? restore_entry : (enq_head_if_picked ? enq_entry : pick_entry);
+    wire [7:0] head_if_kept = restore_here ? restore_entry : (enq_head_if_kept ? enq_entry : head_q);
+    wire       head_dir_if_picked = restore_here ? restore_dir : (enq_head_if_picked ? enq_dir : pick_dir);
+    wire       head_dir_if_kept = restore_here ? restore_dir : (enq_head_if_kept ? enq_dir : head_dir_q);
+
+    wire       next_enq_if_picked = enq_here & pending_multiple & pick_last;
+    wire       next_enq_if_kept = enq_here & pending_one;
+    wire [7:0] next_refreshed = refresh_here ? refresh_entry : next;
+    wire       next_dir_refreshed = refresh_here ? refresh_dir : next_dir;
+    wire [7:0] next_if_picked = restore_here ? restore_successor_entry : (next_enq_if_picked ? enq_entry : next_refreshed);
+    wire [7:0] next_if_kept = restore_here ? restore_successor_entry : (next_enq_if_kept ? enq_entry : next_refreshed);
+    wire       next_dir_if_picked = restore_here ? restore_successor_dir : (next_enq_if_picked ? enq_dir : next_dir_refreshed);
+    wire       next_dir_if_kept = restore_here ? restore_successor_dir : (next_enq_if_kept ? enq_dir : next_dir_refreshed);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             ready_q <= 1'b0;
+            picked_q <= 1'b0;
             valid_q <= 1'b0;
             pending_any <= 1'b0;
             pending_multiple <= 1'b0;
@@ -135,44 +160,21 @@ module ring_slice #(
             replay_q <= 1'b0;
         end else begin
             ready_q <= pick_here ? ready_if_picked : ready_if_kept;
+            picked_q <= pick_here & ~restore_here;
             valid_q <= (valid_q & ~released) | (enq_here & enq_alloc);
             occupied_q <= (occupied_q & ~emptied) | enq_here;
-            if (restore_here) begin
-                pending_any <= 1'b1;
-                pending_multiple <= ~final_last | enq_here;
-                blocked <= 1'b1;
-                replay_q <= 1'b0;
-            end else begin
-                pending_any <= pick_here ? any_picked : any_kept;
-                pending_multiple <= pick_here ? multiple_picked : multiple_kept;
-                blocked <= blocked_kept;
-                replay_q <= release_here | (replay_q & ~pick_here);
-            end
+            pending_any <= pick_here ? any_if_picked : any_if_kept;
+            pending_multiple <= pick_here ? multiple_if_picked : multiple_if_kept;
+            blocked <= restore_here | blocked_kept;
+            replay_q <= pick_here ? replay_if_picked : replay_if_kept;
         end
     end
 
     always @(posedge clk) begin
-        if (restore_here) begin
-            head_q <= restore_entry;
-            head_dir_q <= restore_dir;
-        end else if (enq_here & empty_after_pick) begin
-            head_q <= enq_entry;
-            head_dir_q <= enq_dir;
-        end else if (pick_here) begin
-            head_q <= pick_entry;
-            head_dir_q <= pick_dir;
-        end
-
-        if (restore_here) begin
-            next <= restore_successor_entry;
-            next_dir <= restore_successor_dir;
-        end else if (enq_here & one_after_pick) begin
-            next <= enq_entry;
-            next_dir <= enq_dir;
-        end else if (refresh_here) begin
-            next <= refresh_entry;
-            next_dir <= refresh_dir;
-        end
+        head_q <= pick_here ? head_if_picked : head_if_kept;
+        head_dir_q <= pick_here ? head_dir_if_picked : head_dir_if_kept;
+        next <= pick_here ? next_if_picked : next_if_kept;
+        next_dir <= pick_here ? next_dir_if_picked : next_dir_if_kept;
 
         if (restore_here) begin
             queued <= restore_queued;
@@ -183,6 +185,7 @@ module ring_slice #(
     end
 
     assign ready = ready_q;
+    assign picked = picked_q;
     assign valid = valid_q;
     assign controller = key[14:13];
     assign head = head_q;
