@@ -1,5 +1,5 @@
 module dma_translator #(
-    parameter RINGS = 64
+    parameter RINGS = 48
 ) (
     input          clk,
     input          rst_n,
