@@ -29,7 +29,7 @@ SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(RINGS) $(FLOW_VARIANT) $(DONT_USE)
 SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.v)) flow/config.mk constraints/func.sdc constraints/flow.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/post_detail_place.tcl \
 	$(wildcard flow/spares.tcl flow/scan_stitch.tcl)
 CTS_INPUTS = $(STAMPS)/place
 ROUTE_INPUTS = $(STAMPS)/cts
@@ -78,3 +78,37 @@ clean:
 place_report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	klayout -b -rd cells_file=$(REPORTS)/place_cells.tsv -rd image_file=$(REPORTS)/place_layout.png -r flow/layout_image.py
+
+# global placement alone, for continuous integration
+.PHONY: global_place
+global_place: floorplan
+	$(call stage,global_place,$(PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# checks
+SIGNOFF = signoff run signoff/dma_translator.toml -j $(NUM_CORES)
+PLACED_ODB = $(RESULTS)/3_place.odb
+GLOBAL_ODB = $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: model function early floorplan_check ci ci_early ci_floorplan_check signoff
+model:
+	$(MAKE) -C model
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+early: place
+	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
+
+floorplan_check: place
+	ODB=$(PLACED_ODB) UTILIZATION_BAND="45 65" CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci_early: global_place
+	$(SIGNOFF) --early $(GLOBAL_ODB) --out build/signoff/ci_early
+
+ci_floorplan_check: global_place
+	ODB=$(GLOBAL_ODB) UTILIZATION_BAND="45 65" CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci: function ci_floorplan_check ci_early
+
+signoff: final
+	$(SIGNOFF) --out build/signoff/dma_translator

@@ -9,9 +9,10 @@ eased.
 
 The status says what exists and what has been run. A model run is one of the
 Murphi runs described in the specification (``make -C model`` and ``make -C
-model planted``). Testbench runs are named by their ``+test`` argument, and a
-test written is a case present in that run, which has not been run for this
-table. Flow runs are named by their record in ``runs/``.
+model planted``). Testbench runs are named by their ``+test`` argument. A test passed is a
+case in that run, which passed on commit fdc67e6 (all twelve runs, through
+``signoff run --only lock,design,bench``). Flow runs are named by their
+record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ table. Flow runs are named by their record in ``runs/``.
        no slice is released while a matched request is in E1 or E2, and the
        free counts include the E2 allocation.
      - ``+test=blocked``
-     - test written, run pending
+     - test passed
    * - R2
      - high
      - A controller reads X on a busy ring and Y, with the same transaction
@@ -43,7 +44,7 @@ table. Flow runs are named by their record in ``runs/``.
      - Order is kept within a ring only. A controller must not have one ID
        outstanding on two rings, as the interface document states.
      - assertion in the testbench's controller models, every run
-     - assertion written, run pending
+     - assertion held in every run
    * - R3
      - high
      - A ring write of a slot context collides with the E1 read of that
@@ -54,7 +55,7 @@ table. Flow runs are named by their record in ``runs/``.
        slot-context write holds its port out of arbitration for a cycle, and
        fill and sweep steps use free E5 slots, two for each swept set.
      - ``+test=ring``, ``+test=invalidate``
-     - tests written, run pending
+     - tests passed
    * - R4
      - medium
      - After a global invalidation 40 rings miss, 16 get entries and 24
@@ -62,14 +63,14 @@ table. Flow runs are named by their record in ``runs/``.
      - Rings wait for an entry in an ordered queue. A freed entry is
        reserved for the head ring and releases it alone.
      - ``+test=miss``, pipeline model
-     - model run passed, test written, run pending
+     - model run passed, test passed
    * - R5
      - low
      - The intake entry as first listed needs 139 bits of a 128-bit word.
      - Controller, slot and endpoint stay in the ring key, which leaves 121
        bits. The interface document gives the format.
      - interface document, RTL lint
-     - specified, lint pending
+     - specified, lint clean (Verilator)
    * - R6
      - medium
      - At the 9-cycle latency limit one direction needs nine credits, so
@@ -77,7 +78,7 @@ table. Flow runs are named by their record in ``runs/``.
      - Queues of 10 entries for each direction. The specification derives
        9 at the limit.
      - ``+test=backpressure``
-     - test written, run pending
+     - test passed
    * - R7
      - high
      - A page invalidation writes set S at edge W while request X, which
@@ -87,7 +88,7 @@ table. Flow runs are named by their record in ``runs/``.
      - The sweep's last write is the boundary. The drain marker enters
        egress behind every request that read before that write.
      - ``+test=invalidate``, pipeline model
-     - model run passed and planted fault found, test written, run pending
+     - model run passed and planted fault found, test passed
    * - R8
      - high
      - A core reset arrives with translation requests outstanding. New
@@ -97,7 +98,7 @@ table. Flow runs are named by their record in ``runs/``.
      - The IOMMU interface logic takes ``rst_n`` with the engine, so
        nothing outstanding survives on either side.
      - ``+test=reset_core``, message model
-     - model run passed and planted fault found, test written, run pending
+     - model run passed and planted fault found, test passed
    * - R9
      - high
      - The IOMMU holds its request port with request T presented. The
@@ -108,7 +109,7 @@ table. Flow runs are named by their record in ``runs/``.
        One invalidation runs at a time, and the completion port is held off
        only while it runs.
      - ``+test=invalidate``, message model
-     - model run passed and planted fault found, test written, run pending
+     - model run passed and planted fault found, test passed
    * - R10
      - high
      - B0's priority pick as a load of the round-robin pointer lets rings 6
@@ -130,14 +131,14 @@ table. Flow runs are named by their record in ``runs/``.
        pick loop, and a trial B0 netlist timed on the A0 database before A0
        is released.
      - ``runs/`` B0 trial timing record, A0 timing of the pick loop
-     - run pending
+     - A0 pick loop timed at placement (``runs/place_c6fe.rst``): pointer 309 ps, payload 43 ps, short of 150 ps; B0 trial not run
    * - R12
      - medium
      - Spare flops on a gated clock leaf miss events while the gate is
        closed.
      - Spare flops sit on ungated leaves.
      - CI floorplan and scan check, ``runs/`` clock tree record
-     - run pending
+     - spare flops on the ungated clk net (``runs/place_c6fe.rst``); clock tree not built
    * - R13
      - high
      - The strip north of the notch's inner corner (125 x 73 um at the
@@ -145,7 +146,7 @@ table. Flow runs are named by their record in ``runs/``.
        102.6 um of macros.
      - The cache groups were rearranged, and S6 replaced the first fix.
      - ``runs/`` floorplan record, CI floorplan check
-     - run pending
+     - passed: floorplan runs ``runs/place_r48.rst`` and ``runs/place_c6fe.rst``, CI floorplan check
    * - R14
      - low
      - Hold buffers for about 1,400 macro inputs, the clock tree, and the
@@ -154,7 +155,7 @@ table. Flow runs are named by their record in ``runs/``.
      - The unit table counts buffering, and the first synthesis sets RINGS,
        expected below 64.
      - ``runs/`` first synthesis record
-     - run pending
+     - run: ``runs/synth_first.rst``, RINGS = 48 and still 40% over 48,000 cells
    * - R15
      - low
      - With the clock pin on the south edge the farthest sinks are 277 um
@@ -163,7 +164,7 @@ table. Flow runs are named by their record in ``runs/``.
      - Clock pin a third of the way along the south edge, trunk on M6 and
        M7, insertion target 400 ps.
      - ``runs/`` clock tree record
-     - run pending
+     - clock tree not built, run pending
    * - S1
      - high
      - Two rings hit in every cycle, so no fill or sweep step ever finds a
@@ -172,7 +173,7 @@ table. Flow runs are named by their record in ``runs/``.
      - While a fill or sweep step waits, the pick is withheld in every
        fourth cycle. A step waits at most five cycles.
      - ``+test=invalidate``, pipeline model
-     - model run passed and planted fault found, test written, run pending
+     - model run passed and planted fault found, test passed
    * - S2
      - high
      - The slot-context SRAM powers up with any contents. An unprogrammed
@@ -182,7 +183,7 @@ table. Flow runs are named by their record in ``runs/``.
      - The clearing sweep after a core reset also clears the four
        slot-context tables, and register accesses wait until it ends.
      - ``+test=failed``
-     - test written, run pending
+     - test passed
    * - S3
      - high
      - The fabric accepts a write to guest A's page and takes its data
@@ -192,7 +193,7 @@ table. Flow runs are named by their record in ``runs/``.
        IOMMU interface logic waits for the transfers outstanding in the
        fabric before it reports the invalidation complete.
      - interface document, ``+test=invalidate``
-     - specified, test written, run pending
+     - specified, test passed
    * - S4
      - high
      - All entries are busy and rings A and B queue for page P. A takes the
@@ -202,7 +203,7 @@ table. Flow runs are named by their record in ``runs/``.
      - A reservation that the replay does not need is treated as freed at
        once and offered to the next queued ring.
      - ``+test=miss``, pipeline model
-     - model run passed and planted fault found, test written, run pending
+     - model run passed and planted fault found, test passed
    * - S5
      - medium
      - One completion releases rings 5 and 9, but the status register holds
@@ -223,4 +224,4 @@ table. Flow runs are named by their record in ``runs/``.
        um, so the 90 um strip stacks two 42 um macros, and a level of two
        ways is 71.4 um wide.
      - ``runs/`` floorplan record, CI floorplan check
-     - run pending
+     - passed: macros in R0 and MY only, CI floorplan check fails on R90 (``runs/place_c6fe.rst``)

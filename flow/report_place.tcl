@@ -17,6 +17,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 check_setup -verbose > $report_dir/place_check_setup.txt
 report_checks -unconstrained -path_delay max -group_path_count 5 > $report_dir/place_unconstrained.txt
 
+# supply connectivity
+set file [open $report_dir/place_power_grid.txt w]
+foreach net {VDD VSS} {
+  set failed [catch { check_power_grid -net $net } message]
+  puts $file "$net [expr { $failed ? "failed: $message" : "connected" }]"
+}
+close $file
+
 # area over the L core: cells, taps and macros against the core less the notch
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -44,6 +44,15 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - 20,167
+   * - synth_c6fe (`synth_first.rst`_)
+     - 6fe98af
+     - synthesis, 66,864 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,085
    * - place_r48 (`place_r48.rst`_)
      - between b84137a and 66facb5
      - detailed placement
@@ -53,6 +62,16 @@ A dash means the stage did not produce the figure.
      - 0.193
      - -
      - 22,185
+   * - place_c6fe (`place_c6fe.rst`_)
+     - 6fe98af
+     - detailed placement with setup repair
+     - -3.3
+     - -0.008
+     - -15.9
+     - 0.194
+     - -
+     - 22,160
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
+.. _place_c6fe.rst: place_c6fe.rst

@@ -50,7 +50,7 @@ The worst path leaves the pick register at E3, fans out through five buffers
 table, and fans out again into every slice's head and next registers: about
 14 gate levels and two broadcast trees in one cycle. The miss is more than
 the 5% of the period (62 ps) that placement may leave, so the path is being
-fixed in the RTL (see run place_r48_fix when it lands).
+fixed in the RTL (run place_c6fe).
 
 The electrical report also shows ``scan_en`` driving about 15,000 scan
 enable pins with no buffer, since the port is held by case analysis in the

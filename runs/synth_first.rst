@@ -46,8 +46,16 @@ had moved register groups behind clock gates.
      - 668
      - 20,167.0
      - 17.0%
+   * - synth_c6fe
+     - 48
+     - 66,864
+     - 13,768
+     - 668
+     - 20,085.4
+     - 17.1%
 
-Cell counts include the 24 macros. A ring costs about 430 mapped cells, so
+Run synth_c6fe is commit 6fe98af, after the RTL timing fix. Cell counts
+include the 24 macros. A ring costs about 430 mapped cells, so
 RINGS = 48 comes nearest to 48,000 within the legal range of 48 to 96, and it
 is the setting of the flow (``RINGS ?= 48``).
 
