@@ -33,12 +33,19 @@ modes = ["shift"]
 input_ns = [0.0, 0.440]
 output_ns = [0.0, 0.440]
 
-# scan ports: 4 ns against their chain's clock
+# scan ports: 4 ns against their chain's clock in shift mode; in the
+# functional mode they carry nothing and keep the controllers' budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
 
 [[mode]]
 name = "func"
