@@ -62,6 +62,9 @@ Spares and scan, from the hooks' log::
    spares: pick cluster 40 gates, 10 flops; farthest core point 26.4 um from a cluster at (33.0, 36.9)
    scan_stitch: chains (chain:length) 0:2001 1:2000 2:2000 3:2000 4:2000 5:2000 6:2000 7:85, 307 flops capture from another clock and end no chain
 
+The electrical report (``place_electrical.txt``) lists no slew, capacitance
+or fanout violation, ``scan_en`` included.
+
 Open after this run. The pick payload path has 43 ps, not the 150 ps that
 the revision-B0 mux needs (review item R11); the pointer path has 309 ps.
 Fast-corner hold waits for the clock tree and its repair. Utilization stays

@@ -52,8 +52,10 @@ table, and fans out again into every slice's head and next registers: about
 the 5% of the period (62 ps) that placement may leave, so the path is being
 fixed in the RTL (run place_c6fe).
 
-The electrical report also shows ``scan_en`` driving about 15,000 scan
+The electrical report of this run also shows ``scan_en`` driving about 15,000 scan
 enable pins with no buffer, since the port is held by case analysis in the
-functional mode and repair leaves it alone. A buffer tree for it is open.
+functional mode and repair leaves it alone. The flow's SDC now leaves
+``scan_en`` free, so repair buffers it; run place_c6fe reports no slew or
+capacitance violation.
 Utilization is 56.9% against the 52% target, so the outline grows at RTL
 freeze.
