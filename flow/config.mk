@@ -43,6 +43,12 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# macro keep-outs and cache channel width, read by the scripts and the
+# floorplan check
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_CHANNEL_WIDTH = 10.044
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

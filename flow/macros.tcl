@@ -73,7 +73,7 @@ proc place { name x y orient } {
 # about five hold buffers for each input pin
 set port_strip 14.0
 set macro_gap 1.0
-set channel_width 10.044
+set channel_width $::env(MACRO_CHANNEL_WIDTH)
 set hub_strip 12.0
 set east_strip 12.0
 set intake_gap 12.0

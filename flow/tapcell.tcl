@@ -5,6 +5,6 @@ tapcell \
   -distance 25 \
   -tapcell_master $tap_master \
   -endcap_master $tap_master \
-  -halo_width_x 1 \
-  -halo_width_y 1 \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
   -row_min_width 1

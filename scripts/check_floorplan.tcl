@@ -86,8 +86,11 @@ if { $notch == {} } {
 }
 lassign $notch notch_x notch_y
 
-# a rectangular die needs every layer blocked over the notch
+# a rectangular die needs every layer blocked over the notch; the rails of
+# the row along the notch's south edge run half inside it, so M1 and M2 may
+# start up to half a row higher
 if { [$polygon isRect] } {
+  set rail_allowance [expr { [um [[[lindex [$block getRows] 0] getSite] getHeight]] / 2 }]
   set missing {}
   foreach layer [[[ord::get_db] getTech] getLayers] {
     if { [$layer getType] != "ROUTING" || ![regexp {^M[0-9]$} [$layer getName]] } {
@@ -96,7 +99,11 @@ if { [$polygon isRect] } {
     set covered 0
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
-      if { [$box getTechLayer] == $layer && [um [$box xMin]] <= $notch_x && [um [$box yMin]] <= $notch_y
+      set bottom $notch_y
+      if { [$layer getName] in {M1 M2} } {
+        set bottom [expr { $notch_y + $rail_allowance + 0.001 }]
+      }
+      if { [$box getTechLayer] == $layer && [um [$box xMin]] <= $notch_x && [um [$box yMin]] <= $bottom
         && [um [$box xMax]] >= $die_x1 && [um [$box yMax]] >= $die_y1 } {
         set covered 1
       }
