@@ -588,8 +588,8 @@ clock at its upper end, and the macros block M1 to M4.
    * - south, ways 4 to 7
      - under the notch, below a 12 um hub strip, with a 12 um strip to the
        east edge for egress
-     - R180
-     - MX
+     - MY
+     - R0
 
 Each group has two levels of 42 um, with two ways a level. A way's tag and
 data macros face each other across a vertical channel of 10 um, which holds
@@ -598,9 +598,10 @@ macro input. A level reads tag, channel, data, tag, channel, data from west to
 east and is 71.4 um wide. Both levels stack to 84 um in the 90 um strip north
 of the inner corner, and the north group leaves 36 um of that strip to the
 west. Under the notch the south group, 71.4 um wide with the east strip beside
-it, reaches 12 um west of the inner corner. The south group is flipped (R180
-and MX) so that its read data, like the north group's, face the hub, which
-keeps the cache return 42 um shorter than with R0 and MY. Only eight hit bits
+it, reaches 12 um west of the inner corner. The south group uses the north
+group's orientations, so its read data sit in the lower half of each macro,
+away from the hub. Flipping it (R180 and MX) would bring them to the hub and
+shorten the cache return by about 42 um; this has not been run. Only eight hit bits
 and the selected data travel from the channels to the hub. Orientations and
 channel widths are written in the floorplan script, and the CI floorplan check
 holds the layout to them.

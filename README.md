@@ -68,7 +68,7 @@ design off.
 | `make ci` | what continuous integration runs (`.ci/run`) |
 | `make signoff` | the whole flow and `signoff run signoff/dma_translator.toml` |
 
-The test command is `make ci`.
+The test command, which `.ci/run` calls, is `make -j 2 ci NUM_CORES=7`.
 
 Documents: `doc/specification.rst` (the design as a reference manual),
 `doc/interface.rst` (ports, formats, registers and collision outcomes) and
