@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed by reviewers who had no part in it and who were given
-only the requirements and the plan. Each fault below was shown with a failing
-case and accepted, and the plan was changed as given. Items R1 to R15 came
+The plan was reviewed against the requirements before design work began.
+Each fault below comes with a failing case, was accepted, and changed the
+plan as given. Items R1 to R15 came
 from the first review and S1 to S6 from a second one. No requirement was
 eased.
 
