@@ -71,7 +71,7 @@ final: route
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-finish)
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps
 
 # placed timing, area and picture
 .PHONY: place_report

@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = dma_translator
 
 # synthesis
 RTL_DIR ?= $(PROJECT_DIR)/rtl
-RINGS ?= 64
+RINGS ?= 48
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 export VERILOG_TOP_PARAMS = RINGS $(RINGS)
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc

@@ -39,13 +39,14 @@ foreach row [$block getRows] {
 
 # the notch is kept clear of cells and of wires on every layer
 odb::dbBlockage_create $block $notch_x $notch_y $die_x1 $die_y1
-# the rails along the notch's south edge are half inside it, so the M1 and M2
-# obstructions start one rail width higher to keep them whole
+# the rails along the notch's south edge are half inside it, and pdngen cuts
+# a rail short of an obstruction by its spacing, so the M1 and M2
+# obstructions start half a row higher to keep those rails whole
 foreach layer [$tech getLayers] {
   if { [regexp {^M[1-9]$} [$layer getName]] } {
     set bottom $notch_y
     if { [$layer getName] in {M1 M2} } {
-      set bottom [expr { $notch_y + [$layer getWidth] }]
+      set bottom [expr { $notch_y + $row_height / 2 }]
     }
     odb::dbObstruction_create $block $layer $notch_x $bottom $die_x1 $die_y1
   }
