@@ -71,6 +71,15 @@ A dash means the stage did not produce the figure.
      - 0.194
      - -
      - 22,160
+   * - place_base (`place_c6fe.rst`_)
+     - 6fe98af, scripts of dc5eb7d
+     - detailed placement with setup repair
+     - -5.3
+     - -0.017
+     - -16
+     - -
+     - -
+     - 22,183
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst

@@ -65,6 +65,15 @@ Spares and scan, from the hooks' log::
 The electrical report (``place_electrical.txt``) lists no slew, capacitance
 or fanout violation, ``scan_en`` included.
 
+The same RTL placed with the scripts of commit dc5eb7d (the flow's SDC leaves
+``scan_en`` free without an input delay, and the M1 and M2 notch
+obstructions start half a row higher) gave setup WNS -5.3 ps and TNS
+-16.7 ps at SS, hold -16 ps at FF with ideal clocks, 79,919 cells, and
+``signoff run --early`` on it passed lock, placement, exceptions, constrained
+and sdc. Before setup repair that run stood at -152.8 ps over 622 endpoints,
+led by ``tracker_unit.fill_entry`` into ``lookup_unit.s6_page`` (-159 ps,
+with the lookup registers placed at the south edge, far from the hub).
+
 Open after this run. The pick payload path has 43 ps, not the 150 ps that
 the revision-B0 mux needs (review item R11); the pointer path has 309 ps.
 Fast-corner hold waits for the clock tree and its repair. Utilization stays
