@@ -12,8 +12,8 @@ IOMMU, and only the ring that missed waits. The block is flat, on ASAP7, at
 
 ## Targets and results
 
-Testbench, coverage and mutant figures come from commit 4950e6a. Synthesis and placement figures
-come from runs `synth_c6fe` and `place_c6fe` on commit 6fe98af, whose RTL
+Testbench, coverage and mutant figures come from commit 4950e6a. Synthesis
+and placement figures come from runs `synth_c6fe` and `place_c6fe` on commit 6fe98af, whose RTL
 differs from fdc67e6 only in the default of RINGS, which the flow sets to 48
 anyway (`runs/`).
 
@@ -22,7 +22,7 @@ anyway (`runs/`).
 | hit throughput (`FIGURE hit_throughput`) | 1.0 request per cycle | 1.0 | testbench `+test=workload` |
 | hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 7 | testbench `+test=workload` |
 | cell count | about 48,000 | 66,864 after synthesis at RINGS = 48 | `synth_c6fe` |
-| placed setup WNS at SS | no worse than -62 ps (5% of 1.25 ns) | -3.3 ps | `place_c6fe` |
+| placed setup WNS at SS | no worse than -62 ps (5% of 1.25 ns) | -3.3 ps; -5.3 ps with the scripts of dc5eb7d | `place_c6fe`, `place_base` |
 | pick loop slack kept for B0 | 150 ps | 43 ps (payload), 309 ps (pointer) | `place_c6fe` |
 | utilization of the L core | 52% | 56.9% | `place_c6fe` |
 | SLVT share of cells | at most 28% | 17.1% after synthesis, 9.9% placed | `synth_c6fe`, `place_c6fe` |
@@ -48,6 +48,8 @@ Open:
 - Utilization is above 52%, so the outline grows at RTL freeze.
 - Four mutant survivors have no test, and the release pacing of review item
   S5 is not checked by the testbench (`signoff/pending`).
+- The locked limits set `cells = 96000`, twice the requirements' figure of
+  about 48,000; the project counts against 48,000 (`signoff/pending`).
 - Clock tree, routing, GDS and the full sign-off have not been run. The design
   is not signed off.
 
