@@ -24,16 +24,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 # a stage runs again when the content of its inputs changes: its stamp holds
-# a hash of the input files, the settings and the previous stage's stamp
+# a hash of the input files, the settings and the previous stage's stamp;
+# the flow's steps run one after another, even under make -j
 SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(RINGS) $(FLOW_VARIANT) $(DONT_USE)
 SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.v)) flow/config.mk constraints/func.sdc constraints/flow.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/post_detail_place.tcl \
 	$(wildcard flow/spares.tcl flow/scan_stitch.tcl)
-CTS_INPUTS = $(STAMPS)/place
+CTS_INPUTS = $(STAMPS)/place flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl constraints/func.sdc constraints/flow.sdc
 ROUTE_INPUTS = $(STAMPS)/cts
-FINAL_INPUTS = $(STAMPS)/route
+FINAL_INPUTS = $(STAMPS)/route flow/pre_final_report.tcl
 
 define stage
 	@mkdir -p $(STAMPS) $(BUILD)/logs
@@ -43,7 +44,7 @@ define stage
 	else \
 		rm -f $(STAMPS)/$(1); \
 		start=$$(date +%s); \
-		$(ORFS) $(4) || exit 1; \
+		for step in $(4); do $(ORFS) $$step || exit 1; done; \
 		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/logs/stage_times_$(FLOW_VARIANT).txt; \
 		echo $$hash > $(STAMPS)/$(1); \
 	fi
@@ -68,7 +69,7 @@ route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
 
 final: route
-	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,do-finish)
+	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-finish do-gds)
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps
@@ -94,7 +95,7 @@ model:
 	$(MAKE) -C model
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
@@ -110,5 +111,10 @@ ci_floorplan_check: global_place
 
 ci: function ci_floorplan_check ci_early
 
+# the full sign-off and the project's own checks; both run, and either
+# failing fails the target
 signoff: final
-	$(SIGNOFF) --out build/signoff/dma_translator
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/dma_translator || status=1; \
+	scripts/own_checks.sh $(RESULTS) || status=1; \
+	exit $$status

@@ -57,5 +57,6 @@ export PLACE_DENSITY ?= 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_detail_place.tcl
 
-# clock tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# clock tree, routing and the final report: a file of their own, so that a
+# change there reruns the flow from the clock tree only
+include $(PROJECT_DIR)/flow/backend.mk
