@@ -213,7 +213,7 @@ record in ``runs/``.
      - Waiting rings are released one at a time through STATUS, each only
        with credit for the pick of its cycle and the next.
      - ``+test=miss``, ``+test=backpressure``, pipeline model
-     - model run passed, test not written
+     - model run passed, test passed (``+test=backpressure`` checks the release order and the two-pick credit through STATUS)
    * - S6
      - high
      - The west arm beside the notch is 126 um wide, and four pairs turned

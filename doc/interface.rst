@@ -409,7 +409,7 @@ Register addresses are word addresses on the ring. Registers are in the
    * - 0x0010
      - HIT_COUNT
      - RO, write clears
-     - requests that hit in the cache (replays included)
+     - lookups that hit in the cache, a replay included when its own lookup hits (a replay served from its tracker entry counts as neither hit nor miss)
    * - 0x0011
      - MISS_COUNT
      - RO, write clears

@@ -207,7 +207,8 @@ The missed request is always the ring's oldest unissued request, because every
 older one has already entered egress. The lookup pipeline never stalls.
 Requests of a ring enter the egress queues in ring order. An intake entry
 returns to the free list when its request is accepted on AR or AW, and a slice
-is released when its occupancy is zero.
+is released when its occupancy is zero, that is when its last request enters
+an egress queue, which may be before that request is accepted on AR or AW.
 
 Egress queues
 ~~~~~~~~~~~~~
