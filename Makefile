@@ -90,7 +90,7 @@ SIGNOFF = signoff run signoff/dma_translator.toml -j $(NUM_CORES)
 PLACED_ODB = $(RESULTS)/3_place.odb
 GLOBAL_ODB = $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: model function early floorplan_check ci ci_early ci_floorplan_check signoff
+.PHONY: model function early floorplan_check ci ci_early ci_floorplan_check signoff own_checks layout_checks_fails
 model:
 	$(MAKE) -C model
 
@@ -116,5 +116,12 @@ ci: function ci_floorplan_check ci_early
 signoff: final
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/dma_translator || status=1; \
-	scripts/own_checks.sh $(RESULTS) || status=1; \
+	THREADS=$(NUM_CORES) scripts/own_checks.sh $(RESULTS) || status=1; \
 	exit $$status
+
+# the project's own checks alone, and the proof that each layout check fails
+own_checks:
+	THREADS=$(NUM_CORES) scripts/own_checks.sh $(RESULTS)
+
+layout_checks_fails:
+	tests/layout_checks_fails.sh $(RESULTS)/6_final.odb $(RESULTS)
