@@ -32,9 +32,10 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/post_fl
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/post_detail_place.tcl \
 	$(wildcard flow/spares.tcl flow/scan_stitch.tcl)
-CTS_INPUTS = $(STAMPS)/place flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl constraints/func.sdc constraints/flow.sdc
-ROUTE_INPUTS = $(STAMPS)/cts
-FINAL_INPUTS = $(STAMPS)/route flow/pre_final_report.tcl
+CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl constraints/func.sdc constraints/flow.sdc
+ROUTE_INPUTS = $(STAMPS)/cts flow/route.mk
+ECO_INPUTS = $(STAMPS)/route flow/eco.tcl
+FINAL_INPUTS = $(STAMPS)/eco flow/pre_final_report.tcl
 
 define stage
 	@mkdir -p $(STAMPS) $(BUILD)/logs
@@ -44,13 +45,13 @@ define stage
 	else \
 		rm -f $(STAMPS)/$(1); \
 		start=$$(date +%s); \
-		for step in $(4); do $(ORFS) $$step || exit 1; done; \
+		for step in $(4); do $(ORFS) $(5) $$step || exit 1; done; \
 		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/logs/stage_times_$(FLOW_VARIANT).txt; \
 		echo $$hash > $(STAMPS)/$(1); \
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final clean
+.PHONY: synth floorplan place cts route eco final clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -68,7 +69,13 @@ cts: place
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
 
-final: route
+# last repair on the routed database; its result stands in for 5_route.odb
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,run,RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	@cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	@cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-finish do-gds)
 
 clean:
@@ -90,7 +97,7 @@ SIGNOFF = signoff run signoff/dma_translator.toml -j $(NUM_CORES)
 PLACED_ODB = $(RESULTS)/3_place.odb
 GLOBAL_ODB = $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: model function early floorplan_check ci ci_early ci_floorplan_check signoff own_checks layout_checks_fails
+.PHONY: model function early floorplan_check ci ci_early ci_floorplan_check signoff own_checks layout_checks_fails b0_trial
 model:
 	$(MAKE) -C model
 
@@ -125,3 +132,7 @@ own_checks:
 
 layout_checks_fails:
 	tests/layout_checks_fails.sh $(RESULTS)/6_final.odb $(RESULTS)
+
+# the trial B0 netlist from spares, timed on the final A0 database
+b0_trial: final
+	ODB=$(RESULTS)/6_final.odb RESULTS=$(RESULTS) NUM_CORES=$(NUM_CORES) eco/b0_trial.sh

@@ -1,0 +1,12 @@
+# routing and final report settings (included by config.mk; the Makefile
+# reruns the flow from routing when this file changes)
+
+# signals and clocks on M2 to M7 (config.mk), supplies on M8 and M9; clock
+# nets get no narrower layer range, because the gated subtrees' root nets
+# count as trunk for the router and overflowed M6 and M7 around clustered
+# clock gates
+export MIN_CLK_ROUTING_LAYER = M2
+
+# the final report: M8 and M9 get the extraction rules' resistance, without
+# which the drop analysis stops (PSM-0021)
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pre_final_report.tcl
