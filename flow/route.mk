@@ -10,3 +10,6 @@ export MIN_CLK_ROUTING_LAYER = M2
 # the final report: M8 and M9 get the extraction rules' resistance, without
 # which the drop analysis stops (PSM-0021)
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pre_final_report.tcl
+
+# clock nets at default width and spacing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
