@@ -121,7 +121,7 @@ record in ``runs/``.
        checks the released ring's credit.
      - ``+test=blocked`` on the B0 revision, gate and flop count in the
        ECO run record
-     - B0 not built, run pending
+     - trial B0 netlist built from spares by ``eco/b0_trial.tcl`` (28 gates, 1 flop, ``runs/b0_trial.rst``); B0 RTL and ``+test=blocked`` on it not run
    * - R11
      - medium
      - A B0 mux built from spare AOI22 and inverter cells with 30 to 60 um
@@ -131,14 +131,14 @@ record in ``runs/``.
        pick loop, and a trial B0 netlist timed on the A0 database before A0
        is released.
      - ``runs/`` B0 trial timing record, A0 timing of the pick loop
-     - A0 pick loop timed at placement (``runs/place_c6fe.rst``): pointer 309 ps, payload 43 ps, short of 150 ps; B0 trial not run
+     - failed: the trial B0 netlist on the placed A0 (``runs/b0_trial.rst``) leaves the pick loop at -49.4 ps, from 23.8 ps in A0; closing it needs an RTL change
    * - R12
      - medium
      - Spare flops on a gated clock leaf miss events while the gate is
        closed.
      - Spare flops sit on ungated leaves.
      - CI floorplan and scan check, ``runs/`` clock tree record
-     - spare flops on the ungated clk net (``runs/place_c6fe.rst``); clock tree not built
+     - passed on the clock tree (``runs/cts_base.rst``): all 322 spare flops on ungated leaves, by ``scripts/layout_checks.tcl``
    * - R13
      - high
      - The strip north of the notch's inner corner (125 x 73 um at the
@@ -155,7 +155,7 @@ record in ``runs/``.
      - The unit table counts buffering, and the first synthesis sets RINGS,
        expected below 64.
      - ``runs/`` first synthesis record
-     - run: ``runs/synth_first.rst``, RINGS = 48 and still 40% over 48,000 cells
+     - run: ``runs/synth_first.rst``, RINGS = 48 and still 40% over 48,000 cells; 89,451 cells after the clock tree with 13,235 hold buffers (``runs/cts_base.rst``)
    * - R15
      - low
      - With the clock pin on the south edge the farthest sinks are 277 um
@@ -164,7 +164,7 @@ record in ``runs/``.
      - Clock pin a third of the way along the south edge, trunk on M6 and
        M7, insertion target 400 ps.
      - ``runs/`` clock tree record
-     - clock tree not built, run pending
+     - failed: 561 ps of insertion and 160 ps of skew after the tree (``runs/cts_base.rst``); the trunk is routed on M2 to M7, since the M6 and M7 range was dropped while global routing overflowed, which the tree's double-spacing rule turned out to cause, and it was not tried again
    * - S1
      - high
      - Two rings hit in every cycle, so no fill or sweep step ever finds a

@@ -525,6 +525,14 @@ built so that both fit:
 - STATUS bits 31:12 are read through tie wires, and the STATUS write strobe
   exists, so the sticky unsupported-request bit is one flop and a few gates.
 
+The priority pick takes the released ring from the tracker's release strobe
+registers, which load STATUS one cycle later, in the cycle the strobe is set.
+The ring is ready on that edge, so a pick taken from STATUS a cycle later
+could follow a round-robin pick of the same ring and issue one request twice.
+Synthesis removes constant register bits, so the A0 netlist holds no tie for
+STATUS bits 31:12, and the sticky bit is merged into the existing read of
+bit 12 (``runs/b0_trial.rst``).
+
 B0 is proved equivalent to its changed RTL, and a GDS XOR against A0 must be
 empty outside metal and via layers.
 

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record here. Figures are at the SS
-corner for setup and FF for hold, with ideal clocks before the clock tree.
+corner for setup and FF for hold, with ideal clocks before the clock tree
+and placement or global-route parasitics before extraction.
 A dash means the stage did not produce the figure.
 
 .. list-table::
@@ -81,6 +82,26 @@ A dash means the stage did not produce the figure.
      - -
      - 22,183
 
+   * - base_cts (`cts_base.rst`_)
+     - 6fe98af, scripts of 9e16cdf
+     - clock tree with setup and hold repair, 89,451 cells
+     - -1.7
+     - -0.002
+     - -26.7
+     - -
+     - -
+     - -
+   * - b0_trial (`b0_trial.rst`_)
+     - 6fe98af, placed database of place_base
+     - trial B0 netlist timed at placement
+     - -49.4
+     - -1.186
+     - -
+     - -
+     - -
+     - -
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
 .. _place_c6fe.rst: place_c6fe.rst
+.. _cts_base.rst: cts_base.rst
+.. _b0_trial.rst: b0_trial.rst

@@ -1,0 +1,92 @@
+# last timing repair on the routed database, run as the flow stage after
+# routing: it reads 5_3_fillcell.odb and writes 5_4_eco.odb, which also
+# becomes 5_route.odb for the final stage
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# parasitics: the sign-off's own SPEF files when a run left them, else the
+# flow's extraction; both corners read the same rules on ASAP7
+set spef_dir [expr { [info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "" }]
+if { $spef_dir != "" && [file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef] } {
+  read_spef -corner slow $spef_dir/slow.spef
+  read_spef -corner fast $spef_dir/fast.spef
+  puts "eco: parasitics from $spef_dir"
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  puts "eco: parasitics extracted by the flow"
+}
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# nothing to mend: the routed database goes on unchanged
+if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
+  puts "eco: no setup or hold miss, database unchanged"
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+  exit
+}
+
+# pins of a net with their cells and places, to find the nets that repair
+# touched
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+set before {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} } {
+    dict set before [$net getName] [eco_net_pins $net]
+  }
+}
+
+# repair with the routes kept as guides
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement
+
+# a touched net loses its wires and is routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {SIGNAL CLOCK} } {
+    continue
+  }
+  set name [$net getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [eco_net_pins $net] } {
+    continue
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
