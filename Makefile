@@ -82,7 +82,12 @@ clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps
 
 # placed timing, area and picture
-.PHONY: place_report
+.PHONY: place_report grt_report
+grt_report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=5_report REPORT_STAGE=5_1_grt
+	klayout -b -rd cells_file=$(REPORTS)/grt_cells.tsv -rd image_file=$(REPORTS)/grt_layout.png -r flow/layout_image.py
+
+
 place_report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	klayout -b -rd cells_file=$(REPORTS)/place_cells.tsv -rd image_file=$(REPORTS)/place_layout.png -r flow/layout_image.py

@@ -1,10 +1,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+# a later stage's database is read the same way (REPORT_STAGE=5_1_grt)
+set stage [expr { [info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place" }]
+set report_prefix [lindex [split $stage _] end]
+load_design $stage.odb $stage.sdc
+if { $stage == "5_1_grt" } {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set report_dir $::env(REPORTS_DIR)
 
 # slack at the slow corner
-set file [open $report_dir/place_timing.txt w]
+set file [open $report_dir/${report_prefix}_timing.txt w]
 puts $file "wns [sta::worst_slack_cmd max] tns [sta::total_negative_slack_cmd max] (slow and fast corners, ps)"
 foreach corner {slow fast} {
   puts $file "$corner setup wns [worst_slack -max -corner $corner] tns [total_negative_slack -max -corner $corner]"
@@ -12,13 +20,13 @@ foreach corner {slow fast} {
 }
 close $file
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \
-  -fields {fanout cap slew input_pin} -digits 1 > $report_dir/place_worst_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
-check_setup -verbose > $report_dir/place_check_setup.txt
-report_checks -unconstrained -path_delay max -group_path_count 5 > $report_dir/place_unconstrained.txt
+  -fields {fanout cap slew input_pin} -digits 1 > $report_dir/${report_prefix}_worst_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${report_prefix}_electrical.txt
+check_setup -verbose > $report_dir/${report_prefix}_check_setup.txt
+report_checks -unconstrained -path_delay max -group_path_count 5 > $report_dir/${report_prefix}_unconstrained.txt
 
 # supply connectivity
-set file [open $report_dir/place_power_grid.txt w]
+set file [open $report_dir/${report_prefix}_power_grid.txt w]
 foreach net {VDD VSS} {
   set failed [catch { check_power_grid -net $net } message]
   puts $file "$net [expr { $failed ? "failed: $message" : "connected" }]"
@@ -55,7 +63,7 @@ foreach inst [$block getInsts] {
   regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor
   dict incr counts $flavor
 }
-set file [open $report_dir/place_area.txt w]
+set file [open $report_dir/${report_prefix}_area.txt w]
 set scale [expr { double($dbu) * $dbu }]
 puts $file "l_core_um2 [format %.1f [expr { $core_area / $scale }]]"
 puts $file "cell_and_tap_um2 [format %.1f [expr { $cell_area / $scale }]]"
@@ -69,7 +77,7 @@ puts $file "cells $total"
 close $file
 
 # instance boxes by unit for the layout picture
-set file [open $report_dir/place_cells.tsv w]
+set file [open $report_dir/${report_prefix}_cells.tsv w]
 set die [$block getDieArea]
 puts $file "die\t0\t0\t[expr { [$die xMax] / double($dbu) }]\t[expr { [$die yMax] / double($dbu) }]"
 foreach blockage [$block getBlockages] {

@@ -100,8 +100,18 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - base_grt (`route_base.rst`_)
+     - 6fe98af, scripts of 11e7c7a
+     - global route with repair, 98,734 cells; detailed route unfinished
+     - -6.1
+     - -0.021
+     - 7.2
+     - 0
+     - -
+     - -
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
 .. _place_c6fe.rst: place_c6fe.rst
 .. _cts_base.rst: cts_base.rst
 .. _b0_trial.rst: b0_trial.rst
+.. _route_base.rst: route_base.rst
