@@ -1,10 +1,10 @@
 # routing and final report settings (included by config.mk; the Makefile
 # reruns the flow from routing when this file changes)
 
-# signals and clocks on M2 to M7 (config.mk), supplies on M8 and M9; clock
-# nets get no narrower layer range, because the gated subtrees' root nets
-# count as trunk for the router and overflowed M6 and M7 around clustered
-# clock gates
+# signals and clocks on M2 to M7 (config.mk), supplies on M8 and M9; the
+# trunk's M6 and M7 range was dropped while global routing overflowed, which
+# the double-spacing rule below turned out to cause, and is not tried again
+# yet
 export MIN_CLK_ROUTING_LAYER = M2
 
 # the final report: M8 and M9 get the extraction rules' resistance, without

@@ -8,7 +8,7 @@ of 2,048 pages before the request leaves on AXI4 AR or AW. A miss goes to the
 IOMMU, and only the ring that missed waits. The block is flat, on ASAP7, at
 800 MHz at the SS corner, with 24 SRAM macros on an L-shaped outline.
 
-<img src="runs/place_c6fe.png" width="260" alt="placed dma_translator, RINGS = 48">
+<img src="runs/grt_base.png" width="260" alt="dma_translator after global routing, RINGS = 48">
 
 ## Targets and results
 
@@ -25,6 +25,7 @@ with the flow scripts of 11e7c7a.
 | cell count | about 48,000 | 66,864 after synthesis, 89,451 after the clock tree (13,235 hold buffers) | `synth_c6fe`, `base` |
 | placed setup WNS at SS | no worse than -62 ps (5% of 1.25 ns) | -3.3 ps; -5.3 ps with the scripts of dc5eb7d | `place_c6fe`, `place_base` |
 | setup and hold after the clock tree | 0 ps | -1.7 ps at SS, -26.7 ps at FF (scan inputs) | `base` |
+| setup and hold after global routing | 0 ps | -6.1 ps at SS, 7.2 ps at FF | `base` |
 | clock insertion and skew at SS | under 400 ps and 40 ps | 561 ps and 160 ps (placement parasitics) | `base` |
 | pick loop slack kept for B0 | 150 ps | 23.8 ps; -49.4 ps with the trial B0 mux | `b0_trial` |
 | utilization of the L core | 52% | 56.9% placed, 61.4% after the clock tree | `place_c6fe`, `base` |
@@ -46,7 +47,8 @@ leaves, and global routing has no overflow.
 
 Open:
 - The design is not signed off. The full `signoff run` has not reached a
-  verdict; the first full pass reached detailed routing.
+  verdict; the first full pass reached detailed routing, and global routing
+  leaves -6.1 ps at SS in the pick loop (`runs/route_base.rst`).
 - RTL freeze is not declared. The trial B0 netlist leaves the pick loop at
   -49.4 ps (review item R11), and closing it needs an RTL change.
 - The cell count is 40% over the planned 48,000 at the lowest legal RINGS
@@ -75,6 +77,7 @@ design off. The block is flat, so its flat timing is the sign-off's own.
 | `make floorplan_check` | the floorplan and scan check on the placed database |
 | `make model` | the Murphi protocol models |
 | `make ci` | what continuous integration runs (`.ci/run`) |
+| `make place_report`, `make grt_report` | timing, area and the layout picture of the placed or globally routed database |
 | `make eco` | the last timing repair on the routed database (`flow/eco.tcl`) |
 | `make signoff` | the whole flow, `signoff run signoff/dma_translator.toml` and the project's own checks (`scripts/own_checks.sh`) |
 | `make own_checks`, `make layout_checks_fails` | the own checks alone, and each layout check seen to fail |
