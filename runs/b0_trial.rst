@@ -56,6 +56,11 @@ synthesis, so holding the pointer takes 4 gates. The A0 netlist has no tie
 for STATUS bit 12, since synthesis removed the constant bits, so the new bit
 is merged into the existing register read.
 
+On the globally routed database of the first full pass the script stops
+with ``b0: pick valid not found (withhold and the tree's any-found net)``,
+because repair has buffered the nets that it traces, so the trial has run on
+the placed database only.
+
 Not run: the trial on the clock-tree, routed or final databases, hold
 timing, global-route or extracted parasitics, a proof against changed RTL,
 the GDS XOR, and a testbench run of B0.
