@@ -100,7 +100,26 @@ The launching register's clock arrives at 501 ps.
 Detailed routing
 ----------------
 
-The first round of detailed routing took 32.7 minutes on 8 threads and 30 GB
-and ended with 37,032 violations; the later rounds were running when this
-record was written. The ECO stage (``flow/eco.tcl``), the final report, the
-GDS and the sign-off have not run on this pass.
+Detailed routing on 8 threads used up to 32.7 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Minutes
+     - Violations after it
+   * - 0
+     - 32.7
+     - 37,032
+   * - 1
+     - 39.7
+     - 10,102
+   * - 2
+     - 32.7
+     - 9,101
+
+The third round had started when this record was written. The second round
+removed only a tenth of the violations, so the router had not converged
+within two hours. The violation report was not read, and the cause is not
+known. The ECO stage (``flow/eco.tcl``), the final report, the GDS and the
+sign-off have not run on this pass.

@@ -47,8 +47,9 @@ leaves, and global routing has no overflow.
 
 Open:
 - The design is not signed off. The full `signoff run` has not reached a
-  verdict; the first full pass reached detailed routing, and global routing
-  leaves -6.1 ps at SS in the pick loop (`runs/route_base.rst`).
+  verdict. The first full pass reached detailed routing, which still had
+  9,101 violations after its third round, and global routing leaves -6.1 ps
+  at SS in the pick loop (`runs/route_base.rst`).
 - RTL freeze is not declared. The trial B0 netlist leaves the pick loop at
   -49.4 ps (review item R11), and closing it needs an RTL change.
 - The cell count is 40% over the planned 48,000 at the lowest legal RINGS
