@@ -33,7 +33,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/post_fl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/post_detail_place.tcl \
 	$(wildcard flow/spares.tcl flow/scan_stitch.tcl)
 CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl constraints/func.sdc constraints/flow.sdc
-ROUTE_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl
+ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl
 FINAL_INPUTS = $(STAMPS)/eco flow/pre_final_report.tcl
 
@@ -51,7 +52,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route eco final clean
+.PHONY: synth floorplan place cts grt route eco final clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -66,8 +67,11 @@ place: floorplan
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,do-cts)
 
-route: cts
-	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-route)
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb,do-5_1_grt)
+
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # last repair on the routed database; its result stands in for 5_route.odb
 eco: route

@@ -2,3 +2,4 @@
 # change there reruns the flow from that stage only
 include $(PROJECT_DIR)/flow/cts.mk
 include $(PROJECT_DIR)/flow/route.mk
+include $(PROJECT_DIR)/flow/droute.mk
