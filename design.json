@@ -43,7 +43,7 @@
       "+test=miss",
       "+test=blocked",
       "+test=invalidate",
-      "+test=failed",
+      "+test=failed +verilator+rand+reset+2",
       "+test=ring",
       "+test=backpressure",
       "+test=reset_core",

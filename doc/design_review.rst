@@ -172,8 +172,11 @@ record in ``runs/``.
        every ring that missed hangs, and revoked translations stay in use.
      - While a fill or sweep step waits, the pick is withheld in every
        fourth cycle. A step waits at most five cycles.
-     - ``+test=invalidate``, pipeline model
-     - model run passed and planted fault found, test passed
+     - ``+test=invalidate`` (steady hits), pipeline model
+     - model run passed and planted fault found; the steady-hit case (two
+       rings hitting in every cycle with AR taking a read in every cycle, a
+       fill, a page invalidation and a miss behind it, then a guest sweep)
+       passed and failed with the withholding removed
    * - S2
      - high
      - The slot-context SRAM powers up with any contents. An unprogrammed
@@ -182,8 +185,10 @@ record in ``runs/``.
        check it.
      - The clearing sweep after a core reset also clears the four
        slot-context tables, and register accesses wait until it ends.
-     - ``+test=failed``
-     - test passed
+     - ``+test=failed``, run with memories filled at random at start
+     - test passed: unprogrammed slots after power-up and a slot word left
+       from before a core reset are issued untranslated; it failed with the
+       slot tables left out of the sweep
    * - S3
      - high
      - The fabric accepts a write to guest A's page and takes its data
@@ -192,8 +197,10 @@ record in ``runs/``.
      - The strobe means only that old addresses have left the engine. The
        IOMMU interface logic waits for the transfers outstanding in the
        fabric before it reports the invalidation complete.
-     - interface document, ``+test=invalidate``
-     - specified, test passed
+     - interface document (invalidation acknowledgement), ``+test=ring``
+     - specified; the engine side passed, and ``+test=ring`` failed with the
+       acknowledgement no longer waiting for the egress queues; the wait in
+       the fabric lies outside the block
    * - S4
      - high
      - All entries are busy and rings A and B queue for page P. A takes the
@@ -213,7 +220,10 @@ record in ``runs/``.
      - Waiting rings are released one at a time through STATUS, each only
        with credit for the pick of its cycle and the next.
      - ``+test=miss``, ``+test=backpressure``, pipeline model
-     - model run passed, test passed (``+test=backpressure`` checks the release order and the two-pick credit through STATUS)
+     - model run passed; ``+test=backpressure`` checks the release order of
+       rings freed by one completion (lowest first, with a ring numbered
+       between them picked last) and the two-pick credit through STATUS,
+       passed, and failed on each of three planted faults
    * - S6
      - high
      - The west arm beside the notch is 126 um wide, and four pairs turned
@@ -224,4 +234,8 @@ record in ``runs/``.
        um, so the 90 um strip stacks two 42 um macros, and a level of two
        ways is 71.4 um wide.
      - ``runs/`` floorplan record, CI floorplan check
-     - passed: macros in R0 and MY only, CI floorplan check fails on R90 (``runs/place_c6fe.rst``)
+     - passed: macros in R0 and MY only (``runs/place_c6fe.rst``); the CI
+       floorplan check fails on a macro turned by 90 degrees and on two
+       overlapping macros (``tests/check_floorplan_fails.sh``); the macro
+       script reads the widths from the LEFs and stops if a group does not
+       fit

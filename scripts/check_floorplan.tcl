@@ -184,6 +184,22 @@ foreach inst $macros {
 check_result macro_orientation [expr { [llength $turned] == 0 }] \
   [expr { [llength $turned] ? "turned: $turned" : "[llength $macros] macros in R0, R180, MX or MY" }]
 
+set overlapping {}
+foreach first $macros {
+  foreach second $macros {
+    if { [string compare [$first getName] [$second getName]] >= 0 } {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
+      lappend overlapping "[$first getName] [$second getName]"
+    }
+  }
+}
+check_result macro_overlap [expr { [llength $overlapping] == 0 }] \
+  [expr { [llength $overlapping] ? "overlapping: [lrange $overlapping 0 3]" : "no two macros overlap" }]
+
 set zones {}
 foreach inst $macros {
   set box [$inst getBBox]

@@ -14,13 +14,21 @@ run_check() {
 status=0
 run_check "$odb" "$work/original.log"
 
-for case in macro_turned pin_moved chain_cut chain_end_crossing; do
+for case in macro_turned macro_overlap pin_moved chain_cut chain_end_crossing; do
   case $case in
     macro_turned)
       item=macro_orientation
       edit='foreach inst [$block getInsts] { if { [$inst isBlock] } { break } }
             $inst setPlacementStatus PLACED
             $inst setOrient R90' ;;
+    macro_overlap)
+      item=macro_overlap
+      edit='set macros {}
+            foreach inst [$block getInsts] { if { [$inst isBlock] } { lappend macros $inst } }
+            set inst [lindex $macros 1]
+            set box [[lindex $macros 0] getBBox]
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr { [$box xMin] + 540 }] [$box yMin]' ;;
     pin_moved)
       item=pin_sides
       edit='set die [$block getDieArea]
