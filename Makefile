@@ -34,7 +34,7 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/post_detail_p
 	$(wildcard flow/spares.tcl flow/scan_stitch.tcl)
 CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl constraints/func.sdc constraints/flow.sdc
 GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl
-ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk
+ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk flow/pre_detail_route.tcl
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl
 FINAL_INPUTS = $(STAMPS)/eco flow/pre_final_report.tcl
 
