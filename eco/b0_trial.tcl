@@ -15,8 +15,46 @@ if { ![file exists $sdc] } {
 }
 read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-puts "b0: database $::env(ODB), constraints $sdc, placement parasitics"
+
+# parasitics: a SPEF when one is given, else the global routes of a database
+# that has them and no detailed routing, else placement
+set detail_routed 0
+foreach net [$block getNets] {
+  if { [$net getWire] != "NULL" } {
+    set detail_routed 1
+    break
+  }
+}
+if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
+  set parasitics spef
+} elseif { [info exists ::env(PARASITICS)] && $::env(PARASITICS) ne "" } {
+  set parasitics $::env(PARASITICS)
+} elseif { [grt::have_routes] && !$detail_routed } {
+  set parasitics global_routing
+} else {
+  set parasitics placement
+}
+switch $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_routing {
+    if { ![grt::have_routes] } {
+      error "b0: global routing parasitics asked for, but $::env(ODB) holds no global routes"
+    }
+    estimate_parasitics -global_routing
+  }
+  spef {
+    # the changed nets get placement estimates later, which need the
+    # estimator set up before the SPEF is read
+    estimate_parasitics -placement
+    read_spef $::env(SPEF)
+  }
+  default {
+    error "b0: parasitics $parasitics is none of placement, global_routing or a SPEF"
+  }
+}
+puts "b0: database $::env(ODB), constraints $sdc, parasitics [expr { $parasitics eq "spef" ? "from $::env(SPEF)" : "from $parasitics" }]"
 
 # netlist walking
 set registers {}
@@ -53,6 +91,31 @@ proc buffer_or_inverter { inst } {
 
 proc output_net { inst name } {
   return [[$inst findITerm $name] getNet]
+}
+
+# the net that a chain of buffers and inverters starts from, with its
+# inversion; repair puts such chains on any net
+proc origin { net } {
+  set inverted 0
+  while { [set inst [driver $net]] != "NULL" && [buffer_or_inverter $inst] } {
+    set inverted [expr { $inverted ^ [string match INV* [[$inst getMaster] getName]] }]
+    set net [output_net $inst A]
+  }
+  return [list $net $inverted]
+}
+
+# the same signal nearest its driver, back through buffers and inverter pairs
+proc driver_side { net } {
+  set found $net
+  set inverted 0
+  while { [set inst [driver $net]] != "NULL" && [buffer_or_inverter $inst] } {
+    set inverted [expr { $inverted ^ [string match INV* [[$inst getMaster] getName]] }]
+    set net [output_net $inst A]
+    if { !$inverted } {
+      set found $net
+    }
+  }
+  return $found
 }
 
 # nets reached from a net through buffers and inverters, with their inversion
@@ -152,8 +215,16 @@ proc take { kinds x y } {
 }
 
 # wiring by odb; a pin that takes logic leaves its tie
+set touched {}
+set hooked {}
 proc hook { inst pin net } {
+  global touched hooked
   set iterm [$inst findITerm $pin]
+  if { [$iterm getNet] != "NULL" } {
+    dict set touched [$iterm getNet] 1
+  }
+  dict set touched $net 1
+  lappend hooked $iterm
   $iterm disconnect
   $iterm connect $net
 }
@@ -182,10 +253,13 @@ proc inverter { x y name input } {
 
 # the driver of a net moves onto a new net, which the net's loads then leave
 proc cut { net name } {
+  global touched
   set moved [new_net $name]
   set iterm [[driver $net] getFirstOutput]
   $iterm disconnect
   $iterm connect $moved
+  dict set touched $net 1
+  dict set touched $moved 1
   return $moved
 }
 
@@ -288,13 +362,7 @@ while { ![catch { register scheduler_unit.s3_ring_q\[$ring_bits\] }] } {
 }
 set roots {}
 for { set bit 0 } { $bit < $ring_bits } { incr bit } {
-  set net [[[register scheduler_unit.s3_ring_q\[$bit\]] findITerm D] getNet]
-  set inverted 0
-  while { [buffer_or_inverter [driver $net]] } {
-    set inst [driver $net]
-    set inverted [expr { $inverted ^ [string match INV* [[$inst getMaster] getName]] }]
-    set net [[$inst findITerm A] getNet]
-  }
+  lassign [origin [[[register scheduler_unit.s3_ring_q\[$bit\]] findITerm D] getNet]] net inverted
   lappend roots $bit $net $inverted
 }
 
@@ -356,9 +424,8 @@ foreach {bit net inverted} $roots {
 set cuts {}
 set any_found_exits {}
 dict for {inst unused} $tree {
-  set net [$inst getFirstOutput]
-  set net [$net getNet]
-  if { $net in $root_nets } {
+  set net [[$inst getFirstOutput] getNet]
+  if { $net in $root_nets || [sequential [driver [lindex [origin $net] 0]]] } {
     continue
   }
   set leaving 0
@@ -381,59 +448,136 @@ dict for {inst unused} $tree {
   set parent ""
   foreach {bit root inverted} $roots {
     set root_driver [driver $root]
-    if { [regexp {^NOR2} [[$root_driver getMaster] getName]] && $net in [list [output_net $root_driver A] [output_net $root_driver B]] } {
-      set parent $bit
+    if { ![regexp {^NOR2} [[$root_driver getMaster] getName]] } {
+      continue
+    }
+    foreach pin {A B} {
+      if { $net in [lmap copy [copies [driver_side [output_net $root_driver $pin]]] {lindex $copy 0}] } {
+        set parent $bit
+      }
     }
   }
   if { $parent eq "" } {
     error "b0: pick tree net [$net getName] leaves the tree outside its roots"
   }
 }
+
+# a NOR2 root is cut at its inputs when they also have loads of their own;
+# buffered inputs are cut at their driver side, so that every branch follows
 foreach {bit root inverted} $roots {
   set root_driver [driver $root]
   set pair 0
   if { [regexp {^NOR2} [[$root_driver getMaster] getName]] } {
-    set a [output_net $root_driver A]
-    foreach iterm [concat [$a getITerms] [[output_net $root_driver B] getITerms]] {
-      if { [$iterm isInputSignal] && ![dict exists $tree [$iterm getInst]] && [$iterm getInst] != $root_driver } {
-        set pair 1
+    set a [driver_side [output_net $root_driver A]]
+    set b [driver_side [output_net $root_driver B]]
+    foreach copy [concat [copies $a] [copies $b]] {
+      foreach iterm [[lindex $copy 0] getITerms] {
+        set inst [$iterm getInst]
+        if { [$iterm isInputSignal] && ![dict exists $tree $inst] && $inst != $root_driver && ![buffer_or_inverter $inst] } {
+          set pair 1
+        }
       }
     }
   }
   if { $pair } {
-    dict set cuts $bit [list pair $a [output_net $root_driver B] $inverted]
+    dict set cuts $bit [list pair $a $b $inverted]
   } else {
     dict set cuts $bit [list root $root $inverted]
   }
 }
 
-# pick valid: the withhold flop and the tree's any-found net
-set withhold_low [register_output_low scheduler_unit.withhold]
-set any_found NULL
+# loads of a signal past its buffers and inverters, with their output nets
+proc gates_after { net } {
+  set found {}
+  foreach copy [copies $net] {
+    foreach iterm [[lindex $copy 0] getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && ![buffer_or_inverter $inst] && ![sequential $inst] && [$inst getFirstOutput] != "NULL" } {
+        lappend found [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# any found: the gate after the tree's exits that is high exactly when a
+# ring's ready flop is set, checked with no ring, each ring alone and random
+# sets of rings ready
+set ready_low {}
+foreach name [lsort -dictionary [dict keys $registers]] {
+  if { [regexp {^slices\[[0-9]+\]\.slice\.ready_q$} $name] } {
+    lappend ready_low [register_output_low $name]
+  }
+}
+set ready_cases [list {}]
+foreach ready $ready_low {
+  lappend ready_cases [list $ready]
+}
+expr { srand(11) }
+for { set index 0 } { $index < 16 } { incr index } {
+  set ready_case {}
+  foreach ready $ready_low {
+    if { rand() < 0.1 } {
+      lappend ready_case $ready
+    }
+  }
+  lappend ready_cases $ready_case
+}
+
+proc any_found_function { net } {
+  global values ready_low ready_cases
+  foreach ready_case $ready_cases {
+    set values {}
+    foreach ready $ready_low {
+      dict set values $ready [expr { $ready ni $ready_case }]
+    }
+    if { [catch { value $net } result] || $result != ([llength $ready_case] > 0) } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set any_found {}
 foreach exit $any_found_exits {
-  foreach iterm [$exit getITerms] {
-    if { [$iterm isInputSignal] && ![dict exists $tree [$iterm getInst]] } {
-      set any_found [[[$iterm getInst] getFirstOutput] getNet]
+  foreach net [gates_after $exit] {
+    if { ![dict exists $tree [driver $net]] && $net ni $any_found && [any_found_function $net] } {
+      lappend any_found $net
     }
   }
 }
-set pick_valid NULL
-set pick_valid_low NULL
-foreach iterm [$withhold_low getITerms] {
-  set inst [$iterm getInst]
-  if { ![$iterm isInputSignal] || ![regexp {^N?AND2} [[$inst getMaster] getName]] } {
+
+# pick valid: the gates of the withhold flop and any found, told apart by
+# their function
+set withhold_low [register_output_low scheduler_unit.withhold]
+set pick_valid {}
+set pick_valid_low {}
+foreach net [gates_after $withhold_low] {
+  set inputs {}
+  foreach iterm [[driver $net] getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      lappend inputs [lindex [origin [$iterm getNet]] 0]
+    }
+  }
+  if { [llength $any_found] != 1 || [lsort $inputs] ne [lsort [list $withhold_low $any_found]] } {
     continue
   }
-  if { [lsort [list [output_net $inst A] [output_net $inst B]]] eq [lsort [list $withhold_low $any_found]] } {
-    switch -regexp [[$inst getMaster] getName] {
-      {^AND2} { set pick_valid [output_net $inst Y] }
-      {^NAND2} { set pick_valid_low [output_net $inst Y] }
-    }
+  set table {}
+  each_assignment [list $withhold_low $any_found] {
+    lappend table [expr { [value $net] == ([bit $withhold_low] && [bit $any_found]) }]
+  }
+  switch -- [lsort -unique $table] {
+    1 { lappend pick_valid $net }
+    0 { lappend pick_valid_low $net }
   }
 }
-if { $any_found == "NULL" || $pick_valid == "NULL" || $pick_valid_low == "NULL" } {
-  error "b0: pick valid not found (withhold and the tree's any-found net)"
+if { [llength $any_found] != 1 || [llength $pick_valid] != 1 || [llength $pick_valid_low] != 1 } {
+  error "b0: pick valid not found once (withhold and the tree's any-found net): [llength $any_found] any found,\
+    [llength $pick_valid] pick valid and [llength $pick_valid_low] of its complement"
 }
+set any_found [lindex $any_found 0]
+set pick_valid [lindex $pick_valid 0]
+set pick_valid_low [lindex $pick_valid_low 0]
 
 # released ring, its direction, the release strobe and the egress credit
 set strobe_low [register_output_low tracker_unit.strobe_q]
@@ -483,6 +627,20 @@ foreach net $stops {
     dict set stop_copies [lindex $copy 0] [list $net [lindex $copy 1]]
   }
 }
+# the ring input of an AND2 of a pick bit and pick valid, in either pin order
+proc pick_term { inst } {
+  global stop_copies pick_valid
+  foreach {valid ring} {B A A B} {
+    set valid_net [output_net $inst $valid]
+    set ring_net [output_net $inst $ring]
+    if { [dict exists $stop_copies $valid_net] && [dict get $stop_copies $valid_net] eq [list $pick_valid 0]
+         && [dict exists $stop_copies $ring_net] } {
+      return $ring_net
+    }
+  }
+  return NULL
+}
+
 set enable_pins {}
 foreach pointer $pointers {
   set pending [list [[$pointer findITerm D] getNet]]
@@ -508,10 +666,8 @@ foreach pointer $pointers {
         } elseif { $origin == $any_found && !$inverted } {
           lappend enable_pins $iterm high
         }
-      } elseif { $source != "NULL" && [regexp {^AND2} [[$source getMaster] getName]]
-                 && [dict exists $stop_copies [output_net $source B]] && [lindex [dict get $stop_copies [output_net $source B]] 0] == $pick_valid
-                 && [dict exists $stop_copies [output_net $source A]] } {
-        lappend enable_pins $iterm [list term [output_net $source A]]
+      } elseif { $source != "NULL" && [regexp {^AND2} [[$source getMaster] getName]] && [set ring [pick_term $source]] != "NULL" } {
+        lappend enable_pins $iterm [list term $ring]
       } elseif { $source != "NULL" && ![sequential $source] } {
         lappend pending $input
       }
@@ -547,8 +703,8 @@ set release_status [register registers.status_release]
 set write_status NULL
 set status_selected NULL
 set reset NULL
-set release_d [[$release_status findITerm D] getNet]
-foreach iterm [[driver $release_d] getITerms] {
+set release_gate [driver [driver_side [[$release_status findITerm D] getNet]]]
+foreach iterm [$release_gate getITerms] {
   if { ![$iterm isInputSignal] } {
     continue
   }
@@ -557,16 +713,18 @@ foreach iterm [[driver $release_d] getITerms] {
     set reset [$iterm getNet]
   }
 }
-foreach net [list [output_net [driver $release_d] A2]] {
-  foreach iterm [[driver $net] getITerms] {
-    set input [$iterm getNet]
-    if { [$iterm isInputSignal] && [regexp {^AND2} [[[driver $input] getMaster] getName]] } {
-      set write_status $input
-      foreach pin {A B} {
-        set sources [register_sources [output_net [driver $input] $pin]]
-        if { [lsearch -not -regexp $sources {^node\.address\[}] < 0 } {
-          set status_selected [output_net [driver $input] $pin]
-        }
+foreach iterm [[driver [driver_side [output_net $release_gate A2]]] getITerms] {
+  if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+    continue
+  }
+  set input [driver_side [$iterm getNet]]
+  set source [driver $input]
+  if { $source != "NULL" && [regexp {^AND2} [[$source getMaster] getName]] } {
+    set write_status $input
+    foreach pin {A B} {
+      set sources [register_sources [output_net $source $pin]]
+      if { [lsearch -not -regexp $sources {^node\.address\[}] < 0 } {
+        set status_selected [driver_side [output_net $source $pin]]
       }
     }
   }
@@ -685,6 +843,11 @@ proc timing { label } {
 }
 timing before
 
+# global routing follows the changed nets from here on
+if { $parasitics eq "global_routing" } {
+  global_route -start_incremental
+}
+
 # logic of the pointer before the change, over the inputs of its cone
 proc pointer_inputs { pointer } {
   global stop_copies
@@ -801,6 +964,39 @@ foreach {pin net} [list A1 $sticky A2 $status_selected B1 $read B2 $read] {
   hook $read_gate $pin $net
 }
 
+# the round-robin nets are free inputs of the pick check, which holds only
+# while none of them depends on a net that the change drives
+set driven {}
+foreach inst $used_gates {
+  dict set driven [[$inst getFirstOutput] getNet] 1
+}
+foreach {bit sources} $round_robins {
+  foreach source $sources {
+    set pending [list $source]
+    set seen {}
+    while { [llength $pending] } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if { [dict exists $seen $net] } {
+        continue
+      }
+      dict set seen $net 1
+      if { [dict exists $driven $net] } {
+        error "b0: round-robin net [$source getName] of ring bit $bit depends on [$net getName], which the change drives"
+      }
+      set inst [driver $net]
+      if { $inst == "NULL" || [sequential $inst] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+          lappend pending [$iterm getNet]
+        }
+      }
+    }
+  }
+}
+
 # logic check of every changed cone
 set failures 0
 proc expect { condition message } {
@@ -912,7 +1108,22 @@ foreach inst $used_gates {
 }
 
 # timing after
-estimate_parasitics -placement
+switch $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_routing {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  spef {
+    # the SPEF does not hold the changed nets, so each of them is estimated
+    # from placement by the estimator's own net command
+    dict for {net unused} $touched {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+}
 timing after
 set select_slack [worst_through [list $select $select_low]]
 set status_slack [worst_to $used_flops]
@@ -929,6 +1140,40 @@ foreach inst [concat $used_gates $used_flops] {
   lassign [$inst getLocation] x y
   puts [format "  %-24s %-22s (%.1f, %.1f)" [$inst getName] [[$inst getMaster] getName] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
 }
+
+# new wire: from each pin that the change connects to the nearest other pin
+# of its net, measured in x plus y
+proc center { iterm } {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+set new_wire {}
+foreach iterm $hooked {
+  lassign [center $iterm] x y
+  set nearest {}
+  foreach other [[$iterm getNet] getITerms] {
+    if { $other != $iterm } {
+      lassign [center $other] other_x other_y
+      lappend nearest [expr { abs($x - $other_x) + abs($y - $other_y) }]
+    }
+  }
+  if { [llength $nearest] } {
+    lappend new_wire [list [tcl::mathfunc::min {*}$nearest] $iterm]
+  }
+}
+set new_wire [lsort -real -decreasing -index 0 $new_wire]
+puts "b0: longest new connections (um, x plus y to the nearest pin of the net)"
+foreach entry [lrange $new_wire 0 4] {
+  lassign $entry length iterm
+  puts [format "  %6.1f  %s/%s on %s" $length [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+}
+set longest [format %.1f [lindex $new_wire 0 0]]
+set total [format %.1f [expr [join [lmap entry $new_wire {lindex $entry 0}] +]]]
+if { $parasitics eq "global_routing" } {
+  report_wire_length -net [lmap net [dict keys $touched] {$net getName}] -global_route
+}
+
 puts "b0: results at the slow corner (ps)"
 puts [format "  %-40s %10s %10s" figure before after]
 foreach {label key} {"worst setup slack" wns "total negative slack" tns "pick loop, through the encoded pick" pick "pick pointer" pointer} {
@@ -939,6 +1184,8 @@ puts [format "  %-40s %10s %10s" "sticky bit flop" - $status_slack]
 puts [format "  %-40s %10s %10s" "STATUS read of bit $status_bit" - $read_slack]
 puts [format "  %-40s %10s %10s" "gates (change 1 + change 2)" - "$change_one_gates + [expr { $gate_count - $change_one_gates }]"]
 puts [format "  %-40s %10s %10s" flops - $flop_count]
+puts [format "  %-40s %10s %10s" "longest new connection (um)" - $longest]
+puts [format "  %-40s %10s %10s" "new connections, total (um)" - $total]
 if { $gate_count > 30 || $flop_count > 8 } {
   error "b0: $gate_count gates and $flop_count flops exceed the 30 gates and 8 flops of the revision"
 }

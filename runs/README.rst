@@ -100,6 +100,15 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - b0_trial_grt (`b0_trial.rst`_)
+     - 6fe98af, globally routed database of base
+     - trial B0 netlist timed at global route
+     - -97.3
+     - -10.416
+     - -
+     - -
+     - -
+     - -
    * - base_grt (`route_base.rst`_)
      - 6fe98af, scripts of 11e7c7a
      - global route with repair, 98,734 cells; detailed route unfinished

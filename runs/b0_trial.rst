@@ -56,11 +56,50 @@ synthesis, so holding the pointer takes 4 gates. The A0 netlist has no tie
 for STATUS bit 12, since synthesis removed the constant bits, so the new bit
 is merged into the existing register read.
 
-On the globally routed database of the first full pass the script stops
-with ``b0: pick valid not found (withhold and the tree's any-found net)``,
-because repair has buffered the nets that it traces, so the trial has run on
-the placed database only.
+On the globally routed database
+-------------------------------
 
-Not run: the trial on the clock-tree, routed or final databases, hold
-timing, global-route or extracted parasitics, a proof against changed RTL,
-the GDS XOR, and a testbench run of B0.
+Run ``eco/b0_trial.sh`` with ``ODB`` set to ``5_1_grt.odb`` of the first
+full pass (run ``base``, RTL of 6fe98af, after repair at global routing), on
+1 thread, with global-route parasitics; the changed and new nets are routed
+again before the second timing run. The script traces through the buffers
+and inverters that repair added and connects each change at the driver side
+of a buffered net. It used the same 28 gates and 1 flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS (ps)
+     - A0
+     - B0 trial
+   * - worst setup slack
+     - -6.1
+     - -97.3
+   * - total negative slack
+     - -21.2
+     - -10,416.4
+   * - pick loop through the encoded pick
+     - 10.2
+     - -97.3
+   * - pick pointer
+     - 388.7
+     - 310.5
+   * - released ring into the mux
+     - 
+     - -58.4
+   * - sticky bit and its STATUS read
+     - 
+     - 409.4 and 387.5
+
+The worst path again runs from ``pointer[1]`` through the split root of ring
+bit 1, where the spare INVx1 drives 8 loads at 198 ps of slew. With global
+routes the change costs the loop 107.5 ps, against 65.2 ps with placement
+estimates on the same database (16.8 to -48.4 ps). The longest new wire is
+143.1 um, for the failure event from the tracker to the sticky flop at the
+registers, whose ends are about 140 um apart; the longest wire of the pick
+mux is 42.2 um, and the new connections total 891.3 um. Rerun on the placed
+database, the script gave the figures above exactly.
+
+Not run: the trial on the routed and final databases, extracted
+parasitics, hold timing, a proof against changed RTL, the GDS XOR, and a
+testbench run of B0.
