@@ -1,13 +1,15 @@
 # clock tree plan, second half (the flow's POST_CTS_TCL hook): the macros
 # go onto the register tree, then the port budgets are read again against
-# the built tree (the flow skips its own repair after the tree), and setup
-# and hold are repaired at both corners
+# the built tree (the flow skips its own repair after the tree), the scan
+# chains are reordered along the tree, and setup and hold are repaired at
+# both corners
 source $::env(PROJECT_DIR)/flow/macro_clocks.tcl
 
 # port budgets against the built tree, then repair at both corners
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/flow.sdc
+source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -109,6 +109,15 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - scan_reorder (`scan_reorder.rst`_)
+     - 6fe98af, clock-tree database of base without its hold buffers
+     - scan chains reordered, hold repair at FF in a scratch session
+     - -
+     - -
+     - -79.0
+     - -
+     - -
+     - -
    * - base_grt (`route_base.rst`_)
      - 6fe98af, scripts of 11e7c7a
      - global route with repair, 98,734 cells; detailed route unfinished
@@ -123,4 +132,5 @@ A dash means the stage did not produce the figure.
 .. _place_c6fe.rst: place_c6fe.rst
 .. _cts_base.rst: cts_base.rst
 .. _b0_trial.rst: b0_trial.rst
+.. _scan_reorder.rst: scan_reorder.rst
 .. _route_base.rst: route_base.rst
