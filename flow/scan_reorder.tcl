@@ -270,7 +270,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   dict set chains $chain $members
 }
 
-# hold corner, fast when the session has several
+# hold corner, fast when the session has several; the timer finds arrivals
+# only when timing is asked for, and the flow asks for none before this hook
+sta::worst_slack_cmd min
 set probe [get_pins "[[lindex [dict get $chains 0] 0] getName]/CLK"]
 set corners [::scan_reorder::corners $probe]
 if { [lsearch -exact $corners fast] >= 0 } {
