@@ -52,7 +52,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco final clean
+.PHONY: synth floorplan place cts grt route eco final final_report clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -90,6 +90,10 @@ clean:
 grt_report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=5_report REPORT_STAGE=5_1_grt
 	klayout -b -rd cells_file=$(REPORTS)/grt_cells.tsv -rd image_file=$(REPORTS)/grt_layout.png -r flow/layout_image.py
+
+final_report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=6_report_own REPORT_STAGE=6_final
+	klayout -b -rd cells_file=$(REPORTS)/final_cells.tsv -rd image_file=$(REPORTS)/final_layout.png -r flow/layout_image.py
 
 
 place_report: place

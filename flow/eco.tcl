@@ -57,7 +57,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 5 -verbose
+# rebuffering builds its trees from global routes, which a routed database
+# read back does not hold whole (RSZ-0074), so setup is mended by sizing,
+# threshold swaps, pin swaps and cloning
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement

@@ -50,3 +50,57 @@ foreach name {VDD VSS} {
   }
 }
 puts "pre_detail_route: $replaced supply vias narrowed to $columns columns of cuts ([dict size $narrow_vias] via kinds)"
+
+# a rail's stack whose M8 landing falls on the other supply's M8 strap
+# shorts the supplies (pdngen left 1,020 on the trial outline, one at each
+# crossing of a strap pair); such a stack is taken out whole
+proc pre_detail_route_boxes { net layer } {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] == $layer } {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+set removed_stacks 0
+foreach {name other} {VDD VSS VSS VDD} {
+  set straps [pre_detail_route_boxes [$block findNet $other] M8]
+  set centers {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] || [$box getBlockVia] == "NULL" || ![[$box getBlockVia] hasParams] } {
+        continue
+      }
+      if { [[[[$box getBlockVia] getViaParams] getTopLayer] getName] != "M8" } {
+        continue
+      }
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if { [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0 } {
+          lappend centers [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+          break
+        }
+      }
+    }
+  }
+  foreach center $centers {
+    lassign $center x y
+    foreach swire [[$block findNet $name] getSWires] {
+      set doomed {}
+      foreach box [$swire getWires] {
+        if { [$box isVia] && ([$box xMin] + [$box xMax]) / 2 == $x && ([$box yMin] + [$box yMax]) / 2 == $y } {
+          lappend doomed $box
+        }
+      }
+      foreach box $doomed {
+        odb::dbSBox_destroy $box
+      }
+    }
+    incr removed_stacks
+  }
+}
+puts "pre_detail_route: $removed_stacks supply stacks removed where they met the other supply's M8 strap"

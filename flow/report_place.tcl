@@ -6,6 +6,10 @@ load_design $stage.odb $stage.sdc
 if { $stage == "5_1_grt" } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
+} elseif { $stage == "6_final" } {
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 } else {
   estimate_parasitics -placement
 }

@@ -310,6 +310,22 @@ foreach cluster $clusters {
   }
 }
 
+# global_connect leaves dont_touch cells alone, so the spare gates and ties
+# take their supplies here
+set vdd_net [$block findNet VDD]
+set vss_net [$block findNet VSS]
+foreach {cluster_name inst} $map {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    switch [$iterm getSigType] {
+      POWER { $iterm connect $vdd_net }
+      GROUND { $iterm connect $vss_net }
+    }
+  }
+  $inst setDoNotTouch $held
+}
+
 detailed_placement
 
 # figures after legalization

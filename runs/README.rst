@@ -109,6 +109,15 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - base (`signoff_base.rst`_)
+     - 6fe98af, scripts of 1c56011
+     - final layout and GDS, full sign-off FAIL, 98,734 cells
+     - -32.6
+     - -3.486
+     - -9.3
+     - 0
+     - 0 in routing; sign-off DRC 5 rules
+     - 23,994
    * - scan_reorder (`scan_reorder.rst`_)
      - 6fe98af, clock-tree database of base without its hold buffers
      - scan chains reordered, hold repair at FF in a scratch session
@@ -133,4 +142,5 @@ A dash means the stage did not produce the figure.
 .. _cts_base.rst: cts_base.rst
 .. _b0_trial.rst: b0_trial.rst
 .. _scan_reorder.rst: scan_reorder.rst
+.. _signoff_base.rst: signoff_base.rst
 .. _route_base.rst: route_base.rst

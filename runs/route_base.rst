@@ -1,11 +1,10 @@
 Routing of the first full pass
 ==============================
 
-Run ``make final NUM_CORES=8`` from the clock tree database of
-``runs/cts_base.rst``, with the routing scripts of commit 11e7c7a (RTL of
-6fe98af). Global routing and its repair finished. Detailed routing was
-still running when this record was written, so no routed, extracted or
-final database exists yet, and nothing past global routing was signed off.
+Run ``make route NUM_CORES=8`` from the clock tree database of
+``runs/cts_base.rst`` (RTL of 6fe98af): global routing with the scripts of
+11e7c7a, detailed routing with those of 35d4dd0. The final layout and its
+sign-off are in ``signoff_base.rst``.
 
 .. image:: grt_base.png
    :width: 60%
@@ -100,7 +99,8 @@ The launching register's clock arrives at 501 ps.
 Detailed routing
 ----------------
 
-Detailed routing on 8 threads used up to 32.7 GB.
+The first attempt, on 8 threads and up to 32.7 GB, had not converged after
+three rounds:
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +118,51 @@ Detailed routing on 8 threads used up to 32.7 GB.
      - 32.7
      - 9,101
 
-The third round had started when this record was written. The second round
-removed only a tenth of the violations, so the router had not converged
-within two hours. The violation report was not read, and the cause is not
-known. The ECO stage (``flow/eco.tcl``), the final report, the GDS and the
-sign-off have not run on this pass.
+Its violation report after round 1 (``flow/droute.mk`` now writes one after
+every round) was spread evenly over the standard-cell area, 8 to 31 in each
+6 um square, with no hot spot at the macros or the notch. Of the 10,102
+violations, 5,881 were M3 shorts and 662 M3 spacing misses against VDD or
+VSS, each 0.018 x 0.034 um at a rail. The rails reach the M9 straps through
+via stacks of seven cuts in a row, 0.72 um wide on M3 to M7, at every rail
+under every strap. Each 0.8 um strap column, a fifth of the core, was thus
+closed to M3, M5 and M7 wires over its cells, and the router cannot move
+supply shapes. ``flow/pre_detail_route.tcl`` now narrows the stacks between
+M2 and M8 to two cuts (79,093 vias, landings 0.13 to 0.17 um wide), the
+fewest whose landings meet the minimum area of M3 and M4, before detailed
+routing. A rail segment carries a few microamperes, so the drop through the
+narrower stacks stays small; sign-off's IR check judges it.
+
+The second attempt started again from the same globally routed database,
+with the narrowed stacks, on 8 threads (commit 35d4dd0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Minutes
+     - Violations after it
+   * - 0
+     - 33.5
+     - 26,715
+   * - 1
+     - 35.1
+     - 2,525
+   * - 2
+     - 14.7
+     - 1,468
+   * - 3
+     - 6.0
+     - 22
+   * - 4
+     - 0.8
+     - 1
+   * - 5
+     - 0.7
+     - 1
+   * - 6
+     - 0.6
+     - 0
+
+Detailed routing took 92 minutes and up to 31.8 GB, and left no violation
+and no antenna violation, with 714,563 um of wire and 933,506 vias. The M3
+shorts against the supplies fell from 7,961 to 724 after round 0.
