@@ -131,7 +131,7 @@ record in ``runs/``.
        pick loop, and a trial B0 netlist timed on the A0 database before A0
        is released.
      - ``runs/`` B0 trial timing record, A0 timing of the pick loop
-     - failed: the trial B0 netlist on the placed A0 (``runs/b0_trial.rst``) leaves the pick loop at -49.4 ps, from 23.8 ps in A0; closing it needs an RTL change
+     - failed: the trial B0 netlist leaves the pick loop at -49.4 ps on the placed A0 and at -97.3 ps on the globally routed A0, from 10.2 ps in A0 (``runs/b0_trial.rst``); closing it needs an RTL change
    * - R12
      - medium
      - Spare flops on a gated clock leaf miss events while the gate is

@@ -71,8 +71,6 @@ Open (each in `signoff/pending` with its figure):
 - Three mutant survivors change no output and have no test.
 - The locked limits set `cells = 96000`, twice the requirements' figure.
 
-The block is flat, so its flat timing is the sign-off's own.
-
 ## Using it
 
 The project needs OpenROAD-flow-scripts ($FLOW_HOME), OpenROAD, Yosys,
