@@ -29,12 +29,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(RINGS) $(FLOW_VARIANT) $(DONT_USE)
 SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.v)) flow/config.mk constraints/func.sdc constraints/flow.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
-	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
+	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/post_detail_place.tcl \
 	$(wildcard flow/spares.tcl flow/scan_stitch.tcl)
 CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl constraints/func.sdc constraints/flow.sdc
 GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl
-ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk flow/pre_detail_route.tcl
+ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl
 FINAL_INPUTS = $(STAMPS)/eco flow/pre_final_report.tcl
 

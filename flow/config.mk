@@ -32,8 +32,8 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan
-DIE_WIDTH ?= 180
-DIE_HEIGHT ?= 257
+DIE_WIDTH ?= 196
+DIE_HEIGHT ?= 280
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(DIE_WIDTH) - 1.08" | bc) $(shell echo "$(DIE_HEIGHT) - 1.08" | bc)
 export NOTCH_WIDTH_FRACTION = 0.40
@@ -43,6 +43,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/post_pdn.tcl
 
 # macro keep-outs and cache channel width, read by the scripts and the
 # floorplan check

@@ -4,6 +4,3 @@
 # a violation report after every round, so that a run that does not
 # converge can be read while it runs
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
-
-# supply via stacks narrowed ahead of routing
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_detail_route.tcl

@@ -1,11 +1,10 @@
 # routing and final report settings (included by config.mk; the Makefile
 # reruns the flow from routing when this file changes)
 
-# signals and clocks on M2 to M7 (config.mk), supplies on M8 and M9; the
-# trunk's M6 and M7 range was dropped while global routing overflowed, which
-# the double-spacing rule below turned out to cause, and is not tried again
-# yet
-export MIN_CLK_ROUTING_LAYER = M2
+# clocks on M4 to M7, whose wires have a fraction of M2's and M3's
+# resistance, as the tree builder assumes (set_wire_rc -clock -layer M5);
+# run base routed them from M2 and its leaves broke the clock slew limit
+export MIN_CLK_ROUTING_LAYER = M4
 
 # the final report: M8 and M9 get the extraction rules' resistance, without
 # which the drop analysis stops (PSM-0021)

@@ -193,7 +193,25 @@ foreach chain [lsort -integer [dict keys $chains]] {
   if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
     set sink [[$driver getInst] findITerm A]
   } else {
-    set sink $out_bterm
+    # the last flop's output also feeds logic, so the port gets a buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    set port_box [$out_bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr { min(max([$port_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+    set y [expr { min(max([$port_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $out_bterm disconnect
+    if { $out_net != "NULL" && [llength [$out_net getITerms]] + [llength [$out_net getBTerms]] <= 1 } {
+      foreach iterm [$out_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $out_net
+    }
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $out_bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set sink [$buffer findITerm A]
   }
   set tie_net [$sink getNet]
   $sink disconnect

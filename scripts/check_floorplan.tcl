@@ -388,6 +388,43 @@ set stray [dict remove $strap_layers M8 M9]
 check_result supply_straps [expr { [dict size $strap_layers] > 0 && [dict size $stray] == 0 }] \
   [expr { [dict size $strap_layers] == 0 ? "no supply straps" : "straps per layer: $strap_layers" }]
 
+# stack landings on M8 against the straps: one that meets a strap shorts the
+# supplies or breaks M8 spacing (flow/post_pdn.tcl)
+set strap_height [expr { round(0.4 * $dbu) }]
+set clearance [expr { round(0.06 * $dbu) }]
+set m8_straps {}
+set m8_landings {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { [$sbox isVia] || [[$sbox getTechLayer] getName] != "M8" } {
+        continue
+      }
+      if { [$sbox getDY] >= $strap_height } {
+        lappend m8_straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      } else {
+        lappend m8_landings [list [$net getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+}
+set crowded {}
+foreach landing $m8_landings {
+  lassign $landing name lx0 ly0 lx1 ly1
+  foreach strap $m8_straps {
+    lassign $strap x0 y0 x1 y1
+    if { $lx0 < $x1 + $clearance && $lx1 > $x0 - $clearance && $ly0 < $y1 + $clearance && $ly1 > $y0 - $clearance } {
+      lappend crowded [format "%s %.3f %.3f" $name [um $lx0] [um $ly0]]
+      break
+    }
+  }
+}
+check_result supply_stacks [expr { [llength $m8_straps] > 0 && [llength $crowded] == 0 }] \
+  "[llength $m8_landings] stack landings on M8, [llength $crowded] within [um $clearance] um of a strap [lrange $crowded 0 2]"
+
 # scan chains from scan_in to scan_out
 proc check_clock_root { net } {
   for { set depth 0 } { $depth < 64 } { incr depth } {

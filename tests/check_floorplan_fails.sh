@@ -14,7 +14,7 @@ run_check() {
 status=0
 run_check "$odb" "$work/original.log"
 
-for case in macro_turned macro_overlap pin_moved chain_cut chain_end_crossing; do
+for case in macro_turned macro_overlap pin_moved chain_cut chain_end_crossing stack_on_strap; do
   case $case in
     macro_turned)
       item=macro_orientation
@@ -50,6 +50,19 @@ for case in macro_turned macro_overlap pin_moved chain_cut chain_end_crossing; d
             set crossing [last_flop $block 7]
             [$crossing findITerm D] disconnect
             [$crossing findITerm D] connect [[[last_flop $block 0] findITerm QN] getNet]' ;;
+    stack_on_strap)
+      item=supply_stacks
+      edit='set vdd [$block findNet VDD]
+            set strap {}
+            foreach swire [$vdd getSWires] {
+              foreach sbox [$swire getWires] {
+                if { $strap == {} && ![$sbox isVia] && [[$sbox getTechLayer] getName] == "M8" && [$sbox getDY] >= 400 } { set strap $sbox }
+              }
+            }
+            set sbox $strap
+            set x [expr { ([$sbox xMin] + [$sbox xMax]) / 2 }]
+            set y [$sbox yMax]
+            odb::dbSBox_create [lindex [[$block findNet VSS] getSWires] 0] [[ord::get_db_tech] findLayer M8] $x [expr { $y + 20 }] [expr { $x + 600 }] [expr { $y + 60 }] STRIPE' ;;
   esac
   cat >"$work/$case.tcl" <<TCL
 read_db $odb
