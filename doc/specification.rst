@@ -635,6 +635,19 @@ activity of the sustained workload run. The platform gives M8 and M9 no
 resistance, so the flow sets them from the extraction rules before its own drop
 analysis.
 
+The rails reach the M9 straps through via stacks that pass the M8 straps,
+which the grid generator does not consider. After the grid is built, a stack
+is removed where its M8 landing meets a strap of the other supply (a short) or
+comes within the M8 spacing of any strap, and a stack inside a strap of its own
+supply ends at the strap. Partial stacks at row ends that leave an M5 landing
+of a width the rule deck forbids are removed too. The remaining stacks keep
+two columns of cuts between M2 and M8, so that M3, M5 and M7 wires can pass
+beside them. The floorplan check fails on any M8 landing within 60 nm of a
+strap. A rail that lost every stack (140 of 3,799 rail segments on the 196 x
+280 um outline) is joined before global routing by short M3 jumpers to the next
+rail of its supply, at that rail's stacks, and the flow stops if a rail is
+still left without a stack.
+
 Timing
 ------
 

@@ -10,3 +10,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "pre_global_route: non-default rule taken off $cleared nets"
+
+# rails that lost every stack to the M8 straps
+source $::env(PROJECT_DIR)/flow/rail_jumpers.tcl

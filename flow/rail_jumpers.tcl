@@ -1,0 +1,104 @@
+# rails left without any stack once post_pdn.tcl has cleared the M8 straps
+# would float, so each such rail is joined on M3 to the next rail of the same
+# supply at that rail's stacks, which pass the strap in between on M2
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rail_pitch [expr { round(0.54 * $dbu) }]
+set jumper_width [expr { round(0.018 * $dbu) }]
+set landing [expr { round(0.014 * $dbu) }]
+set m3 [[ord::get_db_tech] findLayer M3]
+
+set rail_via "NULL"
+foreach via [$block getVias] {
+  if { [$via hasParams] && [[[$via getViaParams] getBottomLayer] getName] == "M2" && [[[$via getViaParams] getTopLayer] getName] == "M3" } {
+    set rail_via [odb::dbVia_create $block rail_jumper_via23]
+    if { [$via getViaGenerateRule] != "NULL" } {
+      $rail_via setViaGenerateRule [$via getViaGenerateRule]
+    }
+    set params [$via getViaParams]
+    $params setNumCutCols 1
+    $params setNumCutRows 1
+    $rail_via setViaParams $params
+    break
+  }
+}
+if { $rail_via == "NULL" } {
+  utl::error FLW 940 "rail jumpers: no M2 to M3 supply via to copy"
+}
+
+set jumpers 0
+set floating_left 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set swire [lindex [$net getSWires] 0]
+
+  # rails by centre line, and the rails' stacks by centre line
+  set rails {}
+  set stacks [dict create]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] } {
+        set via [$box getBlockVia]
+        if { $via != "NULL" && [$via hasParams] && [[[$via getViaParams] getBottomLayer] getName] == "M2" } {
+          dict lappend stacks [expr { ([$box yMin] + [$box yMax]) / 2 }] [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        }
+      } elseif { [[$box getTechLayer] getName] == "M2" } {
+        lappend rails [list [expr { ([$box yMin] + [$box yMax]) / 2 }] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+
+  # rails joined in one round can serve their neighbours in the next
+  set pending $rails
+  while { 1 } {
+    set still {}
+    foreach rail $pending {
+      lassign $rail y x0 x1
+      set held 0
+      if { [dict exists $stacks $y] } {
+        foreach x [dict get $stacks $y] {
+          if { $x >= $x0 && $x <= $x1 } {
+            set held 1
+            break
+          }
+        }
+      }
+      if { !$held } {
+        lappend still $rail
+      }
+    }
+
+    set joined {}
+    foreach rail $still {
+      lassign $rail y x0 x1
+      foreach neighbour [list [expr { $y - $rail_pitch }] [expr { $y + $rail_pitch }]] {
+        if { ![dict exists $stacks $neighbour] } {
+          continue
+        }
+        foreach x [dict get $stacks $neighbour] {
+          if { $x < $x0 + $jumper_width || $x > $x1 - $jumper_width } {
+            continue
+          }
+          set low [expr { min($y, $neighbour) - $landing }]
+          set high [expr { max($y, $neighbour) + $landing }]
+          odb::dbSBox_create $swire $m3 [expr { $x - $jumper_width / 2 }] $low [expr { $x + $jumper_width / 2 }] $high STRIPE
+          odb::dbSBox_create $swire $rail_via $x $y STRIPE
+          lappend joined [list $y $x]
+          incr jumpers
+        }
+      }
+    }
+    foreach stack $joined {
+      dict lappend stacks {*}$stack
+    }
+    set pending $still
+    if { [llength $joined] == 0 } {
+      break
+    }
+  }
+  incr floating_left [llength $pending]
+}
+utl::info FLW 941 "rail jumpers: $jumpers added on M3, $floating_left rails still without a stack"
+if { $floating_left > 0 } {
+  utl::error FLW 942 "$floating_left supply rails have no stack and no jumper"
+}
