@@ -1,17 +1,25 @@
-# each macro clock pin that pre_cts.tcl took off goes onto the nearest leaf
-# net of the register tree grown from the same net, never behind a clock
-# gate; a leaf takes at most two macros
+# each macro that pre_cts.tcl took off the clock gets a buffer of its own
+# beside its clock pins, fed from an ungated net one level above the leaves.
+# A macro clock pin loads as much as 55 flops, so a macro hung on a leaf
+# slowed that leaf to over 100 ps of slew and made the macros the latest
+# sinks of the tree.
 set block [ord::get_db_block]
+set macro_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 
-proc post_cts_is_clock_buffer { inst } {
+proc macro_clocks_is_buffer { inst } {
   set master [[$inst getMaster] getName]
   return [expr { [string match BUF* $master] || [string match CKINV* $master] }]
 }
 
-# leaf nets below a net: nets driven by a buffer of the tree that reach at
-# least one register; clock gates end the walk, and a net that reaches only
-# clock gates is no leaf, since it arrives a gate and a subtree early
-proc post_cts_leaves { net } {
+# leaf buffers below a net: tree buffers whose output reaches a register;
+# clock gates end the walk. Registers are asked of the timer, since the
+# builder's dummy loads are inverters that drive nothing.
+set ::macro_clocks_registers {}
+foreach cell [all_registers -edge_triggered] {
+  dict set ::macro_clocks_registers [[sta::sta_to_db_inst $cell] getId] 1
+}
+
+proc macro_clocks_leaf_buffers { net } {
   set leaves {}
   set queue [list $net]
   set seen {}
@@ -22,65 +30,73 @@ proc post_cts_leaves { net } {
       continue
     }
     dict set seen [$net getName] 1
-    set reaches_sink 0
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         continue
       }
       set inst [$iterm getInst]
-      if { [post_cts_is_clock_buffer $inst] } {
-        # the builder's dummy loads drive nothing
-        set output [$inst getFirstOutput]
-        if { $output != "NULL" && [$output getNet] != "NULL" } {
-          lappend queue [$output getNet]
-        }
-      } elseif { ![string match ICG* [[$inst getMaster] getName]] } {
-        set reaches_sink 1
+      if { ![macro_clocks_is_buffer $inst] } {
+        continue
       }
-    }
-    if { $reaches_sink } {
-      lappend leaves $net
+      # the builder's dummy loads drive nothing
+      set output [$inst getFirstOutput]
+      if { $output == "NULL" || [$output getNet] == "NULL" } {
+        continue
+      }
+      set below [$output getNet]
+      set reaches_register 0
+      foreach load [$below getITerms] {
+        if { ![$load isOutputSignal] && [dict exists $::macro_clocks_registers [[$load getInst] getId]] } {
+          set reaches_register 1
+          break
+        }
+      }
+      if { $reaches_register } {
+        lappend leaves $inst
+      }
+      lappend queue $below
     }
   }
   return $leaves
 }
 
-proc post_cts_driver_location { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [$box xMin] [$box yMin]]
-  }
-  error "post_cts: net [$net getName] has no driver"
-}
-
-set leaf_macros {}
 set by_instance {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm net_name
   dict lappend by_instance [[$iterm getInst] getName] $entry
 }
+set leaf_buffers {}
 dict for {inst_name entries} $by_instance {
   set net_name [lindex $entries 0 1]
   set root [$block findNet $net_name]
   if { $root == "NULL" } {
-    error "post_cts: clock net $net_name is gone after the tree"
+    error "macro_clocks: clock net $net_name is gone after the tree"
   }
-  set inst [$block findInst $inst_name]
-  set box [$inst getBBox]
-  set pin_x [$box xMin]
-  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { ![dict exists $leaf_buffers $net_name] } {
+    dict set leaf_buffers $net_name [macro_clocks_leaf_buffers $root]
+  }
+
+  # buffer at the mean of the macro's clock pins
+  set pin_x 0
+  set pin_y 0
+  foreach entry $entries {
+    lassign [[lindex $entry 0] getAvgXY] found x y
+    if { !$found } {
+      error "macro_clocks: $inst_name has a clock pin without a shape"
+    }
+    set pin_x [expr { $pin_x + $x / [llength $entries] }]
+    set pin_y [expr { $pin_y + $y / [llength $entries] }]
+  }
+  # the feed whose driver is nearest, since the wire from that driver to
+  # the new buffer is what the macro adds to the feed's delay
   set best ""
   set best_distance 0
-  foreach leaf [post_cts_leaves $root] {
-    if { [dict exists $leaf_macros [$leaf getName]] && [dict get $leaf_macros [$leaf getName]] >= 2 } {
+  foreach leaf [dict get $leaf_buffers $net_name] {
+    set feed_driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    if { $feed_driver == "NULL" } {
       continue
     }
-    lassign [post_cts_driver_location $leaf] x y
+    lassign [[$feed_driver getInst] getLocation] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $best == "" || $distance < $best_distance } {
       set best $leaf
@@ -88,13 +104,25 @@ dict for {inst_name entries} $by_instance {
     }
   }
   if { $best == "" } {
-    error "post_cts: no leaf of $net_name for $inst_name"
+    error "macro_clocks: no leaf buffer of $net_name for $inst_name"
   }
-  foreach entry $entries {
-    [lindex $entry 0] connect $best
-  }
-  dict incr leaf_macros [$best getName]
-  puts [format "post_cts: %s on leaf %s, %.1f um from its driver" $inst_name [$best getName] \
-    [expr { $best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]]
-}
+  set feed [[$best findITerm A] getNet]
 
+  set name [string map {\\ {} [ _ ] _ . _} $inst_name]
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$name]
+  set clock_net [odb::dbNet_create $block clknet_macro_$name]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  foreach entry $entries {
+    [lindex $entry 0] connect $clock_net
+  }
+
+  # beside the pins, outside the macro; detailed placement legalizes it
+  set box [[$block findInst $inst_name] getBBox]
+  set x [expr { $pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [$macro_buffer_master getWidth] : [$box xMax] }]
+  $buffer setLocation $x [expr { int($pin_y) }]
+  $buffer setPlacementStatus PLACED
+  puts [format "macro_clocks: %s driven by %s from %s, %.1f um from its driver" $inst_name \
+    [$buffer getName] [$feed getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+}
