@@ -131,7 +131,7 @@ record in ``runs/``.
        pick loop, and a trial B0 netlist timed on the A0 database before A0
        is released.
      - ``runs/`` B0 trial timing record, A0 timing of the pick loop
-     - failed: the trial B0 netlist leaves the pick loop at -49.4 ps on the placed A0 and at -97.3 ps on the globally routed A0, from 10.2 ps in A0 (``runs/b0_trial.rst``); closing it needs an RTL change
+     - failed: the trial B0 netlist leaves the pick loop at -49.4 ps on the placed A0 and at -97.3 ps on the globally routed A0 of run base, from 10.2 ps in A0 (``runs/b0_trial.rst``), and at -89.3 ps from 7.4 ps on the globally routed A0 of run freeze (``runs/freeze.rst``); closing it needs an RTL change
    * - R12
      - medium
      - Spare flops on a gated clock leaf miss events while the gate is
@@ -155,7 +155,7 @@ record in ``runs/``.
      - The unit table counts buffering, and the first synthesis sets RINGS,
        expected below 64.
      - ``runs/`` first synthesis record
-     - run: ``runs/synth_first.rst``, RINGS = 48 and still 40% over 48,000 cells; 89,451 cells after the clock tree with 13,235 hold buffers (``runs/cts_base.rst``)
+     - run: ``runs/synth_first.rst``, RINGS = 48 and still 40% over 48,000 cells; 89,451 cells after the clock tree with 13,235 hold buffers (``runs/cts_base.rst``); with the scan chains reordered along the tree, 79,039 cells after the tree and 88,652 in the final layout with 9,285 taps (``runs/freeze.rst``)
    * - R15
      - low
      - With the clock pin on the south edge the farthest sinks are 277 um
@@ -164,7 +164,7 @@ record in ``runs/``.
      - Clock pin a third of the way along the south edge, trunk on M6 and
        M7, insertion target 400 ps.
      - ``runs/`` clock tree record
-     - failed: 561 ps of insertion and 160 ps of skew after the tree (``runs/cts_base.rst``); the trunk is routed on M2 to M7, since the M6 and M7 range was dropped while global routing overflowed, which the tree's double-spacing rule turned out to cause, and it was not tried again
+     - failed: 561 ps of insertion and 160 ps of skew after the tree (``runs/cts_base.rst``), and 510.1 ps and 205.7 ps in the final layout of run freeze (``runs/freeze.rst``); the tree of the later commits reads 487.6 ps and 96.5 ps on that run's placed database (``runs/cts_tree.rst``); in run freeze the clock nets are routed on M4 to M7, and holding the trunk to M6 and M7 needs a layer range for single nets, which this OpenROAD does not have
    * - S1
      - high
      - Two rings hit in every cycle, so no fill or sweep step ever finds a

@@ -548,6 +548,11 @@ L-shaped core, with the height kept at 246 um or more so that the strip stays
 86 um tall. If a flow step cannot take a polygonal die, the bounding box with
 blockages on every layer over the notch stands in.
 
+Run freeze, on the frozen RTL, used a 196 x 280 um die sized from the first
+pass's cell area and reached 50.01% (cells and taps 12,035 um2 and macros
+11,146 um2 over an L core of 46,350 um2). At that area, 52% needs a die of
+about 192 x 275 um, an L core of about 44,590 um2.
+
 .. list-table:: Pins
    :header-rows: 1
 

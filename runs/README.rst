@@ -136,6 +136,33 @@ A dash means the stage did not produce the figure.
      - 0
      - -
      - -
+   * - freeze_grt (`freeze.rst`_)
+     - fdc67e6, flow of 462993d, die 196 x 280 um
+     - global route with repair, 79,367 cells
+     - 0.2
+     - -
+     - 10.0
+     - 0
+     - -
+     - -
+   * - freeze (`signoff_freeze.rst`_)
+     - fdc67e6, flow of 462993d
+     - final layout without ECO, 88,652 cells with taps
+     - -41.1
+     - -7.909
+     - -7.8
+     - 0
+     - 0 (routing), stale rows only (sign-off)
+     - 23,181
+   * - cts_tree (`cts_tree.rst`_)
+     - fdc67e6, placed database of freeze
+     - clock trees without repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
 .. _place_c6fe.rst: place_c6fe.rst
@@ -144,3 +171,6 @@ A dash means the stage did not produce the figure.
 .. _scan_reorder.rst: scan_reorder.rst
 .. _signoff_base.rst: signoff_base.rst
 .. _route_base.rst: route_base.rst
+.. _freeze.rst: freeze.rst
+.. _signoff_freeze.rst: signoff_freeze.rst
+.. _cts_tree.rst: cts_tree.rst

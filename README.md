@@ -8,66 +8,75 @@ of 2,048 pages before the request leaves on AXI4 AR or AW. A miss goes to the
 IOMMU, and only the ring that missed waits. The block is flat, on ASAP7, at
 800 MHz at the SS corner, with 24 SRAM macros on an L-shaped outline.
 
-<img src="runs/final_base.png" width="260" alt="dma_translator final layout of run base, RINGS = 48">
+<img src="runs/final_freeze.png" width="260" alt="dma_translator final layout of run freeze, die 196 x 280 um">
+
+The RTL is frozen at fdc67e6 (that of 6fe98af, with RINGS = 48 as its
+default). Later RTL changes need a reason from a report,
+a review finding or a failing test.
 
 ## Targets and results
 
-Testbench, coverage, mutant and sign-off figures come from the full
-`signoff run` of commit 1c56011 on the final layout of run `base`
-(`runs/signoff_base.rst`, `runs/signoff.csv`). That layout has the RTL of
-6fe98af, which is the RTL of this commit; its flow scripts are those of
-1c56011, and the flow changes after it (scan reorder, spare supplies,
-supply stacks, ECO without rebuffering) have not run in the flow yet.
-Synthesis and placement figures come from runs `synth_c6fe` and
-`place_c6fe`.
+Figures come from run `freeze` (`runs/freeze.rst`): the flow of commit
+462993d on the frozen RTL, die 196 x 280 um, through detailed routing and
+the final stage, and the full `signoff run` of that layout
+(`runs/signoff_freeze.rst`). That run had not ended at landing: its ir,
+clocks, slack and constraint-audit groups were still running, and
+`runs/signoff.csv` still holds run base's figures. The ECO stage did not
+run in it. The clock tree changes of the commits after 462993d
+(`runs/cts_tree.rst`) were measured on copies of its placed database and
+have not run through routing.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | hit throughput (`FIGURE hit_throughput`) | 1.0 request per cycle | 1.0 | testbench `+test=workload` |
 | hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 7 | testbench `+test=workload` |
-| cell count | about 48,000 | 66,864 after synthesis, 98,734 in the final layout | `synth_c6fe`, `base` |
-| placed setup WNS at SS | no worse than -62 ps (5% of 1.25 ns) | -3.3 ps; -5.3 ps with the scripts of dc5eb7d | `place_c6fe`, `place_base` |
-| setup at SS, hold at FF, extracted | 0 ps | -32.6 ps (362 endpoints), -9.3 ps (41 scan inputs) | `base` sign-off |
-| clock slew, signal slew | locked limits | 112.4 ps on 167 clock pins (TT), 121 pins over 0.32 ns (SS) | `base` sign-off |
-| clock insertion and skew at SS | under 400 ps and 40 ps | 500.6 ps and 147.4 ps | `base` own checks |
-| pick loop slack kept for B0 | 150 ps | 10.2 ps after global routing; -97.3 ps with the trial B0 mux | `b0_trial_grt` |
-| utilization of the L core | 52% | 61.56% | `base` own checks |
-| SLVT share of cells | at most 28% | 9.06% | `base` own checks |
-| spare cells | at least 2% of cell area, 30 um reach | 2.30%, 26.2 um | `base` own checks |
-| scan shift through every chain | 8 chains | 8 of 8 passed | `base` own checks |
-| coverage | 90% of lines and branches | passed | `base` sign-off |
-| mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors listed | `base` sign-off |
-| detailed routing | no violation | 0 after 7 rounds | `base` |
-| grid, IR drop, DRC, LVS | locked limits | fail: spare supplies on no net, VDD-VSS short in the supply stacks, 5 DRC rules in the M8/V8 arrays | `base` sign-off |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL; every failure listed in `signoff/pending` | `base` sign-off |
+| cell count | about 48,000 | 66,864 after synthesis, 88,652 in the final layout (9,285 of them taps) | `freeze` |
+| setup at SS, hold at FF, extracted | 0 ps | -41.1 ps (571 endpoints), -7.8 ps (5 endpoints) | `freeze` sign-off |
+| clock slew, signal slew | locked limits | clock slew not reported at landing, 79 pins over 0.32 ns (SS) | `freeze` sign-off |
+| clock insertion and skew at SS | under 400 ps and 40 ps | 510.1 ps and 205.7 ps | `freeze` own checks |
+| pick loop slack kept for B0 | 150 ps | 7.4 ps after global routing; -89.3 ps with the trial B0 mux | `freeze` |
+| utilization of the L core | 52% | 50.01% | `freeze` own checks |
+| SLVT share of cells | at most 28% | 10.39% | `freeze` own checks |
+| spare cells | at least 2% of cell area, 30 um reach | 2.42%, 26.2 um | `freeze` own checks |
+| scan shift through every chain | 8 chains | 8 of 8 passed | `freeze` own checks |
+| reset X-check (four-state) | no unknown control output | passed | `freeze` own checks |
+| coverage | 90% of lines and branches | passed | `freeze` sign-off |
+| mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors listed | `freeze` sign-off |
+| detailed routing | no violation | 0 after 16 rounds | `freeze` |
+| grid, LVS | locked limits | passed but for stale pending rows | `freeze` sign-off |
+| IR drop, DRC | locked limits | IR not reported at landing; DRC passed but for a stale pending row (112 of 560 windows) | `freeze` sign-off |
+| full sign-off | SIGNOFF PASS | not reached at landing; slack and signal slew fail | `freeze` sign-off |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL passes all twelve testbench runs, coverage and
 the mutant bars are met, and the second review's cases S1 to S6 each have a
 directed test seen to fail on a planted fault. The protocol models pass
-(`make model`). The first full pass reached a final layout and GDS on the
+(`make model`). Run `freeze` took the frozen RTL through the flow on the
 designed L floorplan (macros mirrored only, supplies on M8 and M9, scan
-chains, spare clusters), with detailed routing free of violations, and the
-full sign-off ran in both modes: lock, size, placement, structure,
-crossings, equivalence, gate-level simulation, power, macros and 11 other
-groups passed.
+chains reordered along the clock tree, spare clusters) to detailed routing
+free of violations and GDS. In its sign-off, the supply short, the spare
+supply pins, the unbuffered scan outputs and the DRC markers of the M8 and
+V8 arrays of run base are gone: grid, LVS, routing and DRC (112 of 560
+windows) fail only on the pending rows that those fixes made stale. The
+scan reorder cut the endpoints that hold repair found after the clock tree
+from 9,317 to 2,373, and the final layout has 88,652 cells against 98,734
+in run base.
 
 Open (each in `signoff/pending` with its figure):
-- The design is not signed off: setup -32.6 ps and hold -9.3 ps, clock and
-  signal slew, spare supply pins on no net (grid, IR), a VDD-VSS short in
-  the supply via stacks (LVS, routing) and DRC markers in the M8 and V8
-  supply arrays. The ECO stage stopped (RSZ-0074). Fixes for the spare
-  supplies, the shorted stacks and the ECO are in the flow but have not run.
-- RTL freeze is not declared. The pick loop keeps 10.2 ps, not 150 ps, so
-  the trial B0 netlist misses by 97.3 ps (review item R11); a restructured
-  pick loop gained 35 ps at synthesis and has not been placed.
-- The cell count is 98,734 against about 48,000; the scan reorder, which
-  cut hold buffers from 9,175 to 1,884 on the base clock tree, has not run
-  in the flow.
-- Clock insertion (500.6 ps) and skew (147.4 ps) miss the plan; the trunk
-  is not held to M6 and M7.
-- Utilization is 61.56%; 52% needs a die of about 196 x 280 um.
+- The design is not signed off: setup -41.1 ps at SS in the pick loop, hold
+  -7.8 ps at FF, 79 pins over the signal slew limit, and the ir, clock and
+  constraint-audit results of run `freeze` are not yet read.
+- The ECO stage (`flow/eco.tcl`) has not completed a run; run `freeze`
+  went from routing to the final stage without it.
+- The pick loop keeps 7.4 ps, not 150 ps, so the trial B0 netlist misses by
+  89.3 ps (review item R11). This needs an RTL change after the freeze.
+- Clock insertion (510.1 ps) and skew (205.7 ps) miss the plan. The clock
+  tree changes after 462993d read 487.6 ps and 96.5 ps on the placed
+  database and have not been routed; the trunk is not held to M6 and M7.
+- The cell count is 88,652 (9,285 of them taps) against about 48,000.
+- Utilization is 50.01%; 52% at this netlist's area needs a die of about
+  192 x 275 um.
 - Three mutant survivors change no output and have no test.
 - The locked limits set `cells = 96000`, twice the requirements' figure.
 
