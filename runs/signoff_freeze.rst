@@ -6,10 +6,9 @@ SS, TT and FF) on the final layout of run ``freeze`` (``runs/freeze.rst``:
 frozen RTL, flow of 462993d, die 196 x 280 um, final stage from the routed
 database without the ECO stage).
 
-No verdict yet: the run had not ended at landing (about 46 minutes in), with
-the ir, clocks and slack groups and the constraint audits still running. The
-results below are those that the run had printed. ``runs/signoff.csv`` still
-holds run base's figures.
+Verdict: SIGNOFF FAIL after 49 minutes. 20 groups passed; grid, routing, drc,
+lvs and electrical failed, and ir, slack and clocks failed on open rows.
+Figures are in ``runs/signoff.csv``.
 
 .. image:: final_freeze.png
    :width: 60%
@@ -32,8 +31,12 @@ holds run base's figures.
    * - slack
      - setup -41.1 ps at SS (571 of 29,854 endpoints, TNS -7.9 ns); hold
        -7.8 ps at FF (5 endpoints) and -2.7 ps at TT (1)
-   * - ir, clocks, sdc, constrained, exceptions, goals
-     - not finished at landing
+   * - sdc, constrained, exceptions, rtl, goals
+     - passed
+   * - clocks
+     - clock slew 100.8 ps at TT against 60 ps on 179 of 14,084 pins
+   * - ir
+     - static drop 30.6% on VDD (214 mV at lookup_unit.ways[1].tag.macro) and 24.1% on VSS, against 3%
 
 Worst setup path at SS: the pick loop, ``slices[6].slice.picked_q`` to
 ``slices[13].slice.next[7]``, where the ready term reaches a BUFx6f that
@@ -72,7 +75,7 @@ Against run base:
      - 79
    * - groups failed on the layout itself
      - 8
-     - electrical, and the slack items printed so far
+     - 5 (slack, clocks, ir, electrical, and the stale rows)
 
 The project's own checks on the same layout (``scripts/own_checks.sh``):
 utilization 50.01% (fail, 52% +- 1), SLVT 10.39%, spares 2.42% and 26.2 um,

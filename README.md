@@ -19,9 +19,7 @@ a review finding or a failing test.
 Figures come from run `freeze` (`runs/freeze.rst`): the flow of commit
 462993d on the frozen RTL, die 196 x 280 um, through detailed routing and
 the final stage, and the full `signoff run` of that layout
-(`runs/signoff_freeze.rst`). That run had not ended at landing: its ir,
-clocks, slack and constraint-audit groups were still running, and
-`runs/signoff.csv` still holds run base's figures. The ECO stage did not
+(`runs/signoff_freeze.rst`, `runs/signoff.csv`). The ECO stage did not
 run in it. The clock tree changes of the commits after 462993d
 (`runs/cts_tree.rst`) were measured on copies of its placed database and
 have not run through routing.
@@ -32,7 +30,7 @@ have not run through routing.
 | hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 7 | testbench `+test=workload` |
 | cell count | about 48,000 | 66,864 after synthesis, 88,652 in the final layout (9,285 of them taps) | `freeze` |
 | setup at SS, hold at FF, extracted | 0 ps | -41.1 ps (571 endpoints), -7.8 ps (5 endpoints) | `freeze` sign-off |
-| clock slew, signal slew | locked limits | clock slew not reported at landing, 79 pins over 0.32 ns (SS) | `freeze` sign-off |
+| clock slew, signal slew | locked limits | 100.8 ps on 179 clock pins (TT), 79 pins over 0.32 ns (SS) | `freeze` sign-off |
 | clock insertion and skew at SS | under 400 ps and 40 ps | 510.1 ps and 205.7 ps | `freeze` own checks |
 | pick loop slack kept for B0 | 150 ps | 7.4 ps after global routing; -89.3 ps with the trial B0 mux | `freeze` |
 | utilization of the L core | 52% | 50.01% | `freeze` own checks |
@@ -44,8 +42,8 @@ have not run through routing.
 | mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors listed | `freeze` sign-off |
 | detailed routing | no violation | 0 after 16 rounds | `freeze` |
 | grid, LVS | locked limits | passed but for stale pending rows | `freeze` sign-off |
-| IR drop, DRC | locked limits | IR not reported at landing; DRC passed but for a stale pending row (112 of 560 windows) | `freeze` sign-off |
-| full sign-off | SIGNOFF PASS | not reached at landing; slack and signal slew fail | `freeze` sign-off |
+| IR drop, DRC | locked limits | IR drop 30.6% (VDD) and 24.1% (VSS); DRC passed but for a stale pending row (112 of 560 windows) | `freeze` sign-off |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 groups passed; slack, clock slew, signal slew and IR fail, grid, LVS, routing and DRC only on stale rows | `freeze` sign-off |
 
 ## What is closed and what is open
 
@@ -65,8 +63,8 @@ in run base.
 
 Open (each in `signoff/pending` with its figure):
 - The design is not signed off: setup -41.1 ps at SS in the pick loop, hold
-  -7.8 ps at FF, 79 pins over the signal slew limit, and the ir, clock and
-  constraint-audit results of run `freeze` are not yet read.
+  -7.8 ps at FF, clock slew 100.8 ps at TT, 79 pins over the signal slew
+  limit, and a static drop of 30.6% on VDD (not yet traced).
 - The ECO stage (`flow/eco.tcl`) has not completed a run; run `freeze`
   went from routing to the final stage without it.
 - The pick loop keeps 7.4 ps, not 150 ps, so the trial B0 netlist misses by
