@@ -250,6 +250,7 @@ module dma_translator #(
 
     wire [RINGS - 1:0]     slice_ready;
     wire [RINGS - 1:0]     slice_picked;
+    wire [RINGS - 1:0]     slice_picking;
     wire [RINGS - 1:0]     slice_match;
     wire [RINGS - 1:0]     slice_valid;
     wire [RINGS * 2 - 1:0] slice_controller;
@@ -338,6 +339,7 @@ module dma_translator #(
                 .done_mask(done_mask),
                 .ready(slice_ready[r]),
                 .picked(slice_picked[r]),
+                .picking(slice_picking[r]),
                 .match(slice_match[r]),
                 .valid(slice_valid[r]),
                 .controller(slice_controller[r * 2 +: 2]),
@@ -366,6 +368,7 @@ module dma_translator #(
         .clk(clk),
         .rst_n(core_rst_n),
         .slice_ready(slice_ready),
+        .slice_picking(slice_picking),
         .slice_head(slice_head),
         .slice_head_dir(slice_head_dir),
         .slice_controller(slice_controller),

@@ -46,6 +46,7 @@ module ring_slice #(
 
     output                  ready,
     output                  picked,
+    output                  picking,
     output                  match,
     output                  valid,
     output [1:0]            controller,
@@ -76,7 +77,7 @@ module ring_slice #(
     reg [3:0]  wait_q;
     reg        replay_q;
 
-    wire pick_here = pick_valid & (pick_ring == INDEX);
+    (* keep *) wire pick_here = pick_valid & (pick_ring == INDEX);
     wire enq_here = enq_valid & (enq_ring == INDEX);
     wire restore_here = restore_valid & (restore_ring == INDEX);
     wire final_here = final_valid & (final_ring == INDEX);
@@ -107,7 +108,10 @@ module ring_slice #(
     assign released = emptied & ~(arb_valid & match);
 
     // the pick selects between two precomputed states, and the decoded pick
-    // is the last select of every register below
+    // is the last select of every register below. The states and the decoded
+    // pick are kept as nets so that synthesis cannot merge the pick into the
+    // earlier terms, and the select is written as and-or so that it is not
+    // folded into a register enable.
     wire [7:0] pick_entry = refresh_here ? refresh_entry : next;
     wire       pick_dir = refresh_here ? refresh_dir : next_dir;
     wire       pick_last = (pick_entry == tail_q);
@@ -120,33 +124,33 @@ module ring_slice #(
 
     wire dir_if_picked = (enq_here & pending_one) ? enq_dir : pick_dir;
     wire dir_if_kept = (enq_here & ~pending_any) ? enq_dir : head_dir_q;
-    wire ready_if_picked = ~restore_here & ~blocked_kept & any_picked & credit_ok[dir_if_picked];
-    wire ready_if_kept = ~restore_here & ~blocked_kept & any_kept & credit_ok[dir_if_kept];
+    (* keep *) wire ready_if_picked = ~restore_here & ~blocked_kept & any_picked & credit_ok[dir_if_picked];
+    (* keep *) wire ready_if_kept = ~restore_here & ~blocked_kept & any_kept & credit_ok[dir_if_kept];
 
     // restore takes precedence over pick and enqueue
-    wire       any_if_picked = restore_here | any_picked;
-    wire       any_if_kept = restore_here | any_kept;
+    (* keep *) wire       any_if_picked = restore_here | any_picked;
+    (* keep *) wire       any_if_kept = restore_here | any_kept;
     wire       multiple_restored = ~final_last | enq_here;
-    wire       multiple_if_picked = restore_here ? multiple_restored : multiple_picked;
-    wire       multiple_if_kept = restore_here ? multiple_restored : multiple_kept;
-    wire       replay_if_kept = ~restore_here & (release_here | replay_q);
-    wire       replay_if_picked = ~restore_here & release_here;
+    (* keep *) wire       multiple_if_picked = restore_here ? multiple_restored : multiple_picked;
+    (* keep *) wire       multiple_if_kept = restore_here ? multiple_restored : multiple_kept;
+    (* keep *) wire       replay_if_kept = ~restore_here & (release_here | replay_q);
+    (* keep *) wire       replay_if_picked = ~restore_here & release_here;
 
     wire       enq_head_if_picked = enq_here & ~pending_multiple;
     wire       enq_head_if_kept = enq_here & ~pending_any;
-    wire [7:0] head_if_picked = restore_here ? restore_entry : (enq_head_if_picked ? enq_entry : pick_entry);
-    wire [7:0] head_if_kept = restore_here ? restore_entry : (enq_head_if_kept ? enq_entry : head_q);
-    wire       head_dir_if_picked = restore_here ? restore_dir : (enq_head_if_picked ? enq_dir : pick_dir);
-    wire       head_dir_if_kept = restore_here ? restore_dir : (enq_head_if_kept ? enq_dir : head_dir_q);
+    (* keep *) wire [7:0] head_if_picked = restore_here ? restore_entry : (enq_head_if_picked ? enq_entry : pick_entry);
+    (* keep *) wire [7:0] head_if_kept = restore_here ? restore_entry : (enq_head_if_kept ? enq_entry : head_q);
+    (* keep *) wire       head_dir_if_picked = restore_here ? restore_dir : (enq_head_if_picked ? enq_dir : pick_dir);
+    (* keep *) wire       head_dir_if_kept = restore_here ? restore_dir : (enq_head_if_kept ? enq_dir : head_dir_q);
 
     wire       next_enq_if_picked = enq_here & pending_multiple & pick_last;
     wire       next_enq_if_kept = enq_here & pending_one;
     wire [7:0] next_refreshed = refresh_here ? refresh_entry : next;
     wire       next_dir_refreshed = refresh_here ? refresh_dir : next_dir;
-    wire [7:0] next_if_picked = restore_here ? restore_successor_entry : (next_enq_if_picked ? enq_entry : next_refreshed);
-    wire [7:0] next_if_kept = restore_here ? restore_successor_entry : (next_enq_if_kept ? enq_entry : next_refreshed);
-    wire       next_dir_if_picked = restore_here ? restore_successor_dir : (next_enq_if_picked ? enq_dir : next_dir_refreshed);
-    wire       next_dir_if_kept = restore_here ? restore_successor_dir : (next_enq_if_kept ? enq_dir : next_dir_refreshed);
+    (* keep *) wire [7:0] next_if_picked = restore_here ? restore_successor_entry : (next_enq_if_picked ? enq_entry : next_refreshed);
+    (* keep *) wire [7:0] next_if_kept = restore_here ? restore_successor_entry : (next_enq_if_kept ? enq_entry : next_refreshed);
+    (* keep *) wire       next_dir_if_picked = restore_here ? restore_successor_dir : (next_enq_if_picked ? enq_dir : next_dir_refreshed);
+    (* keep *) wire       next_dir_if_kept = restore_here ? restore_successor_dir : (next_enq_if_kept ? enq_dir : next_dir_refreshed);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -159,22 +163,22 @@ module ring_slice #(
             blocked <= 1'b0;
             replay_q <= 1'b0;
         end else begin
-            ready_q <= pick_here ? ready_if_picked : ready_if_kept;
+            ready_q <= (pick_here & ready_if_picked) | (~pick_here & ready_if_kept);
             picked_q <= pick_here & ~restore_here;
             valid_q <= (valid_q & ~released) | (enq_here & enq_alloc);
             occupied_q <= (occupied_q & ~emptied) | enq_here;
-            pending_any <= pick_here ? any_if_picked : any_if_kept;
-            pending_multiple <= pick_here ? multiple_if_picked : multiple_if_kept;
+            pending_any <= (pick_here & any_if_picked) | (~pick_here & any_if_kept);
+            pending_multiple <= (pick_here & multiple_if_picked) | (~pick_here & multiple_if_kept);
             blocked <= restore_here | blocked_kept;
-            replay_q <= pick_here ? replay_if_picked : replay_if_kept;
+            replay_q <= (pick_here & replay_if_picked) | (~pick_here & replay_if_kept);
         end
     end
 
     always @(posedge clk) begin
-        head_q <= pick_here ? head_if_picked : head_if_kept;
-        head_dir_q <= pick_here ? head_dir_if_picked : head_dir_if_kept;
-        next <= pick_here ? next_if_picked : next_if_kept;
-        next_dir <= pick_here ? next_dir_if_picked : next_dir_if_kept;
+        head_q <= ({8{pick_here}} & head_if_picked) | ({8{~pick_here}} & head_if_kept);
+        head_dir_q <= (pick_here & head_dir_if_picked) | (~pick_here & head_dir_if_kept);
+        next <= ({8{pick_here}} & next_if_picked) | ({8{~pick_here}} & next_if_kept);
+        next_dir <= (pick_here & next_dir_if_picked) | (~pick_here & next_dir_if_kept);
 
         if (restore_here) begin
             queued <= restore_queued;
@@ -186,6 +190,7 @@ module ring_slice #(
 
     assign ready = ready_q;
     assign picked = picked_q;
+    assign picking = pick_here;
     assign valid = valid_q;
     assign controller = key[14:13];
     assign head = head_q;

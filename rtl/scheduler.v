@@ -6,6 +6,7 @@ module scheduler #(
     input                      rst_n,
 
     input  [RINGS - 1:0]       slice_ready,
+    input  [RINGS - 1:0]       slice_picking,
     input  [RINGS * 8 - 1:0]   slice_head,
     input  [RINGS - 1:0]       slice_head_dir,
     input  [RINGS * 2 - 1:0]   slice_controller,
@@ -35,7 +36,6 @@ module scheduler #(
     output [3:0]               s3_wait
 );
 
-    reg [RING_BITS - 1:0] pointer;
     reg [1:0]             withhold_count;
     reg                   withhold;
     reg [1:0]             credit_q;
@@ -49,15 +49,22 @@ module scheduler #(
     reg                   s3_replay_q;
     reg [3:0]             s3_wait_q;
 
-    // rings after the pointer first, then from ring 0
-    wire [RINGS - 1:0] after_pointer;
+    // rings after the pointer first, then from ring 0. The pointer is held as
+    // the mask of the rings after the last pick, so that no decode stands in
+    // front of the trees.
+    reg [RINGS - 1:1]  after_pointer_q;
+    wire [RINGS - 1:0] after_pointer = {after_pointer_q, 1'b0};
+    wire               pointer_load = pick_valid;
+
     genvar i;
     generate
-        for (i = 0; i < RINGS; i = i + 1) begin : order
-            if (i == 0) begin : first
-                assign after_pointer[i] = 1'b0;
-            end else begin : others
-                assign after_pointer[i] = (i > pointer);
+        for (i = 1; i < RINGS; i = i + 1) begin : order
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    after_pointer_q[i] <= 1'b1;
+                end else if (pointer_load) begin
+                    after_pointer_q[i] <= (i > pick_ring);
+                end
             end
         end
     endgenerate
@@ -79,14 +86,6 @@ module scheduler #(
 
     assign pick_ring = upper_found ? upper_index : any_index;
     assign pick_valid = any_found & ~withhold;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            pointer <= {RING_BITS{1'b0}};
-        end else if (pick_valid) begin
-            pointer <= pick_ring;
-        end
-    end
 
     // one pick in four is left out while a fill or sweep step waits
     always @(posedge clk) begin
@@ -139,13 +138,25 @@ module scheduler #(
         end
     end
 
+    // the request is gathered by the slices' decoded picks, so that the
+    // encoded pick drives only the slices, the pointer and the ring register
+    wire [15:0] picked_request;
+    genvar ring;
+    genvar field;
+    generate
+        for (field = 0; field < 16; field = field + 1) begin : gather
+            wire [RINGS - 1:0] offered;
+            for (ring = 0; ring < RINGS; ring = ring + 1) begin : member
+                wire [15:0] request = {slice_head[ring * 8 +: 8], slice_head_dir[ring], slice_controller[ring * 2 +: 2], slice_replay[ring], slice_wait[ring * 4 +: 4]};
+                assign offered[ring] = request[field] & slice_picking[ring];
+            end
+            assign picked_request[field] = |offered;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         s3_ring_q <= pick_ring;
-        s3_entry_q <= slice_head[pick_ring * 8 +: 8];
-        s3_dir_q <= slice_head_dir[pick_ring];
-        s3_controller_q <= slice_controller[pick_ring * 2 +: 2];
-        s3_replay_q <= slice_replay[pick_ring];
-        s3_wait_q <= slice_wait[pick_ring * 4 +: 4];
+        {s3_entry_q, s3_dir_q, s3_controller_q, s3_replay_q, s3_wait_q} <= picked_request;
     end
 
     assign s3_valid = s3_valid_q;
