@@ -32,8 +32,8 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan
-DIE_WIDTH ?= 196
-DIE_HEIGHT ?= 280
+DIE_WIDTH ?= 192
+DIE_HEIGHT ?= 275
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(DIE_WIDTH) - 1.08" | bc) $(shell echo "$(DIE_HEIGHT) - 1.08" | bc)
 export NOTCH_WIDTH_FRACTION = 0.40
