@@ -1,8 +1,12 @@
 # every tree net whose sinks all arrive early gets delay buffers in front of
 # its driver, as high in the tree as its latest sink allows. The builder
 # balances gated branches against free ones only coarsely, and left 80 to
-# 130 ps between the registers at SS.
+# 130 ps between the registers at SS. The flow sources this inside a
+# procedure, so the names that the procedures share are global.
+global balance_master balance_window balance_rounds balance_added
+global balance_children balance_sinks balance_driver balance_parent balance_late balance_early
 set block [ord::get_db_block]
+set ::block $block
 set balance_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set balance_window 20.0
 set balance_rounds 5

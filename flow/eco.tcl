@@ -60,6 +60,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # rebuffering builds its trees from global routes, which a routed database
 # read back does not hold whole (RSZ-0074), so setup is mended by sizing,
 # threshold swaps, pin swaps and cloning
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
@@ -83,7 +84,25 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# the router can stop on a pin without access point on a net that repair
+# did not touch (DRT-1231); that net loses its wires too and routing starts
+# again, at most three times
+set attempt 0
+while { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
+  incr attempt
+  set pins [regexp -all -inline {No access point for (\S+)/(\S+)} $message]
+  if { $attempt > 3 || $pins == {} } {
+    error "eco: detailed routing stopped: $message"
+  }
+  foreach {match inst_name pin_name} $pins {
+    set iterm [[$block findInst [string map {\\ {}} $inst_name]] findITerm $pin_name]
+    set net [$iterm getNet]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [$net getName] routed again after: $match"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 

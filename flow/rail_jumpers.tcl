@@ -1,6 +1,8 @@
-# rails left without any stack once post_pdn.tcl has cleared the M8 straps
-# would float, so each such rail is joined on M3 to the next rail of the same
-# supply at that rail's stacks, which pass the strap in between on M2
+# rails under a strap of the other supply lose their stacks along the
+# strap, and an 18 nm rail fed only at its ends drops far too much (a rail
+# of 150 um fed at both ends read 190 mV in the static analysis), so a rail
+# gets a jumper on M3 at every stack column of its neighbours where it has
+# no stack of its own; the stacks pass the strap in between on M2
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rail_pitch [expr { round(0.54 * $dbu) }]
@@ -40,7 +42,7 @@ foreach name {VDD VSS} {
       if { [$box isVia] } {
         set via [$box getBlockVia]
         if { $via != "NULL" && [$via hasParams] && [[[$via getViaParams] getBottomLayer] getName] == "M2" } {
-          dict lappend stacks [expr { ([$box yMin] + [$box yMax]) / 2 }] [expr { ([$box xMin] + [$box xMax]) / 2 }]
+          dict set stacks [expr { ([$box yMin] + [$box yMax]) / 2 }] [expr { ([$box xMin] + [$box xMax]) / 2 }] 1
         }
       } elseif { [[$box getTechLayer] getName] == "M2" } {
         lappend rails [list [expr { ([$box yMin] + [$box yMax]) / 2 }] [$box xMin] [$box xMax]]
@@ -48,55 +50,52 @@ foreach name {VDD VSS} {
     }
   }
 
-  # rails joined in one round can serve their neighbours in the next
-  set pending $rails
+  # a column joined on one rail serves the next rail from then on
   while { 1 } {
-    set still {}
-    foreach rail $pending {
-      lassign $rail y x0 x1
-      set held 0
-      if { [dict exists $stacks $y] } {
-        foreach x [dict get $stacks $y] {
-          if { $x >= $x0 && $x <= $x1 } {
-            set held 1
-            break
-          }
-        }
-      }
-      if { !$held } {
-        lappend still $rail
-      }
-    }
-
-    set joined {}
-    foreach rail $still {
+    set joined 0
+    foreach rail $rails {
       lassign $rail y x0 x1
       foreach neighbour [list [expr { $y - $rail_pitch }] [expr { $y + $rail_pitch }]] {
         if { ![dict exists $stacks $neighbour] } {
           continue
         }
-        foreach x [dict get $stacks $neighbour] {
+        foreach x [dict keys [dict get $stacks $neighbour]] {
           if { $x < $x0 + $jumper_width || $x > $x1 - $jumper_width } {
+            continue
+          }
+          if { [dict exists $stacks $y $x] } {
             continue
           }
           set low [expr { min($y, $neighbour) - $landing }]
           set high [expr { max($y, $neighbour) + $landing }]
           odb::dbSBox_create $swire $m3 [expr { $x - $jumper_width / 2 }] $low [expr { $x + $jumper_width / 2 }] $high STRIPE
           odb::dbSBox_create $swire $rail_via $x $y STRIPE
-          lappend joined [list $y $x]
+          dict set stacks $y $x 1
+          incr joined
           incr jumpers
         }
       }
     }
-    foreach stack $joined {
-      dict lappend stacks {*}$stack
-    }
-    set pending $still
-    if { [llength $joined] == 0 } {
+    if { $joined == 0 } {
       break
     }
   }
-  incr floating_left [llength $pending]
+
+  foreach rail $rails {
+    lassign $rail y x0 x1
+    set held 0
+    if { [dict exists $stacks $y] } {
+      foreach x [dict keys [dict get $stacks $y]] {
+        if { $x >= $x0 && $x <= $x1 } {
+          set held 1
+          break
+        }
+      }
+    }
+    if { !$held } {
+      incr floating_left
+    }
+  }
 }
 utl::info FLW 941 "rail jumpers: $jumpers added on M3, $floating_left rails still without a stack"
 if { $floating_left > 0 } {

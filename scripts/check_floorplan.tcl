@@ -425,6 +425,26 @@ foreach landing $m8_landings {
 check_result supply_stacks [expr { [llength $m8_straps] > 0 && [llength $crowded] == 0 }] \
   "[llength $m8_landings] stack landings on M8, [llength $crowded] within [um $clearance] um of a strap [lrange $crowded 0 2]"
 
+# feed points of the static drop analysis: the source lines of the sign-off
+# configuration must be those that scripts/power_sources.tcl gives for this
+# outline and grid, or the analysis feeds the grid at stale points
+set ::power_sources_procs_only 1
+source [file join [file dirname [info script]] power_sources.tcl]
+set toml_file [expr { [info exists ::env(SIGNOFF_TOML)] ? $::env(SIGNOFF_TOML) : [file normalize [file join [file dirname [info script]] .. signoff dma_translator.toml]] }]
+set stream [open $toml_file]
+set toml_lines [split [read $stream] "\n"]
+close $stream
+set stale {}
+foreach line [power_source_lines $block] {
+  regexp {^(sources\.[A-Z]+) =} $line -> key
+  set found [lsearch -inline -glob $toml_lines "$key = *"]
+  if { $found != $line } {
+    lappend stale $key
+  }
+}
+check_result power_sources [expr { [llength $stale] == 0 }] \
+  [expr { [llength $stale] == 0 ? "source lines of [file tail $toml_file] match the grid" : "stale in [file tail $toml_file]: $stale (scripts/power_sources.tcl)" }]
+
 # scan chains from scan_in to scan_out
 proc check_clock_root { net } {
   for { set depth 0 } { $depth < 64 } { incr depth } {

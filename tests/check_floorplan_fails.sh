@@ -14,7 +14,7 @@ run_check() {
 status=0
 run_check "$odb" "$work/original.log"
 
-for case in macro_turned macro_overlap pin_moved chain_cut chain_end_crossing stack_on_strap; do
+for case in macro_turned macro_overlap pin_moved chain_cut chain_end_crossing stack_on_strap strap_removed; do
   case $case in
     macro_turned)
       item=macro_orientation
@@ -63,6 +63,15 @@ for case in macro_turned macro_overlap pin_moved chain_cut chain_end_crossing st
             set x [expr { ([$sbox xMin] + [$sbox xMax]) / 2 }]
             set y [$sbox yMax]
             odb::dbSBox_create [lindex [[$block findNet VSS] getSWires] 0] [[ord::get_db_tech] findLayer M8] $x [expr { $y + 20 }] [expr { $x + 600 }] [expr { $y + 60 }] STRIPE' ;;
+    strap_removed)
+      item=power_sources
+      edit='set doomed {}
+            foreach swire [[$block findNet VDD] getSWires] {
+              foreach sbox [$swire getWires] {
+                if { ![$sbox isVia] && [[$sbox getTechLayer] getName] == "M9" && abs(([$sbox xMin] + [$sbox xMax]) / 2 - 12500) < 7200 } { lappend doomed $sbox }
+              }
+            }
+            foreach sbox $doomed { odb::dbSBox_destroy $sbox }' ;;
   esac
   cat >"$work/$case.tcl" <<TCL
 read_db $odb
