@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/post_fl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/post_detail_place.tcl \
 	$(wildcard flow/spares.tcl flow/scan_stitch.tcl)
 CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/clock_leaves.tcl flow/clock_balance.tcl constraints/func.sdc constraints/flow.sdc
-GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl flow/rail_jumpers.tcl
 ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl
 FINAL_INPUTS = $(STAMPS)/eco flow/pre_final_report.tcl

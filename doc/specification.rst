@@ -38,8 +38,8 @@ document gives the implementation.
        blocked flag, wait entry
      - 12,800
    * - ``scheduler``
-     - round-robin pick over RINGS by a parallel-prefix tree, encoded
-       pointer, egress credits
+     - round-robin pick over RINGS by a parallel-prefix tree, pointer held
+       as the mask of the rings after the last pick, egress credits
      - 1,500
    * - ``lookup``
      - set address, eight tag compares, way select, permission check, PLRU
@@ -197,8 +197,13 @@ The pipeline sustains one request per cycle on hits. A ring is ready when it
 has a request not yet picked, is not blocked, and the egress queue of its head
 request's direction has credit. Each ring slice keeps its head and the entry
 after it, so one busy ring alone also issues a request per cycle. The ready
-mask, the prefix tree and the encoded pointer close in one cycle, and a blocked
-ring is never picked, so it costs the others no pick slot.
+mask, the prefix tree and the pointer close in one cycle, and a blocked ring is
+never picked, so it costs the others no pick slot. The pointer is held as the
+mask of the rings after the last pick, so no decode stands in front of the
+trees, and each slice decodes the encoded pick as the last gate before its
+registers. The picked request is gathered from the slices' own decoded picks,
+so the encoded pick drives only the slices, the pointer and the ring
+register.
 
 A pick advances the ring's head at once. When a request misses, the ring's
 younger requests in the E3, E4 and E5 registers and the pick of the same cycle
@@ -514,7 +519,7 @@ spares, with no instance added or moved and the clock tree untouched. A0 is
 built so that both fit:
 
 - The scheduler hands the pick to the slices as an encoded ring number, and
-  its pointer register has a load enable.
+  its pointer mask register has a load enable.
 - Completion releases go one ring at a time through STATUS bits 8:0, each with
   credit for the next pick, so a priority pick can always take the recorded
   ring.
@@ -627,9 +632,14 @@ Signals use M1 to M7. Supply straps are on M8 (east to west) and M9 (north to
 south) only. The standard-cell rails on M1 and M2 and the macros' M4 supply
 pins are joined to the grid by via stacks. The M9 straps come in VDD and VSS
 pairs at a pitch below the narrowest macro width (8.36 um), so that every macro
-is crossed by both rails. The grid is fed at the bump points, modelled as
-source points on the M9 straps at a 50 um pitch for each rail, spread over the
-width of a 16 um pad.
+is crossed by both rails. The M9 straps are 2.0 um wide, the layer's maximum,
+and the M8 straps 0.8 um, since each M8 strap takes the stacks of the rails
+beneath it. The grid is fed at the bump points, modelled as source points on
+the M9 straps at a 50 um pitch for each rail, spread over the width of a 16 um
+pad: a bump feeds every M9 strap of its net whose centre line lies under the
+pad. ``scripts/power_sources.tcl`` writes the source table of the sign-off
+configuration from the floorplan database, and the floorplan check fails when
+the committed table differs from it.
 
 The block is one level, so it holds the whole static IR-drop limit of 3% of the
 supply on each rail (19 mV at 0.63 V). The grid is designed to 1.5% from the
@@ -648,10 +658,12 @@ supply ends at the strap. Partial stacks at row ends that leave an M5 landing
 of a width the rule deck forbids are removed too. The remaining stacks keep
 two columns of cuts between M2 and M8, so that M3, M5 and M7 wires can pass
 beside them. The floorplan check fails on any M8 landing within 60 nm of a
-strap. A rail that lost every stack (140 of 3,799 rail segments on the 196 x
-280 um outline) is joined before global routing by short M3 jumpers to the next
-rail of its supply, at that rail's stacks, and the flow stops if a rail is
-still left without a stack.
+strap. A rail under a strap of the other supply loses its stacks along that
+strap, and an 18 nm rail fed only at its ends drops far too much. Before global
+routing, each rail gets a short M3 jumper to the next rail of its supply at
+every stack column of that rail where it has no stack of its own (7,719
+jumpers in run ``mask``), and the flow stops if a rail is still left without a
+stack.
 
 Timing
 ------
@@ -708,7 +720,7 @@ its wire.
      - 5.7 ns
 
 Two loops are known to be critical. The pick loop (ready mask, prefix tree,
-encoded pointer, and the blocked mask that fans out to every ring slice) must
+pointer mask, and the blocked mask that fans out to every ring slice) must
 close with 150 ps of slack for B0. The cache return (784 bits from sixteen
 macros to the compares and the way select) closes at E6 and has the first spare
 stage held for it. Placed timing at SS, with scan flops, clock gates, derates
