@@ -18,7 +18,7 @@ as built for a database after the clock tree stage::
 
    ODB=build/flow/results/asap7/dma_translator/base/5_1_grt.odb \
    RESULTS=build/flow/results/asap7/dma_translator/base \
-   NUM_CORES=1 eco/b0_trial.sh
+   NUM_CORES=2 eco/b0_trial.sh
 
 Both timing runs take their parasitics from the same source.
 
@@ -62,26 +62,34 @@ carries the change.
    * - encoded pick
      - Traced back from ``scheduler_unit.s3_ring_q`` through buffers and
        inverters to a root net per bit. The fan-in of the roots must leave
-       the round-robin tree only through them, the pointer and the any-found
-       net, or through both inputs of a NOR2 root. A buffered register
-       output in the fan-in is no tree net.
+       the round-robin tree only through them, the mask register and the
+       any-found net, or through both inputs of a NOR2 root. A buffered
+       register output in the fan-in is no tree net.
    * - any found
-     - The gate after the tree's exits that is high exactly when a ring's
-       ready flop is set, tried with no ring, each ring alone and 16 random
-       sets of rings ready.
+     - The tree exit, or the gate after one, that is high exactly when a
+       ring's ready flop is set, tried with no ring, each ring alone and 16
+       random sets of rings ready.
    * - pick valid
      - The two gates of ``scheduler_unit.withhold`` and the any-found net,
        told apart by their truth tables. Each must be found once.
+   * - mask
+     - The flops ``scheduler_unit.after_pointer_q``, one a ring, and the
+       gates of their cones up to the encoded pick, pick valid and the
+       registers. A gate of these cones whose output also reaches other
+       logic is shared.
    * - released ring
      - ``tracker_unit.strobe_q``, ``strobe_ring`` and ``strobe_dir``, which
        load STATUS bits 8 to 0 one cycle later.
    * - unsupported request
-     - The translation-failure event at ``registers.xlate_fail_count[0]``
-       with completion status bit 7 low.
+     - The first net in the cone of ``registers.xlate_fail_count[0]`` that
+       depends on tracker registers alone. A successful completion tells the
+       failure event from its complement, and the event must be seen on a
+       completion returned as unsupported request.
    * - STATUS write and read
-     - The write strobe and address decode in front of
-       ``registers.status_release``, and the register read of bit 12 in front
-       of ``registers.held_data[12]``.
+     - The write strobe, an AND2 or NOR2 with the STATUS decode, in front of
+       ``registers.status_release``, and the register read of bit 12 in
+       front of ``registers.held_data[12]`` before the slot-context response
+       joins it.
 
 Logic
 -----
@@ -93,37 +101,57 @@ STATUS would let the round-robin pick take the ring first and then pick it a
 second time. The strobe is one cycle long, so no flag flop is needed. A
 release in a cycle withheld for a fill or sweep step is not given priority.
 
-Each pick bit is an AOI22 and an inverter between the round-robin root and
-the released ring number. Where synthesis split a root into two nets that are
-used apart, the first takes the mux and the second is held low during the
-priority pick. The pointer's load enable appears in the netlist as pick
-valid, its complement and pick-and-valid terms of two bits. Each of these is
-replaced at the pointer by pick valid without the priority pick, so the
-pointer holds.
+The pick reaches the slices as an encoded number, which each slice decodes
+for its own pick. A per-ring override of the slices' pick would need the
+released ring decoded to 48 lines and a gate in front of every slice's pick,
+well over the 30 gates of the revision, so the released ring is muxed into
+the encoded number instead. Each bit is an AOI22 and an inverter between the
+round-robin root and the released ring number, which puts two spare gates
+between the trees and the slices. Where synthesis split a root into two nets
+that are used apart, the first takes the mux and the second is held low
+during the priority pick.
+
+The mask must keep its value during a priority pick. Synthesis merged pick
+valid into compare terms that the mask shares with the slices' decode, so the
+mask has no load enable of its own to hold. The script finds hold points
+instead: pick valid, its complement and the withhold flop where gates of the
+mask alone take them, and each shared term that depends on pick valid where
+it enters such a gate. A hold point is low, or high, whenever the pick is
+withheld, and the mask's gates get a copy of it that is forced to that level
+during the priority pick. The copy is a NOR2 or NAND2 with the select where
+the term's complement exists, a copy of a two-input gate onto a held input,
+or else a NAND2 or NOR2 and an inverter.
 
 The unsupported-request bit is STATUS bit 12, sticky, cleared by writing 1,
 and reset with the core. The event wins over a clearing write in the same
 cycle. The spare flop stores the bit inverted, since it has a QN output only,
 and its output stays on its scan chain. The A0 netlist has no tie for STATUS
 bits 31 to 12, because synthesis removed the constants, so the bit is merged
-into the register read ahead of the held response.
+into the register read ahead of the slot-context response.
+
+Checks
+------
 
 Before the change, the script checks on random values that the failure
-event is low on a successful completion and that the read and decode nets of
-STATUS behave as a read multiplexer. After the change it evaluates every
-changed cone over all input values against the intended function: the pick
-ring field, each pointer bit against its A0 function, the sticky bit and its
-read. The pick check takes the round-robin nets as free inputs, so it is
-preceded by a check that the fan-in of each of them reaches no net that the
-change drives. The script stops on a mismatch. This was seen with the
-released ring number fed to the mux in the wrong polarity, with one input of
-the any-found gate moved onto its other input, and with a round-robin gate of
-bit 2 connected to the mux output of bit 0.
+event is constant on a successful completion and seen on an unsupported one,
+and that the read and decode nets of STATUS behave as a read multiplexer.
+After the change it evaluates every changed cone over all input values
+against the intended function: the priority select over the strobe,
+direction and credit, the pick ring field, each mask bit against its A0
+function with pick valid low during a priority pick, the sticky bit and its
+read. The mask check takes the select as a free input, which holds because
+the select is checked first and reaches the mask through no other net. The
+pick check takes the round-robin nets as free inputs, so it is preceded by a
+check that the fan-in of each of them reaches no net that the change drives.
+The script stops on a mismatch. This was seen with the held copy of one
+shared mask term connected in the wrong polarity, which failed 5,300
+assignments. The script also stops, after its report, when the change takes
+more than 30 gates or 8 flops.
 
 Results
 -------
 
-.. list-table:: Trial at the slow corner (ps), on the placed database of the RINGS = 48 trial run with placement parasitics, and on the globally routed database of the base run with global-route parasitics
+.. list-table:: Trial at the slow corner (ps), on the placed and the globally routed database of the full pass on the mask pick loop, with placement and global-route parasitics
    :header-rows: 1
 
    * - Figure
@@ -132,65 +160,68 @@ Results
      - routed A0
      - routed B0
    * - worst setup slack
-     - -5.3
-     - -49.4
-     - -6.1
-     - -97.3
+     - -5.7
+     - -76.0
+     - -30.2
+     - -142.9
    * - total negative slack
-     - -16.7
-     - -1,186.3
      - -21.2
-     - -10,416.4
+     - -837.6
+     - -1,793.1
+     - -9,360.3
    * - pick loop through the encoded pick
-     - 23.8
-     - -49.4
-     - 10.2
-     - -97.3
-   * - pick pointer
-     - 426.8
-     - 328.8
-     - 388.7
-     - 310.5
-   * - released-ring select into the pick
+     - 94.8
+     - 8.7
+     - 24.6
+     - -39.1
+   * - mask register
+     - 136.8
+     - 130.5
+     - 32.0
+     - 54.1
+   * - released-ring select
      -
-     - -19.6
+     - -76.0
      -
-     - -58.4
+     - -142.9
    * - sticky bit flop and its read
      -
-     - 475.1 and 415.0
+     - 490.7 and 517.3
      -
-     - 409.4 and 387.5
+     - 446.0 and 489.8
    * - longest new connection (um)
      -
-     - 140.7
+     - 155.1
      -
-     - 143.1
+     - 153.5
 
-Both trials take 28 gates (22 for the priority pick, 6 for the status bit)
-and one flop. A new connection is measured in x plus y from each pin that
-the change connects to the nearest other pin of its net. The worst slack and
-total negative slack include paths at the SRAM macros, whose views are
-typical only, so these two figures are estimates.
+Both trials take 34 gates and one flop, which is four gates over the 30 of
+the revision, so the script stops after its report. The priority select takes
+3 gates, the pick mux 12, the mask hold 13 and the status bit 6. The hold
+found eleven hold points: pick valid and its complement, which take 2 gates,
+and nine compare terms shared with the slices' decode, which take 11. With
+the encoded pointer of the earlier A0, whose load enable survived synthesis
+as a few nets, the hold took 4 gates and the whole change 28. The revision
+fits only if A0 keeps pick valid out of the compare terms that the mask
+shares with the slices.
 
-On the routed database the worst B0 path runs from ``pointer[1]`` through
-the first input of the split root of ring bit 1. The spare INVx1 there
-drives eight loads at 198 ps of slew. The pick loop has 10.2 ps of slack in
-A0, against the 150 ps that the plan keeps for the mux, and B0 misses it by
-97.3 ps. The change costs the pick loop 107.5 ps with the global routes.
-With placement parasitics on the same database it costs 65.2 ps, from
-16.8 ps in A0 to -48.4 ps in B0.
+The pick loop runs from a ring's ready flop through the trees and the mux
+into the slices. It loses 86.1 ps with placement parasitics and 63.7 ps with
+global routes, mostly in the spare INVx1 after each AOI22, which drives the
+16 or 17 loads of the round-robin root at up to 257 ps of slew. The worst B0
+path starts at ``scheduler_unit.credit_q[1]`` and runs through the priority
+select, whose spare NOR2 and INVx1 drive 10 and 11 loads, into the same mux.
+The worst slack and total negative slack include paths at the SRAM macros,
+whose views are typical only, so these two figures are estimates. The rise
+of the mask register's figure on the routed database was not examined.
 
-The longest new connection carries the unsupported-request event from the
-spare NOR2 near the tracker's completion register to the sticky flop near
-the register read, 144.8 um as globally routed. The failure event and the
-register read sit about 140 um apart, so one wire of that length is needed
-wherever the gate is taken. The longest connection of the pick mux is
-42.2 um, from ``strobe_ring[3]`` to the spare cluster beside the pick
-register.
+The longest new connection carries completion status bit 7 from the tracker
+to the next-state AOI22 beside the sticky flop, which the failure event also
+reaches over about the same distance. A new connection is measured in x plus
+y from each pin that the change connects to the nearest other pin of its
+net.
 
-The routed database ``6_final.odb`` does not exist yet, so the trial has not
-run on it or with an extracted SPEF. The SPEF path was run once on the
-globally routed database with a SPEF written from its global routes, only to
-see it run, and its figures are not used. Not run: hold timing, the fast
-corner, a proof against changed RTL, the GDS XOR, and a testbench run of B0.
+The routed database ``6_final.odb`` of this pass did not exist when the
+trial ran, so neither it nor an extracted SPEF was used. Not run: hold
+timing, the fast corner, a proof against changed RTL, the GDS XOR, and a
+testbench run of B0.
