@@ -163,6 +163,34 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - ir_trace (`ir_trace.rst`_)
+     - fdc67e6, final database of freeze
+     - static drop analysis alone, on copies with grid changes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - mask_grt (`mask.rst`_)
+     - d57ffbc, flow of 173f2db, die 192 x 275 um
+     - global route with repair, 92,288 cells
+     - -30.2
+     - -1.793
+     - 8.5
+     - 0
+     - -
+     - 24,298
+   * - mask (`signoff_mask.rst`_)
+     - d57ffbc, flow of 173f2db
+     - final layout without ECO, 92,288 cells with taps
+     - -96.0
+     - -31.452
+     - -6.3
+     - 0
+     - 0 (routing), 21 V2.S.1 markers (sign-off)
+     - 24,298
+
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
 .. _place_c6fe.rst: place_c6fe.rst
@@ -174,3 +202,6 @@ A dash means the stage did not produce the figure.
 .. _freeze.rst: freeze.rst
 .. _signoff_freeze.rst: signoff_freeze.rst
 .. _cts_tree.rst: cts_tree.rst
+.. _ir_trace.rst: ir_trace.rst
+.. _mask.rst: mask.rst
+.. _signoff_mask.rst: signoff_mask.rst

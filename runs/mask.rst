@@ -94,3 +94,28 @@ Its capture clock arrives 74 ps before its launch clock (463.5 against
 389.6 ps, with derates and before 25.1 ps of reconvergence credit), and the
 encoded pick crosses the slices through a buffer of fanout 51 whose next
 stage sees 293 ps of slew and 96 ps of wire.
+
+Detailed routing and the final stage
+------------------------------------
+
+Detailed routing took 108 minutes on 8 threads and reached no violation
+after 9 rounds::
+
+   30,375  4,244  3,073  96  12  7  6  6  0
+
+The final stage was built from the routed database by the flow's do-finish
+and do-gds steps, called directly; its report reads setup -96.0 ps at SS
+(the pick loop, through the buffer of fanout 51 whose next stage now sees
+361 ps of slew and 120 ps of wire) and hold -4.2 ps at FF. The sign-off of
+this layout is in ``signoff_mask.rst``.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` ran on the routed database at 4 threads beside the
+sign-off, outside make's stamps. Slew repair inserted 11 buffers on 10
+nets, and setup repair by sizing, threshold and pin swaps took the worst
+setup slack from -96.0 to -5.2 ps (flow extraction) before 489 nets went
+back to the router. Detailed routing had not ended when the session's time
+ran out and the run was stopped, so no database of it was written or signed
+off.

@@ -8,74 +8,77 @@ of 2,048 pages before the request leaves on AXI4 AR or AW. A miss goes to the
 IOMMU, and only the ring that missed waits. The block is flat, on ASAP7, at
 800 MHz at the SS corner, with 24 SRAM macros on an L-shaped outline.
 
-<img src="runs/final_freeze.png" width="260" alt="dma_translator final layout of run freeze, die 196 x 280 um">
+<img src="runs/final_mask.png" width="260" alt="dma_translator final layout of run mask, die 192 x 275 um">
 
-The RTL is frozen at fdc67e6 (that of 6fe98af, with RINGS = 48 as its
-default). Later RTL changes need a reason from a report,
-a review finding or a failing test.
+The RTL was frozen at fdc67e6 (that of 6fe98af, with RINGS = 48 as its
+default). One change has come since, with its reason from a report: the
+pick loop's pointer is held as a mask of the rings after the last pick
+(d57ffbc), since run `freeze` missed setup in the pick loop by 41.1 ps and
+its trial B0 netlist by 89.3 ps (review item R11). Later RTL changes need a
+reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from run `freeze` (`runs/freeze.rst`): the flow of commit
-462993d on the frozen RTL, die 196 x 280 um, through detailed routing and
-the final stage, and the full `signoff run` of that layout
-(`runs/signoff_freeze.rst`, `runs/signoff.csv`). The ECO stage did not
-run in it. The clock tree changes of the commits after 462993d
-(`runs/cts_tree.rst`) were measured on copies of its placed database and
-have not run through routing.
+Figures come from run `mask` (`runs/mask.rst`): the flow of commit 173f2db
+on the RTL of d57ffbc, die 192 x 275 um, through detailed routing and the
+final stage, and the full `signoff run` of that layout
+(`runs/signoff_mask.rst`, `runs/signoff.csv`) with the project's own checks
+(the scan shift after f5d5f0b). The ECO stage did not complete in it.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | hit throughput (`FIGURE hit_throughput`) | 1.0 request per cycle | 1.0 | testbench `+test=workload` |
 | hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 7 | testbench `+test=workload` |
-| cell count | about 48,000 | 66,864 after synthesis, 88,652 in the final layout (9,285 of them taps) | `freeze` |
-| setup at SS, hold at FF, extracted | 0 ps | -41.1 ps (571 endpoints), -7.8 ps (5 endpoints) | `freeze` sign-off |
-| clock slew, signal slew | locked limits | 100.8 ps on 179 clock pins (TT), 79 pins over 0.32 ns (SS) | `freeze` sign-off |
-| clock insertion and skew at SS | under 400 ps and 40 ps | 510.1 ps and 205.7 ps | `freeze` own checks |
-| pick loop slack kept for B0 | 150 ps | 7.4 ps after global routing; -89.3 ps with the trial B0 mux | `freeze` |
-| utilization of the L core | 52% | 50.01% | `freeze` own checks |
-| SLVT share of cells | at most 28% | 10.39% | `freeze` own checks |
-| spare cells | at least 2% of cell area, 30 um reach | 2.42%, 26.2 um | `freeze` own checks |
-| scan shift through every chain | 8 chains | 8 of 8 passed | `freeze` own checks |
-| reset X-check (four-state) | no unknown control output | passed | `freeze` own checks |
-| coverage | 90% of lines and branches | passed | `freeze` sign-off |
-| mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors listed | `freeze` sign-off |
-| detailed routing | no violation | 0 after 16 rounds | `freeze` |
-| grid, LVS | locked limits | passed but for stale pending rows | `freeze` sign-off |
-| IR drop, DRC | locked limits | IR drop 30.6% (VDD) and 24.1% (VSS); DRC passed but for a stale pending row (112 of 560 windows) | `freeze` sign-off |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 groups passed; slack, clock slew, signal slew and IR fail, grid, LVS, routing and DRC only on stale rows | `freeze` sign-off |
+| cell count | about 48,000 | 72,655 after synthesis, 92,288 in the final layout (taps included) | `mask` |
+| setup at SS, hold at FF, extracted | 0 ps | -96.0 ps (757 endpoints), -6.3 ps (1 endpoint) | `mask` sign-off |
+| clock slew, signal slew | locked limits | 101.6 ps on 6 clock pins (TT), 49 pins over 0.32 ns (SS) | `mask` sign-off |
+| clock insertion and skew at SS | under 400 ps and 40 ps | 447.6 ps and 103.7 ps | `mask` own checks |
+| pick loop slack kept for B0 | 150 ps | 24.6 ps after global routing; -39.1 ps with the trial B0 mux, which needs 34 of 30 spare gates | `mask` |
+| utilization of the L core | 52% | 54.52% | `mask` own checks |
+| SLVT share of cells | at most 28% | 10.29% | `mask` own checks |
+| spare cells | at least 2% of cell area, 30 um reach | 2.17%, 25.6 um | `mask` own checks |
+| scan shift through every chain | 8 chains | 8 of 8 passed | `mask` own checks |
+| reset X-check (four-state) | no unknown control output | passed | `mask` own checks |
+| coverage | 90% of lines and branches | passed | `mask` sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20, 2 survivors listed | `mask` sign-off |
+| detailed routing | no violation | 0 after 9 rounds | `mask` |
+| grid, LVS, routing | locked limits | passed | `mask` sign-off |
+| DRC | no class beyond a stock block's | 21 markers of V2.S.1 beside rail jumpers | `mask` sign-off |
+| IR drop | 3% | 12.9% (VDD), 12.0% (VSS) | `mask` sign-off |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 groups passed; DRC fails, slack, clock slew, signal slew and IR fail on open rows | `mask` sign-off |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL passes all twelve testbench runs, coverage and
 the mutant bars are met, and the second review's cases S1 to S6 each have a
 directed test seen to fail on a planted fault. The protocol models pass
-(`make model`). Run `freeze` took the frozen RTL through the flow on the
-designed L floorplan (macros mirrored only, supplies on M8 and M9, scan
-chains reordered along the clock tree, spare clusters) to detailed routing
-free of violations and GDS. In its sign-off, the supply short, the spare
-supply pins, the unbuffered scan outputs and the DRC markers of the M8 and
-V8 arrays of run base are gone: grid, LVS, routing and DRC (112 of 560
-windows) fail only on the pending rows that those fixes made stale. The
-scan reorder cut the endpoints that hold repair found after the clock tree
-from 9,317 to 2,373, and the final layout has 88,652 cells against 98,734
-in run base.
+(`make model`). Run `mask` took the RTL through the flow on the designed L
+floorplan (macros mirrored only, supplies on M8 and M9, scan chains
+reordered along the clock tree, spare clusters) to detailed routing free of
+violations and GDS, and its sign-off passed 23 groups, grid, LVS and routing
+among them. The static drop was traced (`runs/ir_trace.rst`): a stale
+source table and rails fed only at their ends were its main causes, and the
+floorplan check now fails on a stale source table. Against run `freeze`,
+the drop fell from 30.6% to 12.9%, clock insertion from 510.1 to 447.6 ps,
+skew from 205.7 to 103.7 ps, and clock pins over the slew limit from 179 to
+6.
 
 Open (each in `signoff/pending` with its figure):
-- The design is not signed off: setup -41.1 ps at SS in the pick loop, hold
-  -7.8 ps at FF, clock slew 100.8 ps at TT, 79 pins over the signal slew
-  limit, and a static drop of 30.6% on VDD (not yet traced).
-- The ECO stage (`flow/eco.tcl`) has not completed a run; run `freeze`
-  went from routing to the final stage without it.
-- The pick loop keeps 7.4 ps, not 150 ps, so the trial B0 netlist misses by
-  89.3 ps (review item R11). This needs an RTL change after the freeze.
-- Clock insertion (510.1 ps) and skew (205.7 ps) miss the plan. The clock
-  tree changes after 462993d read 487.6 ps and 96.5 ps on the placed
-  database and have not been routed; the trunk is not held to M6 and M7.
-- The cell count is 88,652 (9,285 of them taps) against about 48,000.
-- Utilization is 50.01%; 52% at this netlist's area needs a die of about
-  192 x 275 um.
-- Three mutant survivors change no output and have no test.
+- The design is not signed off: setup -96.0 ps at SS in the pick loop,
+  hold -6.3 ps at FF, 6 clock pins and 49 signal pins over the slew limits,
+  a static drop of 12.9% (the macros worst, with the cells up to about
+  6%), and 21 DRC markers where rail jumpers meet the first stack column.
+- The ECO stage (`flow/eco.tcl`) has not completed a run; in run `mask` its
+  repair reached -5.2 ps of setup before detailed routing, which was
+  stopped at the end of the session.
+- The pick loop keeps 24.6 ps, not 150 ps, and the trial B0 netlist needs
+  34 spare gates, since synthesis merged the mask's load enable into terms
+  that the slices share (review item R11).
+- Clock insertion (447.6 ps) and skew (103.7 ps) miss the plan; the trunk is
+  not held to M6 and M7.
+- The cell count is 92,288 against about 48,000.
+- Utilization is 54.52%; 52% at this area needs a die of about 196 x 281 um.
+- Two mutant survivors change no output and have no test.
 - The locked limits set `cells = 96000`, twice the requirements' figure.
 
 ## Using it
