@@ -29,11 +29,17 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# run mask lost about 120 ps in the pick loop between the globally routed
+# estimate (+24.6 ps) and the sign-off's extraction (-96.0 ps), on a net of
+# fanout 51 whose slew read 361 ps against the 320 ps limit: repair aims
+# short of the limits by these margins (slew and capacitance in percent)
+export SETUP_SLACK_MARGIN = 25
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # floorplan
-DIE_WIDTH ?= 192
-DIE_HEIGHT ?= 275
+DIE_WIDTH ?= 196
+DIE_HEIGHT ?= 281
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(DIE_WIDTH) - 1.08" | bc) $(shell echo "$(DIE_HEIGHT) - 1.08" | bc)
 export NOTCH_WIDTH_FRACTION = 0.40

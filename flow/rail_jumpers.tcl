@@ -2,12 +2,19 @@
 # strap, and an 18 nm rail fed only at its ends drops far too much (a rail
 # of 150 um fed at both ends read 190 mV in the static analysis), so a rail
 # gets a jumper on M3 at every stack column of its neighbours where it has
-# no stack of its own; the stacks pass the strap in between on M2
+# no stack of its own; the stacks pass the strap in between on M2.
+# A rail counts as held at a column when one of its own stacks or jumpers
+# lies within the V2 clearance of the column's centre line: stacks that a
+# macro halo or the core edge cuts short have centres a few nm off their
+# neighbours', and in run mask a jumper beside such a stack (or two jumpers
+# 20 nm apart on one rail) broke the V2 spacing rule V2.S.1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rail_pitch [expr { round(0.54 * $dbu) }]
 set jumper_width [expr { round(0.018 * $dbu) }]
 set landing [expr { round(0.014 * $dbu) }]
+# V2 corner spacing (30 nm) and half a cut
+set clearance [expr { round(0.040 * $dbu) }]
 set m3 [[ord::get_db_tech] findLayer M3]
 
 set rail_via "NULL"
@@ -28,6 +35,21 @@ if { $rail_via == "NULL" } {
   utl::error FLW 940 "rail jumpers: no M2 to M3 supply via to copy"
 }
 
+# whether rail y has a stack or jumper whose cuts reach within the clearance
+# of column x
+proc rail_held { stacks y x clearance } {
+  if { ![dict exists $stacks $y] } {
+    return 0
+  }
+  dict for {centre span} [dict get $stacks $y] {
+    lassign $span x0 x1
+    if { $x >= $x0 - $clearance && $x <= $x1 + $clearance } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set jumpers 0
 set floating_left 0
 foreach name {VDD VSS} {
@@ -42,7 +64,7 @@ foreach name {VDD VSS} {
       if { [$box isVia] } {
         set via [$box getBlockVia]
         if { $via != "NULL" && [$via hasParams] && [[[$via getViaParams] getBottomLayer] getName] == "M2" } {
-          dict set stacks [expr { ([$box yMin] + [$box yMax]) / 2 }] [expr { ([$box xMin] + [$box xMax]) / 2 }] 1
+          dict set stacks [expr { ([$box yMin] + [$box yMax]) / 2 }] [expr { ([$box xMin] + [$box xMax]) / 2 }] [list [$box xMin] [$box xMax]]
         }
       } elseif { [[$box getTechLayer] getName] == "M2" } {
         lappend rails [list [expr { ([$box yMin] + [$box yMax]) / 2 }] [$box xMin] [$box xMax]]
@@ -63,14 +85,14 @@ foreach name {VDD VSS} {
           if { $x < $x0 + $jumper_width || $x > $x1 - $jumper_width } {
             continue
           }
-          if { [dict exists $stacks $y $x] } {
+          if { [rail_held $stacks $y $x $clearance] } {
             continue
           }
           set low [expr { min($y, $neighbour) - $landing }]
           set high [expr { max($y, $neighbour) + $landing }]
           odb::dbSBox_create $swire $m3 [expr { $x - $jumper_width / 2 }] $low [expr { $x + $jumper_width / 2 }] $high STRIPE
           odb::dbSBox_create $swire $rail_via $x $y STRIPE
-          dict set stacks $y $x 1
+          dict set stacks $y $x [list [expr { $x - $jumper_width / 2 }] [expr { $x + $jumper_width / 2 }]]
           incr joined
           incr jumpers
         }
