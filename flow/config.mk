@@ -31,9 +31,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 # run mask lost about 120 ps in the pick loop between the globally routed
 # estimate (+24.6 ps) and the sign-off's extraction (-96.0 ps), on a net of
-# fanout 51 whose slew read 361 ps against the 320 ps limit: repair aims
-# short of the limits by these margins (slew and capacitance in percent)
-export SETUP_SLACK_MARGIN = 25
+# fanout 51 whose slew read 361 ps against the 320 ps limit: repair aims 20%
+# short of the slew limit and 10% short of the capacitance limit. Setup is
+# repaired to zero slack until routing, and with a margin in the ECO stage:
+# with a 25 ps margin the repair after the tree on the 196 x 281 um outline
+# found 1,146 endpoints short of it and went through 540 passes in 15
+# minutes (also when held to the worst tenth) while the worst stayed at
+# -3.3 ps
+export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
