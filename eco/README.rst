@@ -81,10 +81,11 @@ carries the change.
      - ``tracker_unit.strobe_q``, ``strobe_ring`` and ``strobe_dir``, which
        load STATUS bits 8 to 0 one cycle later.
    * - unsupported request
-     - The first net in the cone of ``registers.xlate_fail_count[0]`` that
-       depends on tracker registers alone. A successful completion tells the
-       failure event from its complement, and the event must be seen on a
-       completion returned as unsupported request.
+     - The net nearest ``registers.xlate_fail_count[0]`` in its cone that
+       depends on tracker registers alone and behaves as the failure event.
+       It is constant without a held completion and on a successful one,
+       and takes its other level on a completion returned as unsupported
+       request. It is used at its driver side.
    * - STATUS write and read
      - The write strobe, an AND2 or NOR2 with the STATUS decode, in front of
        ``registers.status_release``, and the register read of bit 12 in
@@ -132,9 +133,13 @@ into the register read ahead of the slot-context response.
 Checks
 ------
 
-Before the change, the script checks on random values that the failure
-event is constant on a successful completion and seen on an unsupported one,
-and that the read and decode nets of STATUS behave as a read multiplexer.
+Before the change, the script checks on random values that the read and
+decode nets of STATUS behave as a read multiplexer. The failure event is
+matched on random values too, with ``tracker_unit.completion_held`` set and
+the completion kind 0, so that the completed entry is outstanding in one
+draw of eight. The unsupported request is tried on 256 draws. With every
+input random, a completion is taken in only one draw of 64, and 64 draws can
+miss it.
 After the change it evaluates every changed cone over all input values
 against the intended function: the priority select over the strobe,
 direction and credit, the pick ring field, each mask bit against its A0
