@@ -556,7 +556,11 @@ blockages on every layer over the notch stands in.
 Run freeze, on the frozen RTL, used a 196 x 280 um die sized from the first
 pass's cell area and reached 50.01% (cells and taps 12,035 um2 and macros
 11,146 um2 over an L core of 46,350 um2). At that area, 52% needs a die of
-about 192 x 275 um, an L core of about 44,590 um2.
+about 192 x 275 um, an L core of about 44,590 um2. Run mask, on the
+192 x 275 um die with the pick loop's mask and the clock tree plan, reached
+54.52%, so the die is now 196 x 281 um. Run outline reached 52.46% on it
+(cells and taps 13,241 um2 and macros 11,146 um2 over an L core of
+46,486 um2).
 
 .. list-table:: Pins
    :header-rows: 1

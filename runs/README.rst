@@ -190,6 +190,33 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 (routing), 21 V2.S.1 markers (sign-off)
      - 24,298
+   * - outline_cts_margin (`outline.rst`_)
+     - d57ffbc, flow of 96d3461
+     - clock tree repair, stopped twice (a 25 ps setup margin)
+     - -3.3 (25 ps margin)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - outline_grt (`outline.rst`_)
+     - d57ffbc, flow of 0ed49d6
+     - global routing, 92,773 cells with taps
+     - -10.7
+     - -0.210
+     - 9.3
+     - 0
+     - -
+     - 24,388
+   * - outline (`signoff_outline.rst`_)
+     - d57ffbc, flow of 0ed49d6
+     - final layout without ECO, 92,773 cells with taps
+     - -56.8
+     - -9.644
+     - -0.12
+     - 0
+     - 0 (routing and sign-off)
+     - 24,388
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -205,3 +232,5 @@ A dash means the stage did not produce the figure.
 .. _ir_trace.rst: ir_trace.rst
 .. _mask.rst: mask.rst
 .. _signoff_mask.rst: signoff_mask.rst
+.. _outline.rst: outline.rst
+.. _signoff_outline.rst: signoff_outline.rst

@@ -8,7 +8,7 @@ of 2,048 pages before the request leaves on AXI4 AR or AW. A miss goes to the
 IOMMU, and only the ring that missed waits. The block is flat, on ASAP7, at
 800 MHz at the SS corner, with 24 SRAM macros on an L-shaped outline.
 
-<img src="runs/final_mask.png" width="260" alt="dma_translator final layout of run mask, die 192 x 275 um">
+<img src="runs/final_outline.png" width="260" alt="dma_translator final layout of run outline, die 196 x 281 um">
 
 The RTL was frozen at fdc67e6 (that of 6fe98af, with RINGS = 48 as its
 default). One change has come since, with its reason from a report: the
@@ -19,65 +19,63 @@ reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from run `mask` (`runs/mask.rst`): the flow of commit 173f2db
-on the RTL of d57ffbc, die 192 x 275 um, through detailed routing and the
-final stage, and the full `signoff run` of that layout
-(`runs/signoff_mask.rst`, `runs/signoff.csv`) with the project's own checks
-(the scan shift after f5d5f0b). The ECO stage did not complete in it.
+Figures come from run `outline` (`runs/outline.rst`): the flow of commit
+0ed49d6 on the RTL of d57ffbc, die 196 x 281 um, built from an empty build
+folder through detailed routing and the final stage, and the full
+`signoff run` of that layout (`runs/signoff_outline.rst`,
+`runs/signoff.csv`) with the project's own checks. The ECO stage is not in
+the signed-off layout.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | hit throughput (`FIGURE hit_throughput`) | 1.0 request per cycle | 1.0 | testbench `+test=workload` |
 | hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 7 | testbench `+test=workload` |
-| cell count | about 48,000 | 72,655 after synthesis, 92,288 in the final layout (taps included) | `mask` |
-| setup at SS, hold at FF, extracted | 0 ps | -96.0 ps (757 endpoints), -6.3 ps (1 endpoint) | `mask` sign-off |
-| clock slew, signal slew | locked limits | 101.6 ps on 6 clock pins (TT), 49 pins over 0.32 ns (SS) | `mask` sign-off |
-| clock insertion and skew at SS | under 400 ps and 40 ps | 447.6 ps and 103.7 ps | `mask` own checks |
-| pick loop slack kept for B0 | 150 ps | 24.6 ps after global routing; -39.1 ps with the trial B0 mux, which needs 34 of 30 spare gates | `mask` |
-| utilization of the L core | 52% | 54.52% | `mask` own checks |
-| SLVT share of cells | at most 28% | 10.29% | `mask` own checks |
-| spare cells | at least 2% of cell area, 30 um reach | 2.17%, 25.6 um | `mask` own checks |
-| scan shift through every chain | 8 chains | 8 of 8 passed | `mask` own checks |
-| reset X-check (four-state) | no unknown control output | passed | `mask` own checks |
-| coverage | 90% of lines and branches | passed | `mask` sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20, 2 survivors listed | `mask` sign-off |
-| detailed routing | no violation | 0 after 9 rounds | `mask` |
-| grid, LVS, routing | locked limits | passed | `mask` sign-off |
-| DRC | no class beyond a stock block's | 21 markers of V2.S.1 beside rail jumpers | `mask` sign-off |
-| IR drop | 3% | 12.9% (VDD), 12.0% (VSS) | `mask` sign-off |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 groups passed; DRC fails, slack, clock slew, signal slew and IR fail on open rows | `mask` sign-off |
+| cell count | about 48,000 | 72,655 after synthesis, 92,773 in the final layout (taps included) | `outline` |
+| setup at SS, hold at FF, extracted | 0 ps | -56.8 ps (566 endpoints), -0.12 ps (1 endpoint) | `outline` sign-off |
+| clock slew, signal slew | locked limits | 60.9 ps on 4 clock pins (TT, limit 60 ps); no signal pin over | `outline` sign-off |
+| clock insertion and skew at SS | under 400 ps and 40 ps | 444.5 ps and 80.4 ps | `outline` own checks |
+| pick loop slack kept for B0 | 150 ps | 19.1 ps in the final layout; -32.6 ps with the trial B0 mux, which needs 34 of 30 spare gates | `outline` |
+| utilization of the L core | 52% | 52.46% | `outline` own checks |
+| SLVT share of cells | at most 28% | 10.41% | `outline` own checks |
+| spare cells | at least 2% of cell area, 30 um reach | 2.19%, 26.3 um | `outline` own checks |
+| scan shift through every chain | 8 chains | 8 of 8 passed | `outline` own checks |
+| reset X-check (four-state) | no unknown control output | passed | `outline` own checks |
+| coverage | 90% of lines and branches | passed | `outline` sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20, 2 survivors listed | `outline` sign-off |
+| detailed routing | no violation | 0 after 7 rounds | `outline` |
+| grid, LVS, routing | locked limits | passed | `outline` sign-off |
+| DRC | no class beyond a stock block's | none | `outline` sign-off |
+| IR drop | 3% | 13.98% (VDD), 10.95% (VSS) | `outline` sign-off |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 groups passed; slack, clocks and IR fail on open rows | `outline` sign-off |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL passes all twelve testbench runs, coverage and
 the mutant bars are met, and the second review's cases S1 to S6 each have a
 directed test seen to fail on a planted fault. The protocol models pass
-(`make model`). Run `mask` took the RTL through the flow on the designed L
-floorplan (macros mirrored only, supplies on M8 and M9, scan chains
-reordered along the clock tree, spare clusters) to detailed routing free of
-violations and GDS, and its sign-off passed 23 groups, grid, LVS and routing
-among them. The static drop was traced (`runs/ir_trace.rst`): a stale
-source table and rails fed only at their ends were its main causes, and the
-floorplan check now fails on a stale source table. Against run `freeze`,
-the drop fell from 30.6% to 12.9%, clock insertion from 510.1 to 447.6 ps,
-skew from 205.7 to 103.7 ps, and clock pins over the slew limit from 179 to
-6.
+(`make model`). Run `outline` took the RTL from an empty build folder
+through the flow on the designed L floorplan (macros mirrored only,
+supplies on M8 and M9, scan chains reordered along the clock tree, spare
+clusters) to detailed routing free of violations and GDS. Its sign-off
+passed 23 groups, DRC, grid, LVS, routing and signal slew among them, and
+utilization is on target at 52.46%. Against run `mask`, setup went from
+-96.0 to -56.8 ps, hold from -6.3 to -0.12 ps, clock skew from 103.7 to
+80.4 ps, and clock pins over the slew limit from 6 to 4.
 
 Open (each in `signoff/pending` with its figure):
-- The design is not signed off: setup -96.0 ps at SS in the pick loop,
-  hold -6.3 ps at FF, 6 clock pins and 49 signal pins over the slew limits,
-  a static drop of 12.9% (the macros worst, with the cells up to about
-  6%), and 21 DRC markers where rail jumpers meet the first stack column.
-- The ECO stage (`flow/eco.tcl`) has not completed a run; in run `mask` its
-  repair reached -5.2 ps of setup before detailed routing, which was
-  stopped at the end of the session.
-- The pick loop keeps 24.6 ps, not 150 ps, and the trial B0 netlist needs
+- The design is not signed off: setup -56.8 ps at SS (the round-robin tree,
+  with 77 ps of clock skew between the slices), hold -0.12 ps at FF on one
+  macro data input, 4 clock pins 0.9 ps over the slew limit, and a static
+  drop of 13.98%, the macros worst.
+- The ECO stage (`flow/eco.tcl`) reroutes the whole design, since detailed
+  routing of a routed database routes every net again, so it costs a full
+  detailed routing; it is not in the signed-off layout.
+- The pick loop keeps 19.1 ps, not 150 ps, and the trial B0 netlist needs
   34 spare gates, since synthesis merged the mask's load enable into terms
   that the slices share (review item R11).
-- Clock insertion (447.6 ps) and skew (103.7 ps) miss the plan; the trunk is
+- Clock insertion (444.5 ps) and skew (80.4 ps) miss the plan; the trunk is
   not held to M6 and M7.
-- The cell count is 92,288 against about 48,000.
-- Utilization is 54.52%; 52% at this area needs a die of about 196 x 281 um.
+- The cell count is 92,773 against about 48,000.
 - Two mutant survivors change no output and have no test.
 - The locked limits set `cells = 96000`, twice the requirements' figure.
 
