@@ -61,7 +61,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # read back does not hold whole (RSZ-0074), so setup is mended by sizing,
 # threshold swaps, pin swaps and cloning
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -verbose
+# run outline's repair over all 670 endpoints took the worst from -56.8 to
+# -36.4 ps in 12 passes and to -33.4 ps in 120, then ran 170 more passes in
+# 15 minutes without moving it, so the passes are capped
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -max_iterations 120 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement
