@@ -61,9 +61,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # read back does not hold whole (RSZ-0074), so setup is mended by sizing,
 # threshold swaps, pin swaps and cloning
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-# run outline's repair over all 670 endpoints took the worst from -56.8 to
-# -36.4 ps in 12 passes and to -33.4 ps in 120, then ran 170 more passes in
-# 15 minutes without moving it, so the passes are capped
+# on run outline's routed database the repair over 670 endpoints took the
+# worst from -56.8 to -36.4 ps in 12 passes; beside the sign-off it then ran
+# 290 passes in 27 minutes and was stopped. The cap of 120 was set after
+# that, yet the next run still went through 777 passes, in 17 minutes, and
+# ended at +6.6 ps after 690 threshold swaps in its last phase
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -max_iterations 120 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement

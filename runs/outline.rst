@@ -119,3 +119,29 @@ layout the worst path launches at 466.6 ps and captures at 389.7 ps. The
 delay balance after the tree (five rounds, 774 buffers) closed the sinks to
 459.0 to 496.4 ps on placement parasitics, and routing opened the spread
 again.
+
+ECO stage
+---------
+
+On the flow's own small example (gcd on this platform), a routed database
+with the wires of one net in fifteen taken off was routed again by
+``detailed_route``: 425 of its 435 signal nets came back with other wire
+lengths, so the router routes every net again and the ECO stage costs a
+full detailed routing (60 minutes here).
+
+``flow/eco.tcl`` ran on a copy of this run's routed database (variant
+``eco``, 8 threads). The flow's extraction read setup -56.8 ps and hold
+-0.12 ps, as the sign-off did. The first try ran beside the sign-off. Setup
+repair by sizing, threshold and pin swaps and cloning took the worst slack
+from -56.8 to -36.4 ps in 12 passes and had reached 290 passes over the 670
+endpoints after 27 minutes, when it was stopped and ``-max_iterations 120``
+was added (fe117cb). The second try, alone on the machine, still ran 777
+passes, in 17 minutes. It reached -24.7 ps at pass 538, held it to the end of its passes, and ended
+at +6.6 ps after swapping 690 cells to a faster threshold in its last
+phase (771 cells resized in all, 10 cloned, 27 pin swaps). Hold repair put
+12 buffers on 9 endpoints (+5.2 ps at FF), and 2,030 nets went back to the
+router.
+
+The stage's detailed routing held 43 GB, against 35 GB in the routing
+stage, and it had not ended when this record was written, so nothing of
+the ECO stage was signed off.

@@ -67,9 +67,12 @@ Open (each in `signoff/pending` with its figure):
   with 77 ps of clock skew between the slices), hold -0.12 ps at FF on one
   macro data input, 4 clock pins 0.9 ps over the slew limit, and a static
   drop of 13.98%, the macros worst.
-- The ECO stage (`flow/eco.tcl`) reroutes the whole design, since detailed
-  routing of a routed database routes every net again, so it costs a full
-  detailed routing; it is not in the signed-off layout.
+- The ECO stage (`flow/eco.tcl`) is not in the signed-off layout. On run
+  `outline`'s routed database its repair reached +6.6 ps of setup and
+  +5.2 ps of hold at the flow's extraction, but detailed routing of a
+  routed database routes every net again, so the stage costs a full
+  detailed routing, and its routing had not ended when these figures were
+  written.
 - The pick loop keeps 19.1 ps, not 150 ps, and the trial B0 netlist needs
   34 spare gates, since synthesis merged the mask's load enable into terms
   that the slices share (review item R11).
