@@ -1,6 +1,5 @@
-# last timing repair on the routed database, run as the flow stage after
-# routing: it reads 5_3_fillcell.odb and writes 5_4_eco.odb, which also
-# becomes 5_route.odb for the final stage
+# last timing repair on the routed database: it reads 5_3_fillcell.odb and
+# writes 5_4_eco.odb
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]

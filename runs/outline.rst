@@ -142,6 +142,11 @@ phase (771 cells resized in all, 10 cloned, 27 pin swaps). Hold repair put
 12 buffers on 9 endpoints (+5.2 ps at FF), and 2,030 nets went back to the
 router.
 
-The stage's detailed routing held 43 GB, against 35 GB in the routing
-stage, and it had not ended when this record was written, so nothing of
-the ECO stage was signed off.
+The stage's detailed routing did not converge. Its first round counted
+2,768,075 violations at 90% (23,347 after the whole first round of the
+routing stage), while the process held 43 GB against 35 GB in the routing
+stage, and it was stopped. With the gcd result above, this points to the
+router routing the nets that kept their wires again, over their own
+shapes. That was not checked further. Nothing of the ECO stage was signed
+off. The stage must either take every signal wire off before routing again
+or route only the nets it changed.

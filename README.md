@@ -67,12 +67,13 @@ Open (each in `signoff/pending` with its figure):
   with 77 ps of clock skew between the slices), hold -0.12 ps at FF on one
   macro data input, 4 clock pins 0.9 ps over the slew limit, and a static
   drop of 13.98%, the macros worst.
-- The ECO stage (`flow/eco.tcl`) is not in the signed-off layout. On run
+- The ECO stage (`flow/eco.tcl`) is not in the signed-off layout, and the
+  final stage is built from the routed database. On run
   `outline`'s routed database its repair reached +6.6 ps of setup and
-  +5.2 ps of hold at the flow's extraction, but detailed routing of a
-  routed database routes every net again, so the stage costs a full
-  detailed routing, and its routing had not ended when these figures were
-  written.
+  +5.2 ps of hold at the flow's extraction, but its detailed routing
+  counted 2.8 million violations in its first round (23,347 in the routing
+  stage) and was stopped. The router appears to route every net again,
+  over the wires that the untouched nets keep.
 - The pick loop keeps 19.1 ps, not 150 ps, and the trial B0 netlist needs
   34 spare gates, since synthesis merged the mask's load enable into terms
   that the slices share (review item R11).
@@ -98,7 +99,7 @@ design off. The block is flat, so its flat timing is the sign-off's own.
 | `make model` | the Murphi protocol models |
 | `make ci` | what continuous integration runs (`.ci/run`) |
 | `make place_report`, `make grt_report`, `make final_report` | timing, area and the layout picture of the placed, globally routed or final database |
-| `make eco` | the last timing repair on the routed database (`flow/eco.tcl`) |
+| `make eco` | the last timing repair on the routed database (`flow/eco.tcl`), which writes `5_4_eco.odb` and is not in the chain to the final stage |
 | `make signoff` | the whole flow, `signoff run signoff/dma_translator.toml` and the project's own checks (`scripts/own_checks.sh`) |
 | `make own_checks`, `make layout_checks_fails` | the own checks alone, and each layout check seen to fail |
 | `make b0_trial` | the trial B0 netlist from spares, timed on the final database |
