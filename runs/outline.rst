@@ -126,8 +126,8 @@ ECO stage
 On the flow's own small example (gcd on this platform), a routed database
 with the wires of one net in fifteen taken off was routed again by
 ``detailed_route``: 425 of its 435 signal nets came back with other wire
-lengths, so the router routes every net again and the ECO stage costs a
-full detailed routing (60 minutes here).
+lengths, so the router routed nearly every net again, and the ECO stage
+can be expected to cost a full detailed routing (60 minutes here).
 
 ``flow/eco.tcl`` ran on a copy of this run's routed database (variant
 ``eco``, 8 threads). The flow's extraction read setup -56.8 ps and hold
@@ -135,9 +135,9 @@ full detailed routing (60 minutes here).
 repair by sizing, threshold and pin swaps and cloning took the worst slack
 from -56.8 to -36.4 ps in 12 passes and had reached 290 passes over the 670
 endpoints after 27 minutes, when it was stopped and ``-max_iterations 120``
-was added (fe117cb). The second try, alone on the machine, still ran 777
-passes, in 17 minutes. It reached -24.7 ps at pass 538, held it to the end of its passes, and ended
-at +6.6 ps after swapping 690 cells to a faster threshold in its last
+was added (fe117cb). The second try, beside a sign-off run of two groups,
+still ran 777 passes, in 17 minutes. It reached -24.7 ps at pass 538, held
+it to the end of its passes, and ended at +6.6 ps after swapping 690 cells to a faster threshold in its last
 phase (771 cells resized in all, 10 cloned, 27 pin swaps). Hold repair put
 12 buffers on 9 endpoints (+5.2 ps at FF), and 2,030 nets went back to the
 router.
@@ -145,8 +145,9 @@ router.
 The stage's detailed routing did not converge. Its first round counted
 2,768,075 violations at 90% (23,347 after the whole first round of the
 routing stage), while the process held 43 GB against 35 GB in the routing
-stage, and it was stopped. With the gcd result above, this points to the
-router routing the nets that kept their wires again, over their own
-shapes. That was not checked further. Nothing of the ECO stage was signed
-off. The stage must either take every signal wire off before routing again
-or route only the nets it changed.
+stage, and it was stopped. The cause was not found. On gcd the same steps
+(fillers removed, incremental global routing, 10 buffers resized, the
+other nets keeping their wires) started at 15 violations and ended clean
+in four rounds, and with every wire taken off at 72. Nothing of the ECO
+stage was signed off, and the stage is no longer in the chain to the final
+stage.

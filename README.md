@@ -72,8 +72,7 @@ Open (each in `signoff/pending` with its figure):
   `outline`'s routed database its repair reached +6.6 ps of setup and
   +5.2 ps of hold at the flow's extraction, but its detailed routing
   counted 2.8 million violations in its first round (23,347 in the routing
-  stage) and was stopped. The router appears to route every net again,
-  over the wires that the untouched nets keep.
+  stage) and was stopped, with the cause not found.
 - The pick loop keeps 19.1 ps, not 150 ps, and the trial B0 netlist needs
   34 spare gates, since synthesis merged the mask's load enable into terms
   that the slices share (review item R11).
