@@ -37,7 +37,7 @@ export HOLD_SLACK_MARGIN = 10
 # with a 25 ps margin the repair after the tree on the 196 x 281 um outline
 # found 1,146 endpoints short of it and went through 540 passes in 15
 # minutes (also when held to the worst tenth) while the worst stayed at
-# -3.3 ps
+# -28.3 ps
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10

@@ -193,7 +193,7 @@ A dash means the stage did not produce the figure.
    * - outline_cts_margin (`outline.rst`_)
      - d57ffbc, flow of 96d3461
      - clock tree repair, stopped twice (a 25 ps setup margin)
-     - -3.3 (25 ps margin)
+     - -28.3
      - -
      - -
      - -

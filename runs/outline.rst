@@ -10,8 +10,8 @@ that keep the V2 clearance.
 
 Two tries were stopped at the clock tree. With a 25 ps setup margin the
 repair after the tree found 1,146 endpoints short of it and ran 540 passes
-in 15 minutes while the worst endpoint stayed at -28.3 ps against the margin
-(-3.3 ps of slack), also when held to the worst tenth of the endpoints. The
+in 15 minutes while the worst endpoint stayed at -28.3 ps, also when held
+to the worst tenth of the endpoints. The
 margin was taken out, and the pass started again from synthesis so that
 every stage runs with the committed settings.
 

@@ -24,7 +24,9 @@ Figures come from run `outline` (`runs/outline.rst`): the flow of commit
 folder through detailed routing and the final stage, and the full
 `signoff run` of that layout (`runs/signoff_outline.rst`,
 `runs/signoff.csv`) with the project's own checks. The ECO stage is not in
-the signed-off layout.
+the signed-off layout. The flow's later commits changed comments, the ECO
+script and the Makefile's chain (the final stage now built from the routed
+database, as this run's was) only.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
