@@ -10,8 +10,12 @@ REPORTS = $(BUILD)/reports/asap7/dma_translator/$(FLOW_VARIANT)
 STAMPS = $(BUILD)/stamps/$(FLOW_VARIANT)
 
 # the platform sets its own list, so this one must come from the command line;
-# DFFHQx4 has no scan twin
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# DFFHQx4 has no scan twin. Synthesis maps no scan flop; from the floorplan
+# on, the SDFH flops that the scan swap places may be resized (in run
+# outline an SDFHx1, held by the list, drove the pick loop's worst path
+# with a 262 ps slew)
+DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -26,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # a stage runs again when the content of its inputs changes: its stamp holds
 # a hash of the input files, the settings and the previous stage's stamp;
 # the flow's steps run one after another, even under make -j
-SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(RINGS) $(FLOW_VARIANT) $(DONT_USE)
+SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(RINGS) $(FLOW_VARIANT) $(DONT_USE_SYNTH) $(DONT_USE)
 SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.v)) flow/config.mk constraints/func.sdc constraints/flow.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(wildcard flow/scan_swap.tcl)
@@ -55,7 +59,7 @@ endef
 .PHONY: synth floorplan place cts grt route eco final final_report clean
 
 synth:
-	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,DONT_USE_CELLS="$(DONT_USE_SYNTH)")
 	@cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
 floorplan: synth
