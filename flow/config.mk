@@ -28,9 +28,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# with a 10 ps margin, run outline's sign-off still read -0.12 ps of hold at
-# FF on a macro data pin
-export HOLD_SLACK_MARGIN = 15
+# a 15 ps margin doubled the hold buffers after the tree (6,777 against
+# 3,476), and detailed routing then stood at a fifth of its first round for
+# over half an hour at 35 GB
+export HOLD_SLACK_MARGIN = 10
 # run mask lost about 120 ps in the pick loop between the globally routed
 # estimate (+24.6 ps) and the sign-off's extraction (-96.0 ps), on a net of
 # fanout 51 whose slew read 361 ps against the 320 ps limit: repair aims 20%

@@ -85,8 +85,22 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
-puts "eco: $rerouted nets routed again"
+puts "eco: $rerouted nets touched by repair"
 global_route -end_incremental
+
+# every signal and clock net then loses its wires and detailed routing
+# starts again from the global routes: on run outline's routed database, a
+# detailed routing that kept the untouched nets' wires counted 2.8 million
+# violations in its first round (against 23,347 in the routing stage) and
+# was stopped
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets lose their wires"
 
 # the router can stop on a pin without access point on a net that repair
 # did not touch (DRT-1231); that net loses its wires too and routing starts
