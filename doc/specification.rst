@@ -634,16 +634,25 @@ Power
 
 Signals use M1 to M7. Supply straps are on M8 (east to west) and M9 (north to
 south) only. The standard-cell rails on M1 and M2 and the macros' M4 supply
-pins are joined to the grid by via stacks. The M9 straps come in VDD and VSS
-pairs at a pitch below the narrowest macro width (8.36 um), so that every macro
-is crossed by both rails. The M9 straps are 2.0 um wide, the layer's maximum,
-and the M8 straps 0.8 um, since each M8 strap takes the stacks of the rails
-beneath it. The grid is fed at the bump points, modelled as source points on
-the M9 straps at a 50 um pitch for each rail, spread over the width of a 16 um
-pad: a bump feeds every M9 strap of its net whose centre line lies under the
-pad. ``scripts/power_sources.tcl`` writes the source table of the sign-off
-configuration from the floorplan database, and the floorplan check fails when
-the committed table differs from it.
+pins are joined to the grid by via stacks. The straps of both layers come in
+VDD and VSS pairs at a 4.4 um pitch, about half the narrowest macro width
+(8.36 um), so that every macro is crossed by both rails, and most macros by
+two straps of each. The M9 straps are 1.2 um wide. The M8 mesh runs over the macros
+as well as over the cells, so that the M9 straps above a cache group are tied
+together along their whole length instead of being fed from the group's edge
+alone. The M8 straps are 0.48 um wide, below the width at which the technology
+LEF asks for 0.5 um of spacing, so that fewer macro stacks are lost beside
+them.
+The grid generator builds the core grids first and the macro grid against the
+finished straps, because it keeps the M8 straps of other grids off the area of
+a macro grid and would cut the mesh at every macro. It leaves out a macro stack that would come too close to an
+M8 strap of the other supply, about a third of them. The grid is fed at the
+bump points, modelled as source points on the M9 straps at a 50 um pitch for
+each rail, spread over the width of a 16 um pad: a bump feeds every M9 strap of
+its net whose centre line lies under the pad. ``scripts/power_sources.tcl``
+writes the source table of the sign-off configuration from the floorplan
+database, and the floorplan check fails when the committed table differs from
+it.
 
 The block is one level, so it holds the whole static IR-drop limit of 3% of the
 supply on each rail (19 mV at 0.63 V). The grid is designed to 1.5% from the

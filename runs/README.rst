@@ -217,6 +217,15 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 (routing and sign-off)
      - 24,388
+   * - ir_grid (`ir_grid.rst`_)
+     - d57ffbc, final database of outline
+     - static drop analysis alone, with the new grid copied in
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -230,6 +239,7 @@ A dash means the stage did not produce the figure.
 .. _signoff_freeze.rst: signoff_freeze.rst
 .. _cts_tree.rst: cts_tree.rst
 .. _ir_trace.rst: ir_trace.rst
+.. _ir_grid.rst: ir_grid.rst
 .. _mask.rst: mask.rst
 .. _signoff_mask.rst: signoff_mask.rst
 .. _outline.rst: outline.rst
