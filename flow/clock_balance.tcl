@@ -1,15 +1,15 @@
 # every tree net whose sinks all arrive early gets delay buffers in front of
-# its driver, as high in the tree as its latest sink allows. The builder
-# balances gated branches against free ones only coarsely, and left 80 to
-# 130 ps between the registers at SS. The flow sources this inside a
-# procedure, so the names that the procedures share are global.
-global balance_master balance_window balance_rounds balance_added
+# its driver, as high in the tree as its latest sink allows, and the delay
+# buffers are then sized so that the sinks below each one centre in the
+# window. The flow sources this inside a procedure, so the names that the
+# procedures share are global.
+global balance_master balance_window balance_rounds balance_added balance_arrival
 global balance_children balance_sinks balance_driver balance_parent balance_late balance_early
 set block [ord::get_db_block]
 set ::block $block
 set balance_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set balance_window 20.0
-set balance_rounds 5
+set balance_rounds 6
 set_propagated_clock [all_clocks]
 
 proc balance_is_buffer { inst } {
@@ -53,18 +53,23 @@ proc balance_walk { root } {
 }
 
 # latest and earliest arrival below each net, leaves first; both are late
-# arrivals, since this session's early ones come from the fast corner
+# arrivals, since this session's early ones come from the fast corner. The
+# sinks' arrivals are kept, because those read after an insertion would
+# already include it.
 proc balance_bounds { order } {
-  global balance_children balance_sinks balance_late balance_early
+  global balance_children balance_sinks balance_late balance_early balance_arrival
   set balance_late {}
   set balance_early {}
+  set balance_arrival {}
   foreach net [lreverse $order] {
     set late -1e9
     set early 1e9
     foreach sink [dict get $balance_sinks $net] {
-      set pin [lindex $sink 1]
-      set late [expr { max($late, [get_property $pin arrival_max_rise]) }]
-      set early [expr { min($early, [get_property $pin arrival_max_rise]) }]
+      lassign $sink iterm pin
+      set arrival [get_property $pin arrival_max_rise]
+      dict set balance_arrival $iterm $arrival
+      set late [expr { max($late, $arrival) }]
+      set early [expr { min($early, $arrival) }]
     }
     foreach child [dict get $balance_children $net] {
       set late [expr { max($late, [dict get $balance_late $child]) }]
@@ -119,6 +124,10 @@ proc balance_insert { iterm count } {
   }
 }
 
+proc balance_delay { name } {
+  return [expr { [get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
+}
+
 set ::balance_registers {}
 foreach cell [all_registers -edge_triggered] {
   dict set ::balance_registers [[sta::sta_to_db_inst $cell] getId] 1
@@ -126,24 +135,54 @@ foreach cell [all_registers -edge_triggered] {
 set root [[$block findBTerm clk] getNet]
 set balance_added 0
 
-for { set round 1 } { $round <= $balance_rounds } { incr round } {
-  estimate_parasitics -placement
-  set order [balance_walk $root]
-  balance_bounds $order
-  set target [dict get $balance_late $root]
-  set floor [expr { $target - $balance_window }]
-  puts [format "clock_balance: round %d, sinks from %.1f to %.1f ps" $round [dict get $balance_early $root] $target]
-
-  # one buffer's delay at this corner, from the cell that is inserted; the
-  # first guess is high, since a surplus cannot be taken back
-  set step 30.0
-  if { $round > 1 && [llength [get_cells clkbal_*]] } {
-    set sample [lindex [get_cells clkbal_*] 0]
-    set step [expr { [get_property [get_pins [get_name $sample]/Y] arrival_max_rise]
-      - [get_property [get_pins [get_name $sample]/A] arrival_max_rise] }]
+# the builder's delay buffers come out first. In run outline its 41 BUFx24
+# stood in front of the latest sinks as well as the early ones and set the
+# target 52 ps high, and -delay_buffer_derate 0 does not stop them.
+set removed 0
+foreach inst [$block getInsts] {
+  if { ![string match delaybuf_* [$inst getName]] } {
+    continue
   }
+  set name [$inst getName]
+  set input [get_nets -of_objects [get_pins $name/A]]
+  set output [get_nets -of_objects [get_pins $name/Y]]
+  foreach pin [get_pins -of_objects $output] {
+    if { [get_name [get_cells -of_objects $pin]] != $name } {
+      disconnect_pin $output $pin
+      connect_pin $input $pin
+    }
+  }
+  delete_instance [get_cells $name]
+  delete_net $output
+  incr removed
+}
+puts "clock_balance: $removed delay buffers of the builder removed"
 
-  # top down: delay a net when every sink below it is early
+# the latest sink sets the target
+estimate_parasitics -placement
+set order [balance_walk $root]
+balance_bounds $order
+set target [dict get $balance_late $root]
+set floor [expr { $target - $balance_window }]
+
+# one buffer's delay at this corner: the median of those inserted, and a
+# first guess on the high side, since a surplus cannot be taken back
+set step 30.0
+for { set round 1 } { $round <= $balance_rounds } { incr round } {
+  if { $round > 1 } {
+    estimate_parasitics -placement
+    set order [balance_walk $root]
+    balance_bounds $order
+    set delays [lsort -real [lmap cell [get_cells clkbal_*] { balance_delay [get_name $cell] }]]
+    set step [lindex $delays [expr { [llength $delays] / 2 }]]
+  }
+  puts [format "clock_balance: round %d, sinks from %.1f to %.1f ps, target %.1f ps" $round \
+    [dict get $balance_early $root] [dict get $balance_late $root] $target]
+
+  # top down: delay a net when every sink below it is early. A chain may
+  # take its latest sink up to a quarter step past the target, which the
+  # sizing below takes back.
+  set reach [expr { $step / 4.0 }]
   set shift [dict create $root 0.0]
   set inserted 0
   foreach net $order {
@@ -152,8 +191,7 @@ for { set round 1 } { $round <= $balance_rounds } { incr round } {
     }
     set moved [dict get $shift [dict get $balance_parent $net]]
     set late [expr { [dict get $balance_late $net] + $moved }]
-    set early [expr { [dict get $balance_early $net] + $moved }]
-    set count [expr { int(floor(min($target - $late, $floor + $step / 2.0 - $early) / $step)) }]
+    set count [expr { $late < 0.0 ? 0 : min(int(floor(($target + $reach - $late) / $step)), 8) }]
     if { $count > 0 } {
       balance_insert [dict get $balance_driver $net] $count
       incr inserted $count
@@ -167,17 +205,15 @@ for { set round 1 } { $round <= $balance_rounds } { incr round } {
     }
     set early_sinks {}
     set late -1e9
-    set early 1e9
     foreach sink [dict get $balance_sinks $net] {
-      lassign $sink iterm pin
-      set arrival [expr { [get_property $pin arrival_max_rise] + $moved }]
-      if { $arrival < $floor - $step / 2.0 } {
+      set iterm [lindex $sink 0]
+      set arrival [expr { [dict get $balance_arrival $iterm] + $moved }]
+      if { $arrival < $floor } {
         lappend early_sinks $iterm
         set late [expr { max($late, $arrival) }]
-        set early [expr { min($early, $arrival) }]
       }
     }
-    set count [expr { int(floor(min($target - $late, $floor + $step / 2.0 - $early) / $step)) }]
+    set count [expr { [llength $early_sinks] ? min(int(floor(($target + $reach - $late) / $step)), 8) : 0 }]
     if { $count > 0 } {
       set input [balance_split $net $early_sinks]
       if { $count > 1 } {
@@ -191,4 +227,64 @@ for { set round 1 } { $round <= $balance_rounds } { incr round } {
     break
   }
 }
+
+# sizing: top down, each delay buffer takes the size that brings the middle
+# of the sinks below it closest to the middle of the window, without taking
+# its latest sink past the target. The sizes span about 17 to 27 ps, so a
+# chain of two or more can take up the steps that whole buffers leave. A
+# swap drops the estimated parasitics of the buffer's nets until the next
+# estimate, so every size, the present one included, is timed after a swap
+# and only the differences are used.
+set balance_sizes {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set goal [expr { $target - $balance_window / 2.0 }]
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  estimate_parasitics -placement
+  set order [balance_walk $root]
+  balance_bounds $order
+  set shift [dict create $root 0.0]
+  set resized 0
+  foreach net $order {
+    if { ![dict exists $balance_driver $net] } {
+      continue
+    }
+    set moved [dict get $shift [dict get $balance_parent $net]]
+    set inst [[dict get $balance_driver $net] getInst]
+    set name [$inst getName]
+    if { [string match clkbal_* $name] } {
+      set middle [expr { ([dict get $balance_late $net] + [dict get $balance_early $net]) / 2.0 + $moved }]
+      set late [expr { [dict get $balance_late $net] + $moved }]
+      set original [$inst getMaster]
+      set delays {}
+      foreach size $balance_sizes {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        dict set delays $size [balance_delay $name]
+        dict set slews $size [get_property [get_pins $name/Y] slew_max_rise]
+      }
+      set delay [dict get $delays [$original getName]]
+      set best $original
+      set best_error [expr { abs($middle - $goal) }]
+      set best_change 0.0
+      foreach size $balance_sizes {
+        set change [expr { [dict get $delays $size] - $delay }]
+        set error [expr { abs($middle + $change - $goal) }]
+        if { [dict get $slews $size] <= 40.0 && $late + $change <= max($target, $late) && $error < $best_error - 0.3 } {
+          set best [[ord::get_db] findMaster $size]
+          set best_error $error
+          set best_change $change
+        }
+      }
+      $inst swapMaster $best
+      if { $best != $original } {
+        incr resized
+        set moved [expr { $moved + $best_change }]
+      }
+    }
+    dict set shift $net $moved
+  }
+  puts "clock_balance: sizing pass $pass resized $resized delay buffers"
+}
 estimate_parasitics -placement
+set order [balance_walk $root]
+balance_bounds $order
+puts [format "clock_balance: sinks from %.1f to %.1f ps" [dict get $balance_early $root] [dict get $balance_late $root]]

@@ -226,6 +226,15 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - cts_balance (`cts_balance.rst`_)
+     - d57ffbc, split gates and new balance
+     - global routing, 91,350 cells after the tree
+     - -1.6
+     - -0.004
+     - -
+     - 0
+     - -
+     - -
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -240,6 +249,7 @@ A dash means the stage did not produce the figure.
 .. _cts_tree.rst: cts_tree.rst
 .. _ir_trace.rst: ir_trace.rst
 .. _ir_grid.rst: ir_grid.rst
+.. _cts_balance.rst: cts_balance.rst
 .. _mask.rst: mask.rst
 .. _signoff_mask.rst: signoff_mask.rst
 .. _outline.rst: outline.rst
