@@ -19,6 +19,14 @@ reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
+Run `rebuild` (`runs/rebuild.rst`) is one `make signoff` from a clean clone
+of 92d03fc: SIGNOFF FAIL with 25 groups passed, setup -47.9 ps at SS, hold
+met, no clock pin over the slew limit, 19 signal pins over 0.32 ns at SS,
+IR 13.97% on the old grid, clock insertion 414.4 ps and skew 62.5 ps. The
+table below still gives run `outline`. After 92d03fc the grid (18789b0,
+`runs/ir_grid.rst`, drop analysed at 15.7 and 19.5 mV) and the clock tree
+(be648bd, `runs/cts_balance.rst`) changed; neither has been routed.
+
 Figures come from run `outline` (`runs/outline.rst`): the flow of commit
 0ed49d6 on the RTL of d57ffbc, die 196 x 281 um, built from an empty build
 folder through detailed routing and the final stage, and the full
