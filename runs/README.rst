@@ -235,6 +235,15 @@ A dash means the stage did not produce the figure.
      - 0
      - -
      - -
+   * - rebuild (`rebuild.rst`_)
+     - d57ffbc, flow of 92d03fc
+     - make signoff from a clean clone, final layout without ECO, 83,332 placed cells (sign-off count)
+     - -47.9
+     - -4.960
+     - 1.2
+     - 0
+     - 0 (routing and sign-off)
+     - 24,325
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -254,3 +263,4 @@ A dash means the stage did not produce the figure.
 .. _signoff_mask.rst: signoff_mask.rst
 .. _outline.rst: outline.rst
 .. _signoff_outline.rst: signoff_outline.rst
+.. _rebuild.rst: rebuild.rst

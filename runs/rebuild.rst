@@ -55,3 +55,6 @@ flop was resized. The pending rows were brought in line after the run; the
 sign-off was not run again with them. The commit 92d03fc also carried the
 ECO script's change (every wire destroyed, routing again from the guides),
 which was not run.
+
+The layout picture ``final_rebuild.png`` was drawn by ``make
+final_report`` in that clone from its final database.
