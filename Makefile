@@ -40,7 +40,7 @@ CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow
 GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl flow/rail_jumpers.tcl
 ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl
-FINAL_INPUTS = $(STAMPS)/route flow/pre_final_report.tcl
+FINAL_INPUTS = $(STAMPS)/eco flow/pre_final_report.tcl
 
 define stage
 	@mkdir -p $(STAMPS) $(BUILD)/logs
@@ -77,12 +77,17 @@ grt: cts
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# last repair on the routed database, kept out of the chain to the final
-# stage: its detailed routing did not converge in run outline
+# last repair on the routed database (flow/eco.tcl): it reads
+# 5_3_fillcell.odb, repairs at the flow's extraction, routes every net again
+# from the guides and writes 5_4_eco.odb
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,run,RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
-final: route
+# the final stage is built from the ECO's database, which takes the place of
+# the routing stage's copy (5_route.odb) that the flow's final steps read
+final: eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-finish do-gds)
 
 clean:
