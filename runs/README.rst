@@ -244,6 +244,15 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 (routing and sign-off)
      - 24,325
+   * - eco_trial (`eco_trial.rst`_)
+     - d57ffbc, routed database of rebuild
+     - ECO repair and the first round of routing again from the guides, stopped
+     - 5.5 (flow's extraction, before routing)
+     - -
+     - -
+     - -
+     - 31,002 after the first round
+     - -
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -264,3 +273,4 @@ A dash means the stage did not produce the figure.
 .. _outline.rst: outline.rst
 .. _signoff_outline.rst: signoff_outline.rst
 .. _rebuild.rst: rebuild.rst
+.. _eco_trial.rst: eco_trial.rst
