@@ -40,7 +40,11 @@ CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow
 GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl flow/rail_jumpers.tcl
 ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl
-FINAL_INPUTS = $(STAMPS)/eco flow/pre_final_report.tcl
+# ECO=0 builds the final stage from the routing stage's database, without
+# the ECO stage (an hour and a half at 8 threads)
+ECO ?= 1
+FINAL_FROM = $(if $(filter 1,$(ECO)),eco,route)
+FINAL_INPUTS = $(STAMPS)/$(FINAL_FROM) flow/pre_final_report.tcl
 
 define stage
 	@mkdir -p $(STAMPS) $(BUILD)/logs
@@ -85,9 +89,14 @@ eco: route
 
 # the final stage is built from the ECO's database, which takes the place of
 # the routing stage's copy (5_route.odb) that the flow's final steps read
-final: eco
+final: $(FINAL_FROM)
+ifeq ($(ECO),1)
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+else
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+endif
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-finish do-gds)
 
 clean:

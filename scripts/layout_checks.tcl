@@ -190,7 +190,14 @@ if { $cell_count == 0 } {
 }
 
 # spare cells from the map: the listed instances must be in the database
-# with the listed master
+# with the listed master. A spare flop sits on a scan chain, so the resizer
+# may give it another drive strength of the same flop (run rebuild made one
+# an SDFHx3); a spare gate is dont_touch and keeps its master. Holding the
+# spare flops dont_touch instead stopped the hold repair after the tree,
+# which could not buffer ahead of a dont_touch SI pin (RSZ-3009)
+proc spare_flop_master { name } {
+  return [regexp {^SDFHx[0-9]+_ASAP7_75t_[LRS]} $name]
+}
 set map_file [file join $::env(RESULTS) spare_cells.tsv]
 set spares {}
 set map_faults {}
@@ -202,7 +209,8 @@ if { [file exists $map_file] } {
     set inst [$block findInst $name]
     if { $inst == "NULL" } {
       lappend map_faults "$name missing"
-    } elseif { [[$inst getMaster] getName] != $master_name } {
+    } elseif { [[$inst getMaster] getName] != $master_name
+               && !([spare_flop_master $master_name] && [spare_flop_master [[$inst getMaster] getName]]) } {
       lappend map_faults "$name is [[$inst getMaster] getName], listed as $master_name"
     } else {
       lappend spares $cluster $inst

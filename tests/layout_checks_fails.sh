@@ -46,7 +46,7 @@ TCL
 }
 
 status=0
-for case in utilization_target slvt_limit spare_removed spare_flop_gated spare_cluster_unlisted spare_map_missing \
+for case in utilization_target slvt_limit spare_removed spare_flop_swapped spare_flop_gated spare_cluster_unlisted spare_map_missing \
   insertion_limit macro_clock_open skew_limit; do
   case_odb=$odb
   case_results=$results
@@ -64,6 +64,14 @@ for case in utilization_target slvt_limit spare_removed spare_flop_gated spare_c
       edit_database $case "set inst [\$block findInst $victim]
         \$inst setDoNotTouch 0
         odb::dbInst_destroy \$inst" || { echo "$case: edit failed, see $work/$case.edit.log"; status=1; continue; }
+      case_odb=$work/$case.odb ;;
+    spare_flop_swapped)
+      # another drive of SDFH passes; another scan flop (SDFL) does not
+      item=spares
+      victim=$(awk -F '\t' 'NR > 1 && $3 ~ /^SDFH/ { print $2; exit }' "$results/spare_cells.tsv")
+      edit_database $case "set inst [\$block findInst $victim]
+        \$inst swapMaster [[ord::get_db] findMaster SDFLx1_ASAP7_75t_L]" \
+        || { echo "$case: edit failed, see $work/$case.edit.log"; status=1; continue; }
       case_odb=$work/$case.odb ;;
     spare_flop_gated)
       item=spares
