@@ -253,6 +253,15 @@ A dash means the stage did not produce the figure.
      - -
      - 31,002 after the first round
      - -
+   * - chain (`chain.rst`_)
+     - d57ffbc, flow of 2db80b7 (ECO=0)
+     - make signoff, final layout without ECO, 86,934 placed cells (sign-off count)
+     - -46.4
+     - -7.823
+     - -0.29
+     - 0
+     - 0 (routing and sign-off)
+     - -
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -274,3 +283,4 @@ A dash means the stage did not produce the figure.
 .. _signoff_outline.rst: signoff_outline.rst
 .. _rebuild.rst: rebuild.rst
 .. _eco_trial.rst: eco_trial.rst
+.. _chain.rst: chain.rst

@@ -8,7 +8,7 @@ of 2,048 pages before the request leaves on AXI4 AR or AW. A miss goes to the
 IOMMU, and only the ring that missed waits. The block is flat, on ASAP7, at
 800 MHz at the SS corner, with 24 SRAM macros on an L-shaped outline.
 
-<img src="runs/final_outline.png" width="260" alt="dma_translator final layout of run outline, die 196 x 281 um">
+<img src="runs/final_chain.png" width="260" alt="dma_translator final layout of run chain, die 196 x 281 um">
 
 The RTL was frozen at fdc67e6 (that of 6fe98af, with RINGS = 48 as its
 default). One change has come since, with its reason from a report: the
@@ -19,78 +19,66 @@ reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Run `rebuild` (`runs/rebuild.rst`) is one `make signoff` from a clean clone
-of 92d03fc: SIGNOFF FAIL with 25 groups passed, setup -47.9 ps at SS, hold
-met, no clock pin over the slew limit, 19 signal pins over 0.32 ns at SS,
-IR 13.97% on the old grid, clock insertion 414.4 ps and skew 62.5 ps. The
-table below still gives run `outline`. After 92d03fc the grid (18789b0,
-`runs/ir_grid.rst`, drop analysed at 15.7 and 19.5 mV) and the clock tree
-(be648bd, `runs/cts_balance.rst`) changed; neither has been routed.
-
-Figures come from run `outline` (`runs/outline.rst`): the flow of commit
-0ed49d6 on the RTL of d57ffbc, die 196 x 281 um, built from an empty build
-folder through detailed routing and the final stage, and the full
-`signoff run` of that layout (`runs/signoff_outline.rst`,
-`runs/signoff.csv`) with the project's own checks. The ECO stage is not in
-the signed-off layout. The flow's later commits changed comments, the ECO
-script and the Makefile's chain (the final stage now built from the routed
-database, as this run's was) only.
+Figures come from run `chain` (`runs/chain.rst`): `make signoff
+NUM_CORES=8` in a new clone of f6d4672 with an empty build folder, on the
+RTL of d57ffbc, die 196 x 281 um. Its clock tree stage stopped on an
+error; the same folder was brought to 2db80b7 and `make signoff
+NUM_CORES=8 ECO=0` went on from the clock tree to GDS, the full
+`signoff run` and the own checks. ECO=0 leaves out the ECO stage, which
+is in the chain by default and has not yet been run to its end on a full
+layout (`runs/eco_trial.rst`). Sign-off figures are in `runs/signoff.csv`.
+Later commits change documents and the pending rows only.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | hit throughput (`FIGURE hit_throughput`) | 1.0 request per cycle | 1.0 | testbench `+test=workload` |
 | hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 7 | testbench `+test=workload` |
-| cell count | about 48,000 | 72,655 after synthesis, 92,773 in the final layout (taps included) | `outline` |
-| setup at SS, hold at FF, extracted | 0 ps | -56.8 ps (566 endpoints), -0.12 ps (1 endpoint) | `outline` sign-off |
-| clock slew, signal slew | locked limits | 60.9 ps on 4 clock pins (TT, limit 60 ps); no signal pin over | `outline` sign-off |
-| clock insertion and skew at SS | under 400 ps and 40 ps | 444.5 ps and 80.4 ps | `outline` own checks |
-| pick loop slack kept for B0 | 150 ps | 19.1 ps in the final layout; -32.6 ps with the trial B0 mux, which needs 34 of 30 spare gates | `outline` |
-| utilization of the L core | 52% | 52.46% | `outline` own checks |
-| SLVT share of cells | at most 28% | 10.41% | `outline` own checks |
-| spare cells | at least 2% of cell area, 30 um reach | 2.19%, 26.3 um | `outline` own checks |
-| scan shift through every chain | 8 chains | 8 of 8 passed | `outline` own checks |
-| reset X-check (four-state) | no unknown control output | passed | `outline` own checks |
-| coverage | 90% of lines and branches | passed | `outline` sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20, 2 survivors listed | `outline` sign-off |
-| detailed routing | no violation | 0 after 7 rounds | `outline` |
-| grid, LVS, routing | locked limits | passed | `outline` sign-off |
-| DRC | no class beyond a stock block's | none | `outline` sign-off |
-| IR drop | 3% | 13.98% (VDD), 10.95% (VSS) | `outline` sign-off |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 groups passed; slack, clocks and IR fail on open rows | `outline` sign-off |
+| cell count | about 48,000 | 72,655 after synthesis, 86,934 placed cells (sign-off count) | `chain` |
+| setup at SS, hold at FF, extracted | 0 ps | -46.4 ps (551 endpoints), -0.29 ps (2 endpoints) | `chain` sign-off |
+| clock slew, signal slew | locked limits | no pin over (clock 20.4 ps, signal 0.3001 ns) | `chain` sign-off |
+| clock insertion and skew at SS | under 400 ps and 40 ps | 393.3 ps and 59.5 ps | `chain` own checks |
+| pick loop slack kept for B0 | 150 ps | 19.1 ps in run `outline`; -32.6 ps with the trial B0 mux, 34 of 30 spare gates; not timed on run `chain` | `outline` |
+| utilization of the L core | 52% | 54.43% | `chain` own checks |
+| SLVT share of cells | at most 28% | 9.95% | `chain` own checks |
+| spare cells | at least 2% of cell area, 30 um reach | 2.05%, 26.0 um | `chain` own checks |
+| scan shift through every chain | 8 chains | 8 of 8 passed | `chain` own checks |
+| reset X-check (four-state) | no unknown control output | passed | `chain` own checks |
+| coverage | 90% of lines and branches | passed | `chain` sign-off |
+| mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors listed | `chain` sign-off |
+| detailed routing | no violation | 0 | `chain` |
+| grid, LVS, routing | locked limits | passed | `chain` sign-off |
+| DRC | no class beyond a stock block's | passed | `chain` sign-off |
+| IR drop | 3% | 2.25% (VDD), 2.72% (VSS) | `chain` sign-off |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 groups passed; slack fails; ir, electrical and record failed on rows that the run cleared, since brought in line | `chain` sign-off |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL passes all twelve testbench runs, coverage and
 the mutant bars are met, and the second review's cases S1 to S6 each have a
 directed test seen to fail on a planted fault. The protocol models pass
-(`make model`). Run `outline` took the RTL from an empty build folder
-through the flow on the designed L floorplan (macros mirrored only,
-supplies on M8 and M9, scan chains reordered along the clock tree, spare
-clusters) to detailed routing free of violations and GDS. Its sign-off
-passed 23 groups, DRC, grid, LVS, routing and signal slew among them, and
-utilization is on target at 52.46%. Against run `mask`, setup went from
--96.0 to -56.8 ps, hold from -6.3 to -0.12 ps, clock skew from 103.7 to
-80.4 ps, and clock pins over the slew limit from 6 to 4.
+(`make model`). Run `chain` took the RTL from an empty build folder to a
+routed layout free of violations and GDS, and its sign-off passed 25
+groups: DRC and LVS with the M8 mesh over the macros, IR drop under 3% on
+both supplies, clock and signal slew, routing and grid. Clock insertion
+(393.3 ps), SLVT share, spares, scan shift and the X-check pass.
 
 Open (each in `signoff/pending` with its figure):
-- The design is not signed off: setup -56.8 ps at SS (the round-robin tree,
-  with 77 ps of clock skew between the slices), hold -0.12 ps at FF on one
-  macro data input, 4 clock pins 0.9 ps over the slew limit, and a static
-  drop of 13.98%, the macros worst.
-- The ECO stage (`flow/eco.tcl`) is not in the signed-off layout, and the
-  final stage is built from the routed database. On run
-  `outline`'s routed database its repair reached +6.6 ps of setup and
-  +5.2 ps of hold at the flow's extraction, but its detailed routing
-  counted 2.8 million violations in its first round (23,347 in the routing
-  stage) and was stopped, with the cause not found.
+- The design is not signed off: setup -46.4 ps at SS (551 endpoints, the
+  worst on clock gate copies' enables) and hold -0.29 ps at FF on two
+  port paths. The ECO stage is in the chain but was left out of run
+  `chain` for time; on run rebuild's database its repair reached +5.5 ps
+  at the flow's extraction and its first routing round matched the
+  routing stage's, but it has not been routed to the end.
+- Clock skew 59.5 ps against the plan's 40 ps.
+- Utilization 54.43% against 52 +- 1%: gate copies and hold buffers grew
+  the cell area to 13,886 um2.
 - The pick loop keeps 19.1 ps, not 150 ps, and the trial B0 netlist needs
-  34 spare gates, since synthesis merged the mask's load enable into terms
-  that the slices share (review item R11).
-- Clock insertion (444.5 ps) and skew (80.4 ps) miss the plan; the trunk is
-  not held to M6 and M7.
-- The cell count is 92,773 against about 48,000.
+  34 spare gates (review item R11); not timed again on run `chain`.
+- The cell count is 86,934 placed cells against about 48,000.
 - Two mutant survivors change no output and have no test.
 - The locked limits set `cells = 96000`, twice the requirements' figure.
+- The sign-off was not run again after the pending rows were brought in
+  line with run `chain`.
 
 ## Using it
 
@@ -114,6 +102,7 @@ design off. The block is flat, so its flat timing is the sign-off's own.
 | `make b0_trial` | the trial B0 netlist from spares, timed on the final database |
 
 The test command, which `.ci/run` calls, is `make -j 2 ci NUM_CORES=7`.
+`make signoff ECO=0` builds the final stage without the ECO stage.
 
 Documents: `doc/specification.rst` (the design as a reference manual),
 `doc/interface.rst` (ports, formats, registers and collision outcomes) and
