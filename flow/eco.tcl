@@ -64,8 +64,13 @@ repair_design -slew_margin 5 -cap_margin 5 -verbose
 # worst from -56.8 to -36.4 ps in 12 passes; beside the sign-off it then ran
 # 290 passes in 27 minutes and was stopped. The cap of 120 was set after
 # that, yet the next run still went through 777 passes, in 17 minutes, and
-# ended at +6.6 ps after 690 threshold swaps in its last phase
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -max_iterations 120 -verbose
+# ended at +6.6 ps after 690 threshold swaps in its last phase. On run
+# chain's routed database the repair ended at +5.5 ps at the flow's
+# extraction, and after every net was routed again the sign-off read
+# -15.0 ps (run eco): the worst endpoints are clock gate copies' enables fed
+# by one 13-load net, with 90 ps of wire delay and a 275 ps slew at the far
+# pin. The margin of 25 ps covers the 20.5 ps that routing again took
+repair_timing -setup -setup_margin 25 -skip_buffering -skip_buffer_removal -max_iterations 120 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement

@@ -262,6 +262,15 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 (routing and sign-off)
      - -
+   * - eco (`eco.rst`_)
+     - d57ffbc, flow of c6485d5 (ECO=1, setup margin 5 ps) on run chain's routed database
+     - ECO stage, final layout; sign-off slack group only (the full run was ended by the out-of-memory killer after lvs)
+     - -15.0
+     - -0.066
+     - +3.17
+     - 0
+     - 0 (routing; sign-off DRC not run)
+     - -
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -284,3 +293,4 @@ A dash means the stage did not produce the figure.
 .. _rebuild.rst: rebuild.rst
 .. _eco_trial.rst: eco_trial.rst
 .. _chain.rst: chain.rst
+.. _eco.rst: eco.rst

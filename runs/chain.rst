@@ -62,3 +62,53 @@ the run; the sign-off was not run again with them.
 
 The layout picture ``final_chain.png`` was drawn by ``make final_report``
 in that folder.
+
+Trial B0 on the final layout
+----------------------------
+
+``eco/b0_trial.sh`` (4 threads) on a copy of this run's ``6_final.odb``,
+with its ``6_final.sdc`` and ``6_final.spef``. Its own timing of A0 read the
+sign-off's worst setup slack (-46.4 ps). The logic check of the B0 netlist
+passed (priority select, pick ring bits, mask hold, sticky bit and its
+read); the script then stopped on the spare budget, as in run outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS (ps)
+     - A0
+     - B0
+   * - worst setup slack
+     - -46.4
+     - -216.1
+   * - total negative slack (ns)
+     - -7.8
+     - -36.8
+   * - pick loop, through the encoded pick
+     - -34.4
+     - -80.6
+   * - mask register
+     - 6.2
+     - -6.8
+   * - released-ring select
+     - -
+     - -216.1
+   * - sticky bit flop
+     - -
+     - 384.5
+   * - STATUS read of bit 12
+     - -
+     - 445.9
+
+B0 takes 28 gates for change 1 (13 of them to hold the mask) and 6 for
+change 2, against the revision's 30 spare gates, and 1 of its 8 spare
+flops; the longest new connection is 143.2 um (``spare_r1c1_aoi22_2/B2``),
+991.7 um in all. The worst B0 path runs from ``scheduler_unit.credit_q[0]``
+through the spare AOI22, NOR2 and inverters of the pick cluster to
+``scheduler_unit.s3_wait_q[1]``; the inverter ``spare_pick_inv_0`` drives
+11 loads with a 145 ps slew. The A0 pick loop itself misses by 34.4 ps in
+this layout, against 19.1 ps kept in run outline. The worst B0 pick-loop
+path (-80.6 ps, from ``slices[27].slice.ready_q`` to
+``scheduler_unit.s3_entry_q[5]``) launches at 420.9 ps and captures at
+361.6 ps, so the clock skew between the slices and the scheduler costs it
+59 ps. Review item R11 stays failed.
