@@ -1,0 +1,62 @@
+Run full: make signoff with the ECO stage
+=========================================
+
+``make signoff NUM_CORES=8`` in a new clone of c6485d5 with an empty build
+folder, on the RTL of d57ffbc (RINGS = 48), die 196 x 281 um. While the
+routing stage ran, the folder was brought to 9d1a19b by ``git pull``, which
+changed only the ECO stage's setup margin (5 to 25 ps, from run eco) and
+documents; the ECO stage had not started, so every stage ran once, from
+these inputs. The pending rows were those of 9d1a19b.
+
+Stages
+------
+
+Stage times: synthesis 261 s, floorplan 314 s, placement 706 s, clock tree
+and repair 1,717 s, global routing 1,835 s, detailed routing 4,351 s, ECO
+5,558 s, final stage 337 s; the sign-off took 31.5 minutes. Up to detailed
+routing the run repeats run chain: the flow's extraction of the routed
+database read the same setup (-46.39 ps) and hold (-0.43 ps).
+
+ECO stage (``flow/eco.tcl``, setup margin 25 ps): repair design put 2
+buffers on 1 net; setup repair over 1,026 endpoints reached -14.4 ps at
+pass 90 and -11.8 ps at pass 1,144, and ended at +13.57 ps at the flow's
+extraction (9 endpoints still under the margin, the worst
+``ports[2].port.spare_gate.gate_split9/ENA``) after 961 cells were resized
+(846 to a faster threshold), 17 pin swaps and 2 clones. Hold repair put 18
+buffers on 17 endpoints and ended at +5.24 ps. 2,920 nets were touched and
+all 82,754 signal and clock nets were routed again from the guides:
+33,928 violations after the first round, then 5,859, 5,013, 154, 2, 2 and
+0, in 64 minutes with a peak of 39.7 GB.
+
+Sign-off
+--------
+
+``signoff run`` verdict: SIGNOFF FAIL, 27 groups passed, slack and record
+failed, frozen, antenna, rebuilt, levels and faults not applicable. DRC,
+LVS, routing, grid, macros, parasitics, electrical (worst signal slew
+0.2871 ns at SS, at a clock gate copy's enable), clocks (worst clock slew
+20.6 ps, port skew 19.1 ps at SS), power (141.0 mW), IR (2.25% on VDD,
+2.71% on VSS), coverage, mutants, gatesim, equiv, rtl, crossings, sdc,
+constrained and exceptions passed. Failed:
+
+- slack: setup -3.36 ps at SS on 2 of 30,722 endpoints (TNS -5.3 ps), from
+  ``slices[17].slice.picked_q`` to ``slices[46].slice.next[0]``, the pick
+  loop, launched at 417.8 ps and captured at 349.3 ps; hold +3.40 ps at
+  FF, so the pending hold row was stale and failed the group too.
+- record: setup slack -3.36 ps against -46.4 ps in ``runs/signoff.csv``
+  (run chain); the other 19 figures are within 2%.
+
+The ECO repair's +13.57 ps at the flow's extraction became -3.36 ps at the
+sign-off after routing again, 16.9 ps lost against 20.5 ps in run eco.
+
+Own checks (``scripts/own_checks.sh``): utilization 54.45% (fail, 52 +-
+1%; cells 13,892 um2, taps 271 um2, macros 11,146 um2 over an L core of
+46,486 um2), SLVT 10.86% of cells, spares 2.05% of cell area with 26.0 um
+reach (316 spare flops, all on ungated leaves), clock insertion 389.6 ps,
+clock skew 58.5 ps (fail, plan 40 ps), scan shift 8 of 8 chains, reset
+X-check passed. For this netlist and cell area, 52% utilization gives a
+die of 200.48 x 287.43 um with a notch of 80.19 x 100.60 um, an L core of
+48,672 um2.
+
+The layout picture ``final_full.png`` was drawn by ``make final_report``
+in that folder.
