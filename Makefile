@@ -40,10 +40,11 @@ CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow
 GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl flow/rail_jumpers.tcl
 ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl
+VT_INPUTS = $(STAMPS)/eco flow/vt_swap.tcl
 # ECO=0 builds the final stage from the routing stage's database, without
 # the ECO stage (an hour and a half at 8 threads)
 ECO ?= 1
-FINAL_FROM = $(if $(filter 1,$(ECO)),eco,route)
+FINAL_FROM = $(if $(filter 1,$(ECO)),vtswap,route)
 FINAL_INPUTS = $(STAMPS)/$(FINAL_FROM) flow/pre_final_report.tcl
 
 define stage
@@ -60,7 +61,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco final final_report clean
+.PHONY: synth floorplan place cts grt route eco vtswap final final_report clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,DONT_USE_CELLS="$(DONT_USE_SYNTH)")
@@ -87,12 +88,18 @@ route: grt
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,run,RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
-# the final stage is built from the ECO's database, which takes the place of
-# the routing stage's copy (5_route.odb) that the flow's final steps read
+# threshold swaps on the ECO's routed database (flow/vt_swap.tcl): the
+# last few picoseconds that routing every net again took, with no wire moved
+vtswap: eco
+	$(call stage,vtswap,$(VT_INPUTS),$(RESULTS)/5_5_vt.odb,run,RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt)
+
+# the final stage is built from the threshold swaps' database, which takes
+# the place of the routing stage's copy (5_route.odb) that the flow's final
+# steps read
 final: $(FINAL_FROM)
 ifeq ($(ECO),1)
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_5_vt.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_vt.sdc $(RESULTS)/5_route.sdc
 else
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc

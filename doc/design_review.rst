@@ -164,7 +164,7 @@ record in ``runs/``.
      - Clock pin a third of the way along the south edge, trunk on M6 and
        M7, insertion target 400 ps.
      - ``runs/`` clock tree record
-     - failed: 561 ps of insertion and 160 ps of skew after the tree (``runs/cts_base.rst``), and 510.1 ps and 205.7 ps in the final layout of run freeze (``runs/freeze.rst``); the tree of the later commits reads 487.6 ps and 96.5 ps on that run's placed database (``runs/cts_tree.rst``); in run freeze the clock nets are routed on M4 to M7, and holding the trunk to M6 and M7 needs a layer range for single nets, which this OpenROAD does not have; 444.5 ps and 80.4 ps in the final layout of run outline (``runs/signoff_outline.rst``); 393.3 ps and 59.5 ps in the final layout of run chain, insertion now under 400 ps and skew still over 40 ps (``runs/chain.rst``)
+     - failed: 561 ps of insertion and 160 ps of skew after the tree (``runs/cts_base.rst``), and 510.1 ps and 205.7 ps in the final layout of run freeze (``runs/freeze.rst``); the tree of the later commits reads 487.6 ps and 96.5 ps on that run's placed database (``runs/cts_tree.rst``); in run freeze the clock nets are routed on M4 to M7, and holding the trunk to M6 and M7 needs a layer range for single nets, which this OpenROAD does not have; 444.5 ps and 80.4 ps in the final layout of run outline (``runs/signoff_outline.rst``); 393.3 ps and 59.5 ps in the final layout of run chain, insertion now under 400 ps and skew still over 40 ps (``runs/chain.rst``); 389.6 ps and 58.5 ps in the final layout of run full, where the worst setup path, in the pick loop, launches 68.5 ps after it captures (``runs/full.rst``)
    * - S1
      - high
      - Two rings hit in every cycle, so no fill or sweep step ever finds a

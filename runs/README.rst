@@ -272,6 +272,16 @@ A dash means the stage did not produce the figure.
      - 0 (routing; sign-off DRC not run)
      - -
 
+   * - full (`full.rst`_)
+     - d57ffbc, flow of 9d1a19b (ECO=1, setup margin 25 ps)
+     - make signoff from an empty build folder, final layout with ECO, 86,956 placed cells (sign-off count)
+     - -3.36
+     - -0.005
+     - +3.40
+     - 0
+     - 0 (routing, ECO and sign-off)
+     - -
+
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
 .. _place_c6fe.rst: place_c6fe.rst
@@ -294,3 +304,4 @@ A dash means the stage did not produce the figure.
 .. _eco_trial.rst: eco_trial.rst
 .. _chain.rst: chain.rst
 .. _eco.rst: eco.rst
+.. _full.rst: full.rst
