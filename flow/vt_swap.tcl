@@ -3,7 +3,8 @@
 # wire moves. It reads 5_4_eco.odb, times it at the flow's extraction (on
 # routed databases it read the sign-off's slack within 0.1 ps), and writes
 # 5_5_vt.odb; it fails when a change is more than a threshold swap or when
-# hold misses. Setup margin in ps: VT_MARGIN (10)
+# hold misses. Its setup margin is 0 ps, since on run full's ECO database
+# the flow's extraction read the sign-off's setup and hold to 0.01 ps
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 set_propagated_clock [all_clocks]
@@ -13,7 +14,7 @@ set spef $::env(RESULTS_DIR)/5_5_vt_before.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-set margin [expr { [info exists ::env(VT_MARGIN)] ? $::env(VT_MARGIN) : 10 }]
+set margin 0
 
 proc base_name { master } { regsub {_ASAP7_75t_(L|R|SL)$} $master {} }
 
@@ -27,10 +28,11 @@ puts "vt_swap: before: setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e
 # repair_timing -sequence vt_swap crashed on run full's final database
 # (signal 11 in GlobalRouter::addDirtyNet, called from swapMaster), so the
 # swap is made here: each cell on the worst paths to an
-# endpoint below the margin goes to its SLVT twin, the worst path first
+# endpoint below the margin goes to its SLVT twin, the worst path first.
+# The SDC's time unit is the picosecond: the margin is converted to it
 set db [ord::get_db]
 for { set round 0 } { $round < 20 } { incr round } {
-  set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]]
+  set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]]]
   if { $paths == {} } { break }
   set changed 0
   foreach path $paths {
@@ -83,5 +85,18 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts "vt_swap: after: $swapped threshold swaps, setup [format %.2f $setup] ps, hold [format %.2f $hold] ps"
 if { $bad } { error "vt_swap: $bad changes are not threshold swaps" }
 if { $hold < 0 } { error "vt_swap: hold misses after the swaps" }
-write_db $::env(RESULTS_DIR)/5_5_vt.odb
+
+# the extraction rewrites the routed wires of this session's database (the
+# GDS of run full's first try lacked 19 M2 shapes), so the swaps are made on
+# a fresh copy of 5_4_eco.odb, which is then written
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(RESULTS_DIR)/5_4_eco.odb
+set fresh_block [[$fresh getChip] getBlock]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { $master eq [dict get $before $name] } { continue }
+  [$fresh_block findInst $name] swapMaster [$fresh findMaster $master]
+}
+odb::write_db $fresh $::env(RESULTS_DIR)/5_5_vt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_vt.sdc

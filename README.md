@@ -100,7 +100,7 @@ design off. The block is flat, so its flat timing is the sign-off's own.
 | `make ci` | what continuous integration runs (`.ci/run`) |
 | `make place_report`, `make grt_report`, `make final_report` | timing, area and the layout picture of the placed, globally routed or final database |
 | `make eco` | the last timing repair on the routed database (`flow/eco.tcl`): repair at the flow's extraction, then every net routed again from the guides; it writes `5_4_eco.odb` |
-| `make vtswap` | threshold swaps on the ECO's routed database (`flow/vt_swap.tcl`): cells on paths under a 10 ps setup margin at the flow's extraction go to their SLVT twin of the same footprint, so no wire moves; it writes `5_5_vt.odb`, from which the final stage is built |
+| `make vtswap` | threshold swaps on the ECO's routed database (`flow/vt_swap.tcl`): cells on paths that miss setup at the flow's extraction go to their SLVT twin of the same footprint, so no wire moves; it writes `5_5_vt.odb`, from which the final stage is built |
 | `make signoff` | the whole flow, `signoff run signoff/dma_translator.toml` and the project's own checks (`scripts/own_checks.sh`) |
 | `make own_checks`, `make layout_checks_fails` | the own checks alone, and each layout check seen to fail |
 | `make b0_trial` | the trial B0 netlist from spares, timed on the final database |
