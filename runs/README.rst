@@ -282,6 +282,16 @@ A dash means the stage did not produce the figure.
      - 0 (routing, ECO and sign-off)
      - -
 
+   * - full_vt (`full.rst`_)
+     - d57ffbc, flow of 9e0c2bf (threshold-swap stage after the ECO)
+     - run full's folder, threshold swaps (8 cells), final stage and the full sign-off: SIGNOFF PASS
+     - +4.89
+     - 0
+     - +3.40
+     - 0
+     - 0 (routing, ECO and sign-off)
+     - -
+
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
 .. _place_c6fe.rst: place_c6fe.rst

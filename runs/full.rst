@@ -59,4 +59,49 @@ die of 200.48 x 287.43 um with a notch of 80.19 x 100.60 um, an L core of
 48,672 um2.
 
 The layout picture ``final_full.png`` was drawn by ``make final_report``
-in that folder.
+in that folder after this verdict.
+
+Threshold swaps
+---------------
+
+The two missing endpoints are mended by threshold swaps alone, which move
+no wire. On a copy of this run's final database, read with the sign-off's
+own SPEF of both corners, ``repair_timing -sequence vt_swap`` stopped with
+signal 11 in ``GlobalRouter::addDirtyNet`` (called from ``swapMaster``), so
+the swap is made by a loop of its own: each cell on the worst paths to an
+endpoint that misses goes to its SLVT twin of the same footprint. That loop
+read -3.36 ps setup and +3.40 ps hold before, as the sign-off did, and
++4.89 ps and +3.40 ps after 8 swaps (an OA22x2, an AND3x1 and six
+buffers).
+
+The loop became the stage ``make vtswap`` (``flow/vt_swap.tcl``, 48e58d5)
+between the ECO and the final stage; it times the ECO's database at the
+flow's extraction, which read the same -3.36 and +3.40 ps and chose the
+same 8 cells. The folder of this run was brought to 48e58d5 and ``make
+signoff NUM_CORES=8`` rebuilt only that stage, the final stage and the
+sign-off (run full_vt, first try). Its sign-off read setup +4.9 ps at SS
+and hold +3.4 ps at FF, and failed the slack group only on the setup row
+that had gone stale, but lvs failed ``gds/wires``: 19 wires, vias or pins
+of the database on M2 were missing from the GDS, none of them near a
+swapped cell. The flow's extraction had rewritten the session's routed
+wires: a DEF written from that ``5_5_vt.odb`` held 83,031 ``NEW M2``
+segments against 950,665 in ``5_4_eco.odb``, with the same 85,678 routed
+nets. The flow's own final report also writes its database before it
+extracts. The try was stopped, and the stage now makes the swaps on a
+fresh copy of ``5_4_eco.odb`` read into a second database (9e0c2bf); a DEF
+of its ``5_5_vt.odb`` differs from that of ``5_4_eco.odb`` in the 8
+swapped masters only. The stage's check that every change is a threshold
+swap was seen to fail once: with one buffer resized (BUFx5 to BUFx4) ahead
+of it, the stage stopped with "1 changes are not threshold swaps".
+
+The second try (run full_vt): ``make signoff NUM_CORES=8`` at 9e0c2bf
+rebuilt the threshold-swap stage (the same 8 swaps, +4.89 ps and +3.40 ps
+at the flow's extraction), the final stage, the sign-off and the own
+checks. ``signoff run`` verdict: SIGNOFF PASS, 29 groups passed (frozen,
+antenna, rebuilt, levels and faults not applicable). Setup +4.894 ps at
+SS, hold +3.404 ps at FF; LVS and DRC passed; the record check passed
+against ``runs/signoff.csv`` (run full's figures). Own checks: utilization
+54.45% (fail), SLVT 10.87%, spares 2.05% and 26.0 um, clock insertion
+389.6 ps, clock skew 58.5 ps (fail), scan shift 8 of 8 chains, reset
+X-check passed. The layout picture ``final_full.png`` was drawn before the
+threshold swaps, which move no shape.

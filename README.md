@@ -19,69 +19,71 @@ reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from run `full` (`runs/full.rst`): `make signoff
+Figures come from run `full_vt` (`runs/full.rst`): `make signoff
 NUM_CORES=8` in a new clone of c6485d5 with an empty build folder, on the
 RTL of d57ffbc, die 196 x 281 um, through the ECO stage, GDS, the full
-`signoff run` in both modes and the own checks. While it routed, the folder
-was brought to 9d1a19b, which raised the ECO stage's setup margin from 5
-to 25 ps after run `eco` (`runs/eco.rst`); the ECO stage had not started.
-Sign-off figures are in `runs/signoff.csv` (slack figures renewed from run
-`full` by `signoff run --only slack --record`). The flow and RTL of the
-figures are those of 9d1a19b. The commit after them adds the
-threshold-swap stage (`make vtswap`, `flow/vt_swap.tcl`) between the ECO
-and the final stage, which run `full` did not have.
+`signoff run` in both modes and the own checks (run `full`, which missed
+setup by 3.36 ps on 2 endpoints). While it routed, the folder was brought
+to 9d1a19b, which raised the ECO stage's setup margin from 5 to 25 ps
+after run `eco` (`runs/eco.rst`), before the ECO stage started. After its
+verdict the folder was brought to 9e0c2bf, which adds the threshold-swap
+stage (`make vtswap`) between the ECO and the final stage, and `make
+signoff NUM_CORES=8` rebuilt that stage, the final stage, the sign-off and
+the own checks: run `full_vt`. Its flow and RTL are those of 9e0c2bf;
+later commits change documents only. `runs/signoff.csv` holds run
+`full`'s figures (slack renewed by `signoff run --only slack --record`),
+against which run `full_vt`'s record check passed.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | hit throughput (`FIGURE hit_throughput`) | 1.0 request per cycle | 1.0 | testbench `+test=workload` |
 | hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 7 | testbench `+test=workload` |
 | cell count | about 48,000 | 72,631 in the synthesis netlist, 86,956 placed cells (sign-off counts) | `full` |
-| setup at SS, hold at FF, extracted | 0 ps | -3.36 ps (2 pick-loop endpoints, TNS -5.3 ps), +3.40 ps | `full` sign-off |
-| clock slew, signal slew | locked limits | no pin over (clock 20.6 ps, signal 0.2871 ns) | `full` sign-off |
-| clock insertion and skew at SS | under 400 ps and 40 ps | 389.6 ps and 58.5 ps | `full` own checks |
-| pick loop slack kept for B0 | 150 ps | -34.4 ps in run `chain`, -80.6 ps with the trial B0 mux (released-ring select -216.1 ps), 34 of 30 spare gates; in run `full` the loop holds the worst setup path, -3.36 ps | `chain` B0 trial, `full` sign-off |
-| utilization of the L core | 52% | 54.45% (52% needs a die of 200.48 x 287.43 um, L core 48,672 um2) | `full` own checks |
-| SLVT share of cells | at most 28% | 10.86% | `full` own checks |
-| spare cells | at least 2% of cell area, 30 um reach | 2.05%, 26.0 um | `full` own checks |
-| scan shift through every chain | 8 chains | 8 of 8 passed | `full` own checks |
-| reset X-check (four-state) | no unknown control output | passed | `full` own checks |
-| coverage | 90% of lines and branches | passed | `full` sign-off |
-| mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors listed | `full` sign-off |
+| setup at SS, hold at FF, extracted | 0 ps | +4.9 ps, +3.4 ps (run `full`: -3.36 ps on 2 pick-loop endpoints before 8 threshold swaps) | `full_vt` sign-off |
+| clock slew, signal slew | locked limits | no pin over (clock 20.6 ps, signal 0.2871 ns) | `full_vt` sign-off |
+| clock insertion and skew at SS | under 400 ps and 40 ps | 389.6 ps and 58.5 ps | `full_vt` own checks |
+| pick loop slack kept for B0 | 150 ps | -34.4 ps in run `chain`, -80.6 ps with the trial B0 mux (released-ring select -216.1 ps), 34 of 30 spare gates; in run `full` the loop held the worst setup path, -3.36 ps | `chain` B0 trial, `full` sign-off |
+| utilization of the L core | 52% | 54.45% (52% needs a die of 200.48 x 287.43 um, L core 48,672 um2) | `full_vt` own checks |
+| SLVT share of cells | at most 28% | 10.87% | `full_vt` own checks |
+| spare cells | at least 2% of cell area, 30 um reach | 2.05%, 26.0 um | `full_vt` own checks |
+| scan shift through every chain | 8 chains | 8 of 8 passed | `full_vt` own checks |
+| reset X-check (four-state) | no unknown control output | passed | `full_vt` own checks |
+| coverage | 90% of lines and branches | passed | `full_vt` sign-off |
+| mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors listed | `full_vt` sign-off |
 | detailed routing | no violation | 0 (routing stage and ECO stage) | `full` |
-| grid, LVS, routing | locked limits | passed | `full` sign-off |
-| DRC | no class beyond a stock block's | passed | `full` sign-off |
-| IR drop | 3% | 2.25% (VDD), 2.71% (VSS) | `full` sign-off |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 groups passed; slack fails on setup (and on the hold row it made stale, since removed); record failed on the old setup figure, since renewed | `full` sign-off |
+| grid, LVS, routing | locked limits | passed | `full_vt` sign-off |
+| DRC | no class beyond a stock block's | passed | `full_vt` sign-off |
+| IR drop | 3% | 2.25% (VDD), 2.71% (VSS) | `full_vt` sign-off |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 groups passed, 5 not applicable | `full_vt` sign-off |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL passes all twelve testbench runs, coverage and
 the mutant bars are met, and the second review's cases S1 to S6 each have a
 directed test seen to fail on a planted fault. The protocol models pass
-(`make model`). Run `full` took the RTL from an empty build folder through
-the ECO stage to a routed layout free of violations and GDS, and its
-sign-off passed 27 groups: DRC and LVS with the M8 mesh over the macros,
-IR drop under 3% on both supplies, clock and signal slew, port skew,
-routing, grid, power, crossings, equivalence and hold at FF. Clock
-insertion (389.6 ps), SLVT share, spares, scan shift and the X-check pass.
+(`make model`). Run `full_vt` took the RTL from an empty build folder
+through the ECO and threshold-swap stages to a routed layout free of
+violations and GDS, and `signoff run` signed it off: SIGNOFF PASS in both
+modes, with setup +4.9 ps at SS and hold +3.4 ps at FF, DRC and LVS with
+the M8 mesh over the macros, IR drop under 3% on both supplies, clock and
+signal slew, port skew, routing, grid, power, crossings and equivalence.
+Clock insertion (389.6 ps), SLVT share, spares, scan shift and the X-check
+pass.
 
-Open (each in `signoff/pending` with its figure):
-- The design is not signed off: setup misses by 3.36 ps at SS on 2
-  endpoints of the pick loop (TNS -5.3 ps). The ECO stage's repair reached
-  +13.6 ps at the flow's extraction, and routing every net again took
-  16.9 ps of it.
-- Clock skew 58.5 ps against the plan's 40 ps; the worst setup path
-  launches 68.5 ps after it captures.
+Open (each in `signoff/pending` with its figure; the project's own
+checks):
+- Clock skew 58.5 ps against the plan's 40 ps; run `full`'s worst setup
+  path, in the pick loop, launched 68.5 ps after it captured.
 - Utilization 54.45% against 52 +- 1%: gate copies and hold buffers grew
   the cell area to 13,892 um2. 52% needs a die of 200.48 x 287.43 um.
-- The pick loop keeps no slack, not 150 ps, and the trial B0 netlist
-  misses by 80.6 ps in the loop and 216.1 ps at the released-ring select,
-  with 34 of the 30 spare gates (review item R11, run `chain`).
+- The pick loop keeps a few picoseconds (the worst setup slack is +4.9 ps),
+  not the 150 ps that the B0 mux needs,
+  and the trial B0 netlist misses by 80.6 ps in the loop and 216.1 ps at
+  the released-ring select, with 34 of the 30 spare gates (review item
+  R11, run `chain`).
 - The cell count is 86,956 placed cells against about 48,000.
 - Two mutant survivors change no output and have no test.
 - The locked limits set `cells = 96000`, twice the requirements' figure.
-- The sign-off was not run again in full after the hold row was removed;
-  its slack group ran again for the record (`runs/full.rst`).
 
 ## Using it
 
