@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the flow's steps run one after another, even under make -j
 SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(RINGS) $(FLOW_VARIANT) $(DONT_USE_SYNTH) $(DONT_USE)
 SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.v)) flow/config.mk constraints/func.sdc constraints/flow.sdc
-FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/hooks.tcl flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/post_detail_place.tcl \
 	$(wildcard flow/spares.tcl flow/scan_stitch.tcl)

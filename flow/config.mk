@@ -46,13 +46,14 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # floorplan
-DIE_WIDTH ?= 196
-DIE_HEIGHT ?= 281
+DIE_WIDTH ?= 200.48
+DIE_HEIGHT ?= 287.43
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(DIE_WIDTH) - 1.08" | bc) $(shell echo "$(DIE_HEIGHT) - 1.08" | bc)
 export NOTCH_WIDTH_FRACTION = 0.40
 export NOTCH_HEIGHT_FRACTION = 0.35
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/hooks.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl

@@ -2,6 +2,21 @@
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+# global_connect leaves dont_touch cells alone: the ECO hooks' kept cells
+# (flow/hooks.tcl) take their supplies here
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![$inst isDoNotTouch] } {
+    continue
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    switch [$iterm getSigType] {
+      POWER { $iterm connect [[ord::get_db_block] findNet VDD] }
+      GROUND { $iterm connect [[ord::get_db_block] findNet VSS] }
+    }
+  }
+  $inst setDoNotTouch 1
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # straps on M8 and M9 only. At a 4.4 um pitch every macro has two or more M9

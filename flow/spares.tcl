@@ -140,29 +140,25 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
 }
 
-# pick pointer of the scheduler
-set pointer_x 0.0
-set pointer_y 0.0
-set pointer_count 0
+# the priority select's cluster sits beside the ECO hook's pick muxes
+set hook_x 0.0
+set hook_y 0.0
+set hook_count 0
 foreach inst [$block getInsts] {
-  set name [string tolower [$inst getName]]
-  if { ![regexp {sched[^.*/]*[./].*pointer} $name] } {
-    continue
-  }
-  if { ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] } {
+  if { ![string match *hook_pick*mux* [$inst getName]] && ![string match *hook_select_unit* [$inst getName]] } {
     continue
   }
   set location [$inst getLocation]
-  set pointer_x [expr { $pointer_x + [lindex $location 0] / double($dbu) }]
-  set pointer_y [expr { $pointer_y + [lindex $location 1] / double($dbu) }]
-  incr pointer_count
+  set hook_x [expr { $hook_x + [lindex $location 0] / double($dbu) }]
+  set hook_y [expr { $hook_y + [lindex $location 1] / double($dbu) }]
+  incr hook_count
 }
-if { $pointer_count == 0 } {
-  error "spares: no scheduler pointer register found (instance names with 'sched' and then 'pointer')"
+if { $hook_count == 0 } {
+  error "spares: no ECO hook cell found (hook_pick and hook_select_unit)"
 }
-set pointer_x [expr { $pointer_x / $pointer_count }]
-set pointer_y [expr { $pointer_y / $pointer_count }]
-puts [format "spares: scheduler pointer, %d flops at (%.1f, %.1f)" $pointer_count $pointer_x $pointer_y]
+set hook_x [expr { $hook_x / $hook_count }]
+set hook_y [expr { $hook_y / $hook_count }]
+puts [format "spares: ECO hook, %d cells at (%.1f, %.1f)" $hook_count $hook_x $hook_y]
 
 # grid clusters, moved off macros and out of the notch
 set columns [expr { int(ceil(($core_x1 - $core_x0) / $grid_pitch)) }]
@@ -182,7 +178,7 @@ for { set row 0 } { $row < $rows } { incr row } {
     lappend clusters [list r${row}c${column} {*}[spare_nearest_free $x $y $keepouts]]
   }
 }
-lappend clusters [list pick {*}[spare_nearest_free $pointer_x $pointer_y $keepouts]]
+lappend clusters [list pick {*}[spare_nearest_free $hook_x $hook_y $keepouts]]
 
 # extra clusters where the moved grid leaves a gap
 set extra 0

@@ -25,6 +25,7 @@ module csr (
     input         miss_event,
     input         xlate_req_event,
     input         xlate_fail_event,
+    input         unsupported_event,
     input         inval_event,
     input  [1:0]  issue_events
 );
@@ -63,8 +64,11 @@ module csr (
     reg         read_error;
     wire        request;
 
-    // spare status bits, kept as ties for a metal-only change
-    wire [19:0] status_spare = 20'd0;
+    // spare status bits; bit 12 is read through the ECO hook's tie cell
+    // (rtl/eco_hooks.v), beside the unsupported-request event and the
+    // status register's write strobe, for revision B0's sticky bit
+    wire        status_bit12;
+    wire [19:0] status_spare = {19'd0, status_bit12};
 
     sync_2ff req_sync (
         .clk   (clk),
@@ -88,6 +92,12 @@ module csr (
     wire clear_xlate_fail = register_write && access_address == ADDRESS_XLATE_FAIL_COUNT;
     wire clear_inval = register_write && access_address == ADDRESS_INVAL_COUNT;
     wire clear_issue = register_write && access_address == ADDRESS_ISSUE_COUNT;
+    eco_hook_status hook_status (
+        .unsupported_event(unsupported_event),
+        .status_write(write_status),
+        .write_bit12(access_wdata[12]),
+        .bit12(status_bit12)
+    );
     wire [31:0] status = {status_spare, status_protocol_error, inval_busy, sweep_busy, status_release, status_direction, status_ring};
 
     always @(*) begin

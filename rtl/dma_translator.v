@@ -128,6 +128,8 @@ module dma_translator #(
     wire        miss_event;
     wire        xlate_req_event;
     wire        xlate_fail_event;
+    // revision B0's sticky status bit is set by this event (eco_hook_status)
+    (* keep *) wire hook_unsupported_event;
     wire        read_accepted;
     wire        write_accepted;
 
@@ -158,6 +160,7 @@ module dma_translator #(
         .miss_event(miss_event),
         .xlate_req_event(xlate_req_event),
         .xlate_fail_event(xlate_fail_event),
+        .unsupported_event(hook_unsupported_event),
         .inval_event(iommu_invalidate_done),
         .issue_events({write_accepted, read_accepted})
     );
@@ -359,6 +362,7 @@ module dma_translator #(
 
     // pick
     wire       slot_wanted;
+    wire       release_allowed;
     wire [3:0] read_occupancy;
     wire [3:0] write_occupancy;
     wire [2:0] later_valid;
@@ -375,6 +379,8 @@ module dma_translator #(
         .slice_replay(slice_replay),
         .slice_wait(slice_wait),
         .slot_wanted(slot_wanted),
+        .released_ring(released_ring[RING_BITS - 1:0]),
+        .release_allowed(release_allowed),
         .restore_valid(restore_valid),
         .restore_ring(restore_ring),
         .read_occupancy(read_occupancy),
@@ -568,6 +574,7 @@ module dma_translator #(
         .slice_candidate(slice_candidate),
         .slice_head_credit(slice_head_credit),
         .slice_head_dir(slice_head_dir),
+        .release_allowed(release_allowed),
         .release_valid(release_valid),
         .release_ring(release_ring),
         .release_queued(release_queued),
@@ -577,6 +584,7 @@ module dma_translator #(
         .released_dir(released_dir),
         .xlate_req_event(xlate_req_event),
         .xlate_fail_event(xlate_fail_event),
+        .unsupported_event(hook_unsupported_event),
         .protocol_error(protocol_error)
     );
 

@@ -56,6 +56,7 @@ module miss_tracker #(
     input  [RINGS - 1:0]       slice_candidate,
     input  [RINGS - 1:0]       slice_head_credit,
     input  [RINGS - 1:0]       slice_head_dir,
+    input                      release_allowed,
     output                     release_valid,
     output [RING_BITS - 1:0]   release_ring,
     output                     release_queued,
@@ -66,6 +67,7 @@ module miss_tracker #(
     output                     released_dir,
     output                     xlate_req_event,
     output                     xlate_fail_event,
+    output                     unsupported_event,
     output                     protocol_error
 );
 
@@ -239,7 +241,10 @@ module miss_tracker #(
         .index(candidate_ring)
     );
 
-    assign release_valid = queue_release | candidate_found;
+    // a completion's release waits for a cycle after which a pick is made
+    wire                   candidate_release = candidate_found & release_allowed;
+
+    assign release_valid = queue_release | candidate_release;
     assign release_ring = queue_release ? queue_head : candidate_ring;
     assign release_queued = queue_release;
     assign release_entry = free_entry;
@@ -248,7 +253,7 @@ module miss_tracker #(
         if (!rst_n) begin
             strobe_q <= 1'b0;
         end else begin
-            strobe_q <= candidate_found & ~queue_release;
+            strobe_q <= candidate_release & ~queue_release;
         end
     end
 
@@ -299,6 +304,9 @@ module miss_tracker #(
     assign inval_page = completion[49:14];
     assign protocol_error = completion_held & ~completing & ~invalidating;
     assign xlate_fail_event = completing & (completion[7:6] != 2'd0);
+    // a completion returned as unsupported request (status 1): the event
+    // that revision B0's sticky status bit records
+    assign unsupported_event = completing & (completion[7:6] == 2'd1);
 
     // translation requests
     wire       unsent_any;

@@ -14,6 +14,8 @@ module scheduler #(
     input  [RINGS * 4 - 1:0]   slice_wait,
 
     input                      slot_wanted,
+    input  [RING_BITS - 1:0]   released_ring,
+    output                     release_allowed,
     input                      restore_valid,
     input  [RING_BITS - 1:0]   restore_ring,
 
@@ -54,7 +56,7 @@ module scheduler #(
     // front of the trees.
     reg [RINGS - 1:1]  after_pointer_q;
     wire [RINGS - 1:0] after_pointer = {after_pointer_q, 1'b0};
-    wire               pointer_load = pick_valid;
+    wire               pointer_load;
 
     genvar i;
     generate
@@ -84,17 +86,47 @@ module scheduler #(
         .index(any_index)
     );
 
-    assign pick_ring = upper_found ? upper_index : any_index;
+    wire [RING_BITS - 1:0] tree_pick = upper_found ? upper_index : any_index;
     assign pick_valid = any_found & ~withhold;
 
-    // one pick in four is left out while a fill or sweep step waits
+    // ECO hooks (rtl/eco_hooks.v): the encoded pick passes a mux ahead of
+    // the slices, the pointer and the pick register, whose other input is
+    // the released-ring register, and the pointer's load enable passes a
+    // gate; both on one select, tied low in A0
+    wire hook_select;
+    wire hook_select_n;
+    eco_hook_select hook_select_unit (
+        .pick_valid(pick_valid),
+        .select(hook_select),
+        .select_n(hook_select_n),
+        .pointer_load(pointer_load)
+    );
+    genvar k;
+    generate
+        for (k = 0; k < RING_BITS; k = k + 1) begin : hook_pick
+            eco_hook_mux mux (
+                .tree(tree_pick[k]),
+                .released(released_ring[k]),
+                .select(hook_select),
+                .select_n(hook_select_n),
+                .pick(pick_ring[k])
+            );
+        end
+    endgenerate
+
+    // one pick in four is left out while a fill or sweep step waits. A ring
+    // is released by a completion only when the next cycle is not withheld,
+    // so that the release strobe always falls in a cycle that picks
+    wire withhold_next = slot_wanted & (withhold_count == 2'd2);
+    assign release_allowed = ~withhold_next;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             withhold_count <= 2'd0;
             withhold <= 1'b0;
         end else begin
             withhold_count <= slot_wanted ? withhold_count + 2'd1 : 2'd0;
-            withhold <= slot_wanted & (withhold_count == 2'd2);
+            withhold <= withhold_next;
         end
     end
 
