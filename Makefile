@@ -39,12 +39,12 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/post_detail_p
 CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/clock_leaves.tcl flow/clock_balance.tcl constraints/func.sdc constraints/flow.sdc
 GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl flow/rail_jumpers.tcl
 ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk
-ECO_INPUTS = $(STAMPS)/route flow/eco.tcl
-VT_INPUTS = $(STAMPS)/eco flow/vt_swap.tcl
-# ECO=0 builds the final stage from the routing stage's database, without
-# the ECO stage (an hour and a half at 8 threads)
+VT_INPUTS = $(STAMPS)/route flow/vt_swap.tcl flow/extract.tcl
+ECO_INPUTS = $(STAMPS)/vtswap flow/eco.tcl flow/extract.tcl
+# ECO=0 builds the final stage from the routing stage's database, ECO=vt
+# from the threshold swaps' database without the ECO stage
 ECO ?= 1
-FINAL_FROM = $(if $(filter 1,$(ECO)),vtswap,route)
+FINAL_FROM = $(if $(filter 1,$(ECO)),eco,$(if $(filter vt,$(ECO)),vtswap,route))
 FINAL_INPUTS = $(STAMPS)/$(FINAL_FROM) flow/pre_final_report.tcl
 
 define stage
@@ -82,24 +82,27 @@ grt: cts
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# last repair on the routed database (flow/eco.tcl): it reads
-# 5_3_fillcell.odb, repairs at the flow's extraction, routes every net again
-# from the guides and writes 5_4_eco.odb
-eco: route
-	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,run,RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+# threshold swaps on the routed database (flow/vt_swap.tcl): setup and hold
+# mended with no wire moved, since every swap keeps the cell's footprint
+vtswap: route
+	$(call stage,vtswap,$(VT_INPUTS),$(RESULTS)/5_4_vt.odb,run,RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt)
 
-# threshold swaps on the ECO's routed database (flow/vt_swap.tcl): the
-# last few picoseconds that routing every net again took, with no wire moved
-vtswap: eco
-	$(call stage,vtswap,$(VT_INPUTS),$(RESULTS)/5_5_vt.odb,run,RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt)
+# the ECO stage (flow/eco.tcl) reads the threshold swaps' database and
+# passes it on unchanged when it meets setup and hold; else it resizes at
+# the flow's extraction, routes every net again and writes 5_5_eco.odb
+eco: vtswap
+	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_5_eco.odb,run,RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco)
 
 # the final stage is built from the threshold swaps' database, which takes
 # the place of the routing stage's copy (5_route.odb) that the flow's final
 # steps read
 final: $(FINAL_FROM)
 ifeq ($(ECO),1)
-	cp $(RESULTS)/5_5_vt.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_5_vt.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/5_route.sdc
+else ifeq ($(ECO),vt)
+	cp $(RESULTS)/5_4_vt.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_vt.sdc $(RESULTS)/5_route.sdc
 else
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
@@ -153,7 +156,7 @@ ci_early: global_place
 ci_floorplan_check: global_place
 	ODB=$(GLOBAL_ODB) UTILIZATION_BAND="45 65" CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 
-ci: function ci_floorplan_check ci_early
+ci: function function_b0 release_rule ci_floorplan_check ci_early
 
 # the full sign-off and the project's own checks; both run, and either
 # failing fails the target
@@ -170,6 +173,93 @@ own_checks:
 layout_checks_fails:
 	tests/layout_checks_fails.sh $(RESULTS)/6_final.odb $(RESULTS)
 
-# the trial B0 netlist from spares, timed on the final A0 database
+# revision B0's RTL: a copy of rtl/ with eco/b0.patch applied, made again
+# when the content of either changes; rtl/ itself stays A0's
+B0_RTL = build/b0/rtl
+
+.PHONY: b0_rtl function_b0
+b0_rtl:
+	@hash=$$( for file in rtl/*.v eco/b0.patch; do echo "$$file"; cat "$$file"; done | sha256sum | cut -c1-64 ); \
+	if [ -f $(B0_RTL).stamp ] && [ "$$(cat $(B0_RTL).stamp)" = "$$hash" ] && [ -d $(B0_RTL) ]; then \
+		echo "b0_rtl: rtl/ and eco/b0.patch unchanged, $(B0_RTL) kept"; \
+	else \
+		rm -rf $(B0_RTL) $(B0_RTL).stamp && mkdir -p $(dir $(B0_RTL)) && cp -r rtl $(B0_RTL) && \
+		patch -d $(dir $(B0_RTL)) -p1 -s --no-backup-if-mismatch < eco/b0.patch && \
+		echo $$hash > $(B0_RTL).stamp && echo "b0_rtl: $(B0_RTL) made from rtl/ and eco/b0.patch"; \
+	fi
+
+# the release rule (H1) asserted inside the scheduler, on both revisions
+.PHONY: release_rule
+release_rule: b0_rtl
+	tests/release_rule.sh rtl priority backpressure random
+	BENCH_DEFINES=-DREVISION_B0 RELEASE_RULE_WORK=$(CURDIR)/build/release_rule_b0 tests/release_rule.sh $(B0_RTL) priority sticky backpressure random
+
+# B0's function checks; mutants and coverage run on A0 alone
+function_b0: b0_rtl
+	signoff run signoff/dma_translator_b0.toml -j $(NUM_CORES) --only design,bench --out build/signoff/function_b0
+
+# revision B0, a metal-only ECO (eco/b0.tcl) on a copy of A0's final
+# database in variant b0's results, then the flow's final stage and GDS of
+# variant b0, which read the ECO's database as 5_route.odb
+B0_RESULTS ?= $(BUILD)/results/asap7/dma_translator/b0
+B0_INPUTS = $(STAMPS)/final eco/b0.tcl eco/b0_change.tcl eco/b0_hold.tcl
+
+.PHONY: b0 b0_trial_simulation
+b0: final
+	$(call stage,b0,$(B0_INPUTS),$(B0_RESULTS)/5_route.odb,run,FLOW_VARIANT=b0 A0_RESULTS=$(RESULTS) RUN_SCRIPT=$(CURDIR)/eco/b0.tcl RUN_LOG_NAME_STEM=5_b0)
+	$(call stage,b0_final,$(STAMPS)/b0,$(B0_RESULTS)/6_final.gds,do-finish do-gds,FLOW_VARIANT=b0)
+
+# the trial B0 netlist from spares, timed on the final A0 database with the
+# sign-off's parasitics of each corner when they are newer than that
+# database, else with the final stage's extraction
+B0_TRIAL_DIR = $(BUILD)/b0_trial
+B0_SPEF = $(CURDIR)/build/signoff/dma_translator/parasitics
 b0_trial: final
-	ODB=$(RESULTS)/6_final.odb RESULTS=$(RESULTS) NUM_CORES=$(NUM_CORES) eco/b0_trial.sh
+	ODB=$(RESULTS)/6_final.odb RESULTS=$(RESULTS) OUT=$(B0_TRIAL_DIR) NUM_CORES=$(NUM_CORES) \
+	SPEF_SLOW=$$( [ $(B0_SPEF)/SS.spef -nt $(RESULTS)/6_final.odb ] && echo $(B0_SPEF)/SS.spef || echo $(RESULTS)/6_final.spef ) \
+	SPEF_FAST=$$( [ $(B0_SPEF)/FF.spef -nt $(RESULTS)/6_final.odb ] && echo $(B0_SPEF)/FF.spef || echo $(RESULTS)/6_final.spef ) \
+	eco/b0_trial.sh
+
+# the trial netlist against the B0 RTL: priority pick and sticky bit
+b0_trial_simulation: b0_rtl
+	eco/b0_trial_simulation.sh $(B0_RTL) $(B0_TRIAL_DIR)/b0_trial.v $(B0_TRIAL_DIR)/simulation
+
+# the B0 scripts' own checks, each seen to stop on a bad input
+.PHONY: b0_checks_fails
+b0_checks_fails: b0_rtl
+	tests/b0_change_fails.sh $(RESULTS)/3_place.odb $(RESULTS)/spare_cells.tsv
+	tests/b0_hold_fails.sh $(RESULTS)/6_final.odb
+	tests/b0_trial_simulation_fails.sh $(B0_RTL) $(RESULTS)/6_final.v
+
+# hand-off views of one revision: A0 from the base variant, B0 from
+# FLOW_VARIANT=b0. The parasitics are the sign-off's when its report names
+# the same database, else extracted here
+REVISION = $(if $(filter base,$(FLOW_VARIANT)),a0,$(FLOW_VARIANT))
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_SIGNOFF ?= build/signoff/dma_translator$(if $(filter base,$(FLOW_VARIANT)),,_$(FLOW_VARIANT))
+HANDOFF_DIR ?= build/handoff/$(REVISION)
+
+.PHONY: handoff
+handoff:
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(NUM_CORES) scripts/handoff.sh $(HANDOFF_RESULTS) $(HANDOFF_DIR) $(HANDOFF_SIGNOFF)
+
+# revision B0 against A0: the GDS XOR and the spare-cell map read the final
+# databases as they are and build nothing; a missing A0 fails both
+A0_RESULTS ?= $(BUILD)/results/asap7/dma_translator/base
+B0_RESULTS ?= $(BUILD)/results/asap7/dma_translator/b0
+PYTHON_EXE ?= python3
+SPARE_MAP_A0 ?= $(A0_RESULTS)/6_final.odb
+SPARE_MAP_B0 ?= $(B0_RESULTS)/6_final.odb
+SPARE_MAP_DIR ?= $(CURDIR)/build/spare_map
+
+.PHONY: b0_xor spare_map
+b0_xor:
+	@mkdir -p $(BUILD)/reports/asap7/dma_translator/b0
+	$(PYTHON_EXE) scripts/gds_xor.py --kit $(FLOW_HOME)/platforms/asap7/KLayout --threads 4 \
+		--report $(BUILD)/reports/asap7/dma_translator/b0/gds_xor.txt $(A0_RESULTS)/6_final.gds $(B0_RESULTS)/6_final.gds
+
+spare_map:
+	A0_ODB=$(SPARE_MAP_A0) B0_ODB=$(SPARE_MAP_B0) RESULTS=$(A0_RESULTS) MAP=$(SPARE_MAP_DIR)/spare_map.tsv \
+		openroad -no_init -threads 2 -exit scripts/spare_map.tcl
+	$(PYTHON_EXE) scripts/spare_map_image.py $(SPARE_MAP_DIR)/spare_map.tsv $(SPARE_MAP_DIR)/spare_map_outline.tsv \
+		$(SPARE_MAP_DIR)/spare_map.png

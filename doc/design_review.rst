@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began.
 Each fault below comes with a failing case, was accepted, and changed the
 plan as given. Items R1 to R15 came
-from the first review and S1 to S6 from a second one. No requirement was
-eased.
+from the first review and S1 to S6 from a second one. H1 to H4 came from a
+review of the B0 hooks, the outline set at RTL freeze and the corrected size,
+made after the first full pass. H4 was found wrong in part and changed
+nothing. No requirement was eased.
 
 The status says what exists and what has been run. A model run is one of the
 Murphi runs described in the specification (``make -C model`` and ``make -C
@@ -118,10 +120,12 @@ record in ``runs/``.
        needs 9 flops.
      - The pick reaches the slices as an encoded number. B0 muxes that
        number, holds the pointer's load enable during the priority pick and
-       checks the released ring's credit.
+       checks the released ring's credit. Since 338d7a1 the mux and the gate
+       on the load enable are A0 hook cells on a tied-low select (H2), so B0
+       drives only the select.
      - ``+test=blocked`` on the B0 revision, gate and flop count in the
        ECO run record
-     - trial B0 netlist built from spares by ``eco/b0_trial.tcl`` (28 gates, 1 flop, ``runs/b0_trial.rst``); B0 RTL and ``+test=blocked`` on it not run
+     - trial B0 netlist built from spares by ``eco/b0_trial.tcl`` (28 gates, 1 flop, ``runs/b0_trial.rst``); B0 RTL and ``+test=blocked`` on it not run. With the hooks B0 is planned at about ten gates and one or two flops, built by name on the hook cells; not yet built (open)
    * - R11
      - medium
      - A B0 mux built from spare AOI22 and inverter cells with 30 to 60 um
@@ -129,9 +133,12 @@ record in ``runs/``.
        loop, and a metal-only change can neither resize nor buffer.
      - A spare cluster beside the pick register, 150 ps of slack kept in the
        pick loop, and a trial B0 netlist timed on the A0 database before A0
-       is released.
-     - ``runs/`` B0 trial timing record, A0 timing of the pick loop
-     - failed: the trial B0 netlist leaves the pick loop at -49.4 ps on the placed A0 and at -97.3 ps on the globally routed A0 of run base, from 10.2 ps in A0 (``runs/b0_trial.rst``), and at -89.3 ps from 7.4 ps on the globally routed A0 of run freeze (``runs/freeze.rst``). The pick loop with a pointer mask (d57ffbc) keeps 24.6 ps on the globally routed A0 of run mask, and its trial B0 netlist leaves the loop at -39.1 ps and the released-ring select at -142.9 ps; synthesis merged the mask's load enable into terms that the slices' decode shares, so holding the mask takes 13 gates and B0 needs 34 of the 30 spare gates (``runs/mask.rst``). In the final layout of run outline the trial, timed with the final SPEF, leaves the loop at -32.6 ps from 19.1 ps and the released-ring select at -65.7 ps, with 34 of the 30 spare gates (``runs/outline.rst``). In the final layout of run chain the A0 loop itself misses by 34.4 ps, and the trial leaves the loop at -80.6 ps and the released-ring select at -216.1 ps, again with 34 of the 30 spare gates (``runs/chain.rst``). Still failed: the mask's load enable must survive synthesis as one net, and the loop needs about 130 ps more, of which the clock skew between the slices takes about 75 ps
+       is released. Since 338d7a1 the mux is an AO22 hook cell in A0, timed
+       and closed with the loop, so B0 changes the loop only by the select's
+       driver, which starts at flops (H3).
+     - ``runs/`` B0 trial timing record, A0 timing of the pick loop with
+       the hooks
+     - failed: the trial B0 netlist leaves the pick loop at -49.4 ps on the placed A0 and at -97.3 ps on the globally routed A0 of run base, from 10.2 ps in A0 (``runs/b0_trial.rst``), and at -89.3 ps from 7.4 ps on the globally routed A0 of run freeze (``runs/freeze.rst``). The pick loop with a pointer mask (d57ffbc) keeps 24.6 ps on the globally routed A0 of run mask, and its trial B0 netlist leaves the loop at -39.1 ps and the released-ring select at -142.9 ps; synthesis merged the mask's load enable into terms that the slices' decode shares, so holding the mask takes 13 gates and B0 needs 34 of the 30 spare gates (``runs/mask.rst``). In the final layout of run outline the trial, timed with the final SPEF, leaves the loop at -32.6 ps from 19.1 ps and the released-ring select at -65.7 ps, with 34 of the 30 spare gates (``runs/outline.rst``). In the final layout of run chain the A0 loop itself misses by 34.4 ps, and the trial leaves the loop at -80.6 ps and the released-ring select at -216.1 ps, again with 34 of the 30 spare gates (``runs/chain.rst``). Failed before the hooks: the mask's load enable had to survive synthesis as one net, and the loop needed about 130 ps more, of which the clock skew between the slices took about 75 ps. With the hooks of 338d7a1 the trial B0 is built by name on the hook cells and nets; the A0 loop timing with the hooks and the trial's timing are pending (open)
    * - R12
      - medium
      - Spare flops on a gated clock leaf miss events while the gate is
@@ -162,9 +169,12 @@ record in ``runs/``.
        away, and the insertion delay is 365 to 385 ps, over the 300 ps
        target.
      - Clock pin a third of the way along the south edge, trunk on M6 and
-       M7, insertion target 400 ps.
-     - ``runs/`` clock tree record
-     - failed: 561 ps of insertion and 160 ps of skew after the tree (``runs/cts_base.rst``), and 510.1 ps and 205.7 ps in the final layout of run freeze (``runs/freeze.rst``); the tree of the later commits reads 487.6 ps and 96.5 ps on that run's placed database (``runs/cts_tree.rst``); in run freeze the clock nets are routed on M4 to M7, and holding the trunk to M6 and M7 needs a layer range for single nets, which this OpenROAD does not have; 444.5 ps and 80.4 ps in the final layout of run outline (``runs/signoff_outline.rst``); 393.3 ps and 59.5 ps in the final layout of run chain, insertion now under 400 ps and skew still over 40 ps (``runs/chain.rst``); 389.6 ps and 58.5 ps in the final layout of run full, where the worst setup path, in the pick loop, launches 68.5 ps after it captures (``runs/full.rst``)
+       M7, insertion target 400 ps. The pick loop's flops are to form one
+       balanced group with a skew limit of about 20 ps (H3), which no run
+       has built yet.
+     - ``runs/`` clock tree record, own skew check of the pick loop's
+       group
+     - failed: 561 ps of insertion and 160 ps of skew after the tree (``runs/cts_base.rst``), and 510.1 ps and 205.7 ps in the final layout of run freeze (``runs/freeze.rst``); the tree of the later commits reads 487.6 ps and 96.5 ps on that run's placed database (``runs/cts_tree.rst``); in run freeze the clock nets are routed on M4 to M7, and holding the trunk to M6 and M7 needs a layer range for single nets, which this OpenROAD does not have; 444.5 ps and 80.4 ps in the final layout of run outline (``runs/signoff_outline.rst``); 393.3 ps and 59.5 ps in the final layout of run chain, insertion now under 400 ps and skew still over 40 ps (``runs/chain.rst``); 389.6 ps and 58.5 ps in the final layout of run full, where the worst setup path, in the pick loop, launches 68.5 ps after it captures (``runs/full.rst``); the skew of the pick loop's group with the hooks is not yet measured (open)
    * - S1
      - high
      - Two rings hit in every cycle, so no fill or sweep step ever finds a
@@ -239,3 +249,77 @@ record in ``runs/``.
        overlapping macros (``tests/check_floorplan_fails.sh``); the macro
        script reads the widths from the LEFs and stops if a group does not
        fit
+   * - H1
+     - high
+     - Ring 5's release strobe falls in a cycle withheld for a fill, which
+       every successful completion brings. The B0 select is low in that
+       cycle and the strobe is gone in the next, so the round-robin picks
+       rings 10 and 20 first and ring 5 does not win the next pick.
+     - The tracker raises the release strobe, one ring at a time, only for
+       a cycle that is not withheld (``release_allowed`` from the
+       scheduler) and only with egress credit for two picks in the ring's
+       direction. The B0 select is the strobe alone, with no withheld term.
+     - ``+test=priority`` on the B0 revision: a release at every offset
+       against the withheld cycles, and two rings released by one
+       completion, each picked next; assertion in the A0 testbench that the
+       strobe never falls in a withheld cycle
+     - run: ``+test=priority`` passes on the B0 RTL (``make function_b0``),
+       and ``tests/release_rule.sh`` passes on both revisions and fires on
+       a copy of the RTL without the rule (``tests/release_rule_fails.sh``)
+   * - H2
+     - high
+     - A keep attribute on the select wire does not stop synthesis from
+       propagating the tied-low select and removing the hook mux and gate.
+       A kept tie cell is then replaced by the floorplan's tie repair, and an
+       event net without a load is removed as dead logic. A0's equivalence
+       passes in each case, so the loss would show only when B0 is built,
+       after A0's masks.
+     - Hook cells are kit cells in wrapper modules that synthesis keeps as
+       hierarchies, and the event net has a kept buffer as its load.
+       ``flow/hooks.tcl`` marks the tie cells, the select inverter, the
+       event load, the clearing gate and their nets dont_touch before the
+       floorplan, and spare gates are dont_touch. A trial B0 netlist must
+       match the B0 RTL in simulation before A0 is released, and a CI check
+       holds each hook in the placed A0 by name.
+     - CI floorplan check of the hooks by name, seen to fail with one hook
+       removed; trial B0 simulation against the B0 RTL
+     - run: in run hooks the floorplan step marked the 5 kept cells and
+       their nets, the floorplan check held all 12 hooks by name on the
+       placed database and failed with a pick mux removed and with the
+       bit-12 tie released, the trial B0 netlists of the placed and the
+       globally routed database passed the B0 bench's priority, sticky and
+       random tests, and ``make b0`` built B0 by name from 3 spare gates and
+       1 flop (``runs/hooks.rst``)
+   * - H3
+     - high
+     - The pick loop closed at +4.9 ps, with the launch clock 59 to 68 ps
+       later than the capture clock. The hook mux adds 24 to 36 ps as an SLVT AO22 at SS,
+       or 39 to 58 ps as RVT, so at the planned skew of 40 ps the loop ends
+       at -0.1 to -34 ps.
+     - The slices' ready and pick flops and the scheduler's registers form
+       one balanced clock group with a skew limit of about 20 ps, the hook
+       muxes are SLVT, and the loop is timed with the hooks at placement
+       before the RTL is final. If it still misses, the hook becomes a third
+       input of the final mux of the two trees.
+     - placed and final timing of the pick loop with the hooks; own skew
+       check of the group
+     - open: the balanced group is not built. In run hooks, with the hook
+       muxes, the loop closed at placement with ideal clocks, the repair
+       after the tree took 5,243 s to reach +0.04 ps, the routed database
+       read -47.98 ps and 411 threshold swaps took it to +2.37 ps at the
+       sign-off; clock skew 67.0 ps (``runs/hooks.rst``,
+       ``runs/clock_paths.rst``)
+   * - H4
+     - low
+     - 52% of a 48,700 um2 core leaves 14,180 um2 beside the macros, and
+       4,000 to 6,000 buffers not present at RTL freeze would take the final
+       layout to 52.5 to 52.9%.
+     - None, the case is wrong in part. The outline was derived from the
+       final layout's cell area, in which the hold, clock tree and repair
+       buffers and the spares are already counted (13,892 um2 of cells and
+       271 um2 of taps in run full), and utilization is measured on the
+       final layout within 52 +- 1%.
+     - own utilization check on the final layout
+       (``scripts/layout_checks.tcl``)
+     - run: 52.17% in the final layout of run hooks on the 200.48 x
+       287.43 um die (``runs/hooks.rst``)

@@ -405,7 +405,7 @@ Register addresses are word addresses on the ring. Registers are in the
    * - 0x0002
      - STATUS
      - RO, W1C
-     - see `STATUS`_
+     - see `STATUS`_, which differs between revisions A0 and B0
    * - 0x0010
      - HIT_COUNT
      - RO, write clears
@@ -442,23 +442,70 @@ STATUS
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 44 44
 
    * - Bits
-     - Field
+     - A0
+     - B0
    * - 6:0
      - last ring released by a completion
+     - as A0
    * - 7
      - its head request's direction
+     - as A0
    * - 8
      - release seen, set with each release, write 1 to clear
+     - as A0
    * - 9
      - clearing sweep in progress
+     - as A0
    * - 10
      - invalidation in progress
+     - as A0
    * - 11
      - protocol error, sticky, write 1 to clear
-   * - 31:12
+     - as A0
+   * - 12
      - zero
+     - unsupported request seen: set by every translation completion with
+       status 1 (unsupported request) for an entry with a request
+       outstanding, write 1 to clear, reset to 0 by ``rst_n``
+   * - 31:13
+     - zero
+     - zero
+
+The ring number in bits 6:0 is the engine's own slice number, which a ring
+keeps while it holds requests. IDENT reads the same in both revisions.
+
+Pick order
+----------
+
+The engine picks one ready ring per cycle. A ring is ready when it holds a
+request not yet picked, is not waiting for a translation, and the egress queue
+of its head request's direction has room. In revision A0 the pick is
+round-robin over the ready rings by ring number, from the ring after the last
+pick. A ring released by a completion is picked when its turn comes.
+
+Revision B0 gives a ring released by a completion the next pick once, ahead of
+the round-robin order. The round-robin position is not moved by that pick, so
+the rings picked before and after it follow the A0 order as if it had not been
+made. The rules below hold in both revisions and give the B0 timing.
+
+- A completion's waiting rings are released one a cycle, lowest ring number
+  first, and each release sets STATUS bit 8.
+- A ring is released only when its head request's direction has room for two
+  picks. Otherwise it stays blocked until the room is there. In B0 it is then
+  picked next.
+- While a fill or an invalidation's sweep step waits for a cache slot, one
+  pick in four is withheld. A release that would be followed by a withheld
+  cycle waits one cycle.
+- With the port ready, a completion accepted on a ``clk`` edge that releases
+  one ring has that ring's head request accepted on AR or AW on the eighth
+  edge after it, or on the ninth when the release waited for a withheld cycle
+  (B0). Rings released by one completion have their head requests picked one
+  after the other, with no request of another ring between them (B0).
+- A ring released from the free-entry queue, for a tracker entry freed by
+  another ring, is not released by a completion and gets no priority pick.
 
 Requests that meet
 ------------------
@@ -529,8 +576,8 @@ Order on AR or AW means the order of acceptance on that port.
      - Taken in the order of the port.
    * - a register write to a counter and an event it counts, in one cycle
      - The counter is cleared and the event is counted, so it reads one.
-   * - a write of 1 to STATUS bit 8 or 11 and an event that sets it, in one
-       cycle
+   * - a write of 1 to STATUS bit 8, 11 or (B0) 12 and an event that sets it,
+       in one cycle
      - The event wins. The bit stays set.
    * - two register accesses
      - One at a time. A request for this node while it answers, and any

@@ -25,7 +25,7 @@ document gives the implementation.
 
    * - Unit
      - Contents
-     - Cells
+     - Estimate (cells)
    * - ``xhc_port`` x4
      - two-entry skid register with registered ready, slot-context read
      - 2,400
@@ -39,7 +39,8 @@ document gives the implementation.
      - 12,800
    * - ``scheduler``
      - round-robin pick over RINGS by a parallel-prefix tree, pointer held
-       as the mask of the rings after the last pick, egress credits
+       as the mask of the rings after the last pick, egress credits, B0 hook
+       muxes and pointer gate
      - 1,500
    * - ``lookup``
      - set address, eight tag compares, way select, permission check, PLRU
@@ -56,7 +57,8 @@ document gives the implementation.
      - AR and AW queues of 10 entries, credits
      - 3,000
    * - ``cfg_node``, ``csr``
-     - ring node (cfg_clk), handshake crossing, registers and counters (clk)
+     - ring node (cfg_clk), handshake crossing, registers and counters
+       (clk), B0 status hooks
      - 3,500
    * - spares
      - clusters of gates and scan flops
@@ -68,9 +70,10 @@ document gives the implementation.
      - hold buffers at macro inputs, clock tree, repair
      - 4,000 to 6,000
 
-The cell counts are estimates at RINGS = 64 and add up to 52,000 to 54,000. The
-parameter RINGS (48 to 96) is set after the first synthesis to bring the count
-nearest 48,000 (see `Sizes and margins`_).
+The estimates were made at RINGS = 64 and add up to 52,000 to 54,000 cells.
+The first synthesis counted 91,127 cells at 64 rings and 80,363 at 48, so
+RINGS is set to 48, the lowest legal setting. The counts of the synthesis
+netlist and of the final layout are given in `Sizes and margins`_.
 
 Clocks and resets
 -----------------
@@ -334,11 +337,21 @@ offered to the next queued ring (design review item S4).
 A successful completion leaves a fill pending in its entry, which writes the
 PLRU victim way of the set (see `Fill and sweep slots`_). The rings waiting on
 a completed entry are released one at a time, at most one per cycle, lowest
-ring number first. Each release loads STATUS with the ring number and its head
-request's direction and sets bit 8. A ring is released only in a cycle in which
-its head's direction has credit for two picks, the pick of that cycle and one
-more, so that the next pick can always take the recorded ring. The revision B0
-priority pick relies on this (design review item S5).
+ring number first. A release sets the tracker's release strobe
+(``released_strobe``) for the next cycle, with the ring in ``strobe_ring`` and
+its head request's direction, and the strobe loads STATUS bits 8:0. A ring is
+released only in a cycle that meets both conditions:
+
+- The next cycle is not withheld (see `Fill and sweep slots`_), so the strobe
+  always falls in a cycle in which a pick is made.
+- Its head's direction has credit for two picks, the pick of the release cycle
+  and one more, so the released ring is ready in the strobe cycle.
+
+Otherwise the release waits, one cycle before a withheld one and as long as
+the credit is missing. A ring released from the free-entry queue to its
+reserved entry takes the release slot of its cycle ahead of a completion's
+release and sets no strobe. The revision B0 priority select is the strobe
+alone, which this rule makes safe (design review item H1).
 
 A released ring replays its head request. The replay reads the tracker at E6
 and, if the entry is still completed and still lists the ring, uses the entry's
@@ -515,31 +528,94 @@ Revision B0 hooks
 ~~~~~~~~~~~~~~~~~
 
 B0 adds two changes by a metal-only ECO within 30 gates and 8 flops from the
-spares, with no instance added or moved and the clock tree untouched. A0 is
-built so that both fit:
+spares, with no instance added or moved and the clock tree untouched:
 
-- The scheduler hands the pick to the slices as an encoded ring number, and
-  its pointer mask register has a load enable.
-- Completion releases go one ring at a time through STATUS bits 8:0, each with
-  credit for the next pick, so a priority pick can always take the recorded
-  ring.
-- The pick loop keeps 150 ps of setup slack in A0 for the added mux, the gate
-  that holds the pointer during the priority pick, and the wire to the spare
-  cluster beside the pick register. A trial B0 netlist is timed on the A0
-  database before A0 is released.
-- STATUS bits 31:12 are read through tie wires, and the STATUS write strobe
-  exists, so the sticky unsupported-request bit is one flop and a few gates.
+1. A ring released by a completion wins the next pick once, ahead of the
+   round-robin pointer, which it leaves unchanged.
+2. STATUS bit 12 is a sticky flag, set by any completion returned as
+   unsupported request and cleared by writing 1 to it.
 
-The priority pick takes the released ring from the tracker's release strobe
-registers, which load STATUS one cycle later, in the cycle the strobe is set.
-The ring is ready on that edge, so a pick taken from STATUS a cycle later
-could follow a round-robin pick of the same ring and issue one request twice.
-Synthesis removes constant register bits, so the A0 netlist holds no tie for
-STATUS bits 31:12, and the sticky bit is merged into the existing read of
-bit 12 (``runs/b0_trial.rst``).
+A0 carries hooks for both. Each hook is a kit cell in a module of
+``rtl/eco_hooks.v`` that synthesis keeps as a hierarchy, so that no constant is
+propagated through it and the B0 change is made by name on A0's routed
+database. Before the floorplan, ``flow/hooks.tcl`` marks the tie cells, the
+inverter, the event load and the clearing gate dont_touch, with their output
+nets and the event net, so that neither dead-logic removal nor tie repair
+touches them.
 
-B0 is proved equivalent to its changed RTL, and a GDS XOR against A0 must be
-empty outside metal and via layers.
+.. list-table:: Hooks as placed in A0
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Instance
+     - Cell
+     - Function in A0
+   * - ``scheduler_unit.hook_select_unit/select_tie``
+     - TIELOx1
+     - drives the priority select low
+   * - ``scheduler_unit.hook_select_unit/select_inv``
+     - INVx2
+     - inverted select
+   * - ``scheduler_unit.hook_select_unit/pointer_gate``
+     - AND2x2, SLVT
+     - pointer load enable, the pick's valid and the inverted select
+   * - ``scheduler_unit.hook_pick[k].mux/mux``, k = 0 to 5
+     - AO22x2, SLVT
+     - bit k of the encoded pick, from the trees or, with the select high,
+       from the released ring (``strobe_ring``)
+   * - ``registers.hook_status/bit12_tie``
+     - TIELOx1
+     - STATUS bit 12
+   * - ``registers.hook_status/event_load``
+     - BUFx2
+     - load of ``hook_unsupported_event``, a translation completion with
+       status 1 for an outstanding entry
+   * - ``registers.hook_status/clear_gate``
+     - AND2x2
+     - ``bit12_clear``, the STATUS write strobe and write data bit 12,
+       without a load
+
+The encoded pick passes the hook muxes before it reaches the slices, the
+pointer and the pick register, so the A0 pick loop is timed and closed with
+them in it. The release rule of `Misses and the tracker`_ lets the B0 select be
+the release strobe alone: the strobe never falls in a withheld cycle, and the
+released ring is ready in the strobe cycle. The select and the ring come from
+the tracker's strobe registers and not from STATUS, which is loaded one cycle
+later, when the round-robin may already have picked the ring.
+
+The B0 RTL is A0's with ``eco/b0.patch`` applied to a copy, which ``make
+b0_rtl`` writes to ``build/b0/rtl``. It changes only the hooks and their
+connections:
+
+- ``released_strobe`` drives the priority select, and the select tie stays in
+  place with its output open. In a strobe cycle the muxes pass
+  ``strobe_ring``, and the pointer gate holds the pointer, so the round-robin
+  order goes on as if the priority pick had not been made (design review item
+  R10). The AO22 muxes, the inverter and the pointer gate are unchanged, so
+  the pick loop changes only by the select's driver, which starts at a flop.
+- STATUS bit 12 is the flop ``unsupported_seen`` in ``eco_hook_status``. Its
+  next state is the event, or the bit held while ``bit12_clear`` is low, so
+  an event wins over a clearing write in the same cycle. It is reset
+  synchronously with the other status bits, because the spare scan flops have
+  no reset pin. The bit tie stays in place with its output open.
+
+The select needs no logic, and the sticky bit needs about five NAND2, NOR2 and
+inverter cells and one spare scan flop on an ungated clock leaf, so both fit
+the spare budget. The B0 netlist is built from spares on A0's final database,
+routing only the changed nets. It must match the B0 RTL in simulation and be
+proved equivalent to it, and a GDS XOR against A0 must be empty outside metal
+and via layers.
+
+The testbench runs on both revisions. ``design_b0.json`` builds it on the B0
+RTL with the define ``REVISION_B0``, which also tells the reference model to
+expect the sticky bit. The tests ``priority`` and ``sticky`` check the B0
+behaviour at the ports, as the interface document gives it, and
+``tests/b0_bench_fails.sh`` shows them failing on copies of the B0 RTL with a
+planted fault: a priority pick that loads the pointer, a release in a withheld
+cycle, a release without credit, and a clearing write that wins. The release
+rule itself is asserted inside the scheduler by ``tests/release_rule.sh``,
+since the testbench stays at the ports, and ``tests/release_rule_fails.sh``
+shows the assertion firing on a copy of the RTL without the rule.
 
 Floorplan
 ---------
@@ -558,9 +634,10 @@ pass's cell area and reached 50.01% (cells and taps 12,035 um2 and macros
 11,146 um2 over an L core of 46,350 um2). At that area, 52% needs a die of
 about 192 x 275 um, an L core of about 44,590 um2. Run mask, on the
 192 x 275 um die with the pick loop's mask and the clock tree plan, reached
-54.52%, so the die is now 196 x 281 um. Run outline reached 52.46% on it
+54.52%, so the die became 196 x 281 um. Run outline reached 52.46% on it
 (cells and taps 13,241 um2 and macros 11,146 um2 over an L core of
-46,486 um2).
+46,486 um2), and run full 54.45%, so the die is now 200.48 x 287.43 um,
+derived in `Sizes and margins`_.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -776,31 +853,190 @@ Sizes and margins
      - 24
      - 11,147
 
-About 15,000 of the cells are flops: the link table, ring slices, PLRU state,
-egress queues, tracker and port registers. At 0.36 um2 for a scan flop
-(``SDFHx1``) and 0.09 um2 for an average other cell, the cell area is about
-8,900 um2 at 53,000 cells and 8,100 um2 at 48,000.
+The macro areas above are the LEF outlines, which the floorplan and the
+utilization use. The Liberty areas of the tables below are smaller (10,904 um2
+for the 24 macros).
 
-.. list-table:: Utilization of the trial outline
+Cell count
+~~~~~~~~~~
+
+The planned size is taken from the synthesis netlist of the frozen RTL at
+RINGS = 48. Flops, clock gates, macros and the hook cells carry the instance
+name of their unit (``slices[7].slice.head_q[3]``). Synthesis flattens the
+design and maps its logic in one pass, so the gates carry no unit in their
+names. A gate is counted with the unit whose cells take most of its output,
+and a gate that drives only output ports with the unit of its inputs, so logic
+between two units counts with the receiving unit. Clock gates and the
+synchronizers' flops have their own row. Areas are the Liberty areas at SS of
+each cell's own threshold voltage. ``scripts/unit_table.py`` writes the tables
+of this section from the netlists (``python3 scripts/unit_table.py
+RESULTS/1_synth.v``, and ``--final RESULTS/6_final.v`` for the second table),
+and ``--details`` prints the other figures given here. The first table is from
+the synthesis netlist of 338d7a1.
+
+.. generated by scripts/unit_table.py from 1_synth.v
+
+.. list-table:: Units in the synthesis netlist
    :header-rows: 1
+   :widths: 40 20 20 20
 
-   * - Item
-     - Value
-   * - bounding box, 180 x 257 um
-     - 46,260 um2
-   * - notch, 72 x 90 um
-     - 6,476 um2
-   * - L-shaped core
-     - 39,784 um2
-   * - macros and cells at 53,000 cells
-     - 20,050 um2
-   * - utilization
-     - 50.4%
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+   * - ``xhc_port`` x4
+     - 2,037
+     - 888
+     - 365.1
+   * - ``intake``
+     - 8,826
+     - 2,773
+     - 1,406.7
+   * - ``ring_slice`` x 48
+     - 25,220
+     - 2,592
+     - 2,967.5
+   * - ``scheduler``
+     - 1,407
+     - 77
+     - 156.2
+   * - ``lookup``
+     - 10,760
+     - 2,210
+     - 1,407.7
+   * - ``miss_tracker``
+     - 9,240
+     - 2,453
+     - 1,380.3
+   * - ``invalidate``
+     - 623
+     - 130
+     - 82.4
+   * - ``egress``
+     - 9,580
+     - 2,316
+     - 1,267.9
+   * - ``cfg_node``, ``csr``
+     - 2,283
+     - 362
+     - 286.1
+   * - clock gates, synchronizers
+     - 678
+     - 8
+     - 178.1
+   * - SRAM macros
+     - 24
+     - 0
+     - 10,904.3
+   * - total
+     - 70,678
+     - 13,809
+     - 20,402.4
 
-At 48,000 cells the 52% outline is about 43,100 um2 of bounding box, for
-example 174 x 248 um, which keeps the strip north of the inner corner above 86
-um. The cell areas are estimates until the first synthesis, and the macro
-timing rests on typical-only views.
+The totals equal those of the synthesis log (70,678 cells, 13,809 flops and
+20,402.4 um2). Without the 24 macros the netlist holds 70,654 cells, 12 of
+them the ECO hooks, against 46,800 in the unit estimates for the same rows.
+
+The ring slices make the largest difference, with 525 cells a ring against 200
+in the estimate (12,800 at 64 rings). A slice holds 54 flops (the key of 15
+bits, head, next and tail of 8 bits each, the wait entry of 4 bits and 11
+flags) and 278 gates of its own, 332 cells. The head and next registers take
+their next state for both outcomes of the pick (``*_if_picked`` and
+``*_if_kept``), with the decoded pick as the last gate. The other 9,267 gates
+of the row also feed other slices or units. Of these, 3,543 are the link
+table's read multiplexer, which selects the successor of the picked ring's
+head and is counted with the slices because only they take its output.
+
+The link table (256 x 9) and the PLRU state (256 x 7) are 4,096 flops, 30% of
+all flops, in rows behind 512 clock gates. Their read multiplexers take 3,543
+and 3,570 gates, so the two tables cost about 11,700 cells, 17% of the
+netlist. The egress queues are built the same way, with 2,052 flops in rows of
+114 bits and a read multiplexer of 1,877 gates for each queue, which puts the
+egress at 9,580 cells against 3,000.
+
+The estimate counted a multiplexer for every register that holds its value,
+since ASAP7 has no flop with an enable. The netlist bears this out only in
+part. Of the 13,809 flops, 10,448 (76%) are clocked through the 668 clock
+gates and hold without logic. Of the 3,361 flops on the free-running clock,
+2,663 feed their own output back to their input, so holding costs at least
+2,663 gates, about 4% of the cells. Of these flops, 1,392 are in the ring
+slices.
+
+Synthesis maps for speed and inserts 6,102 buffers, 2,922 of them in the ring
+slices' row. Hold, clock tree and repair buffers and the spares come after
+synthesis. The second table is from the final layout of run full, whose RTL
+has no hooks and whose synthesis netlist holds 72,631 cells without macros. Of
+those, 6,355 buffers and 2,174 other cells are gone from the final layout, and
+placement, the clock tree, routing and repair added the rest of the table.
+
+.. generated by scripts/unit_table.py from 6_final.v
+
+.. list-table:: Cells of the final layout
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Cells
+     - Count
+     - Area (um2)
+   * - synthesized cells (resized, scan flops)
+     - 64,102
+     - 10,045.2
+   * - hold buffers
+     - 4,100
+     - 298.9
+   * - clock tree buffers from the clock pins
+     - 658
+     - 212.5
+   * - clock tree buffers below clock gates
+     - 4,077
+     - 1,783.3
+   * - clock balance buffers and dummy loads
+     - 2,269
+     - 237.3
+   * - clock gate copies
+     - 786
+     - 217.7
+   * - repair buffers, resized copies and port buffers
+     - 8,547
+     - 788.8
+   * - spare cells
+     - 2,409
+     - 307.5
+   * - scan output buffers
+     - 8
+     - 0.6
+   * - SRAM macros
+     - 24
+     - 10,904.3
+   * - total
+     - 86,980
+     - 24,796.1
+
+Run full ends at 86,956 cells without the macros, where the estimate held
+4,000 to 6,000 buffers and 1,200 spares. The clock tree takes the largest
+share of the added cells, with 7,004 buffers, balance buffers and dummy loads.
+Below the clock gates lie 4,077 of its buffers, which take 1,783 um2, 13% of
+the cell area, and 1,536 of these are BUFx24 cells below the 512 row gates of
+the link and PLRU tables, three a row for 9 or 7 flops.
+
+The target of about 48,000 cells is an estimate and is not changed. Cell
+counts are reported against it: 70,654 cells in the synthesis netlist of
+338d7a1, and 86,956 in the final layout of run full. The final layout of
+338d7a1 has not been counted yet.
+
+Outline
+~~~~~~~
+
+The outline is derived from the final layout, because the hold, clock tree and
+repair buffers and the spares are not in the synthesis netlist. The final
+layout of run full holds 13,892 um2 of cells, 271 um2 of taps and 11,146 um2
+of macros. At 52% these 25,309 um2 need an L core of 48,672 um2. Keeping the
+core margins, the notch's fractions of the die and the die's aspect ratio, the
+utilization check of ``scripts/layout_checks.tcl`` gives a die of 200.48 x
+287.43 um with a notch of 80.19 x 100.60 um, the die of the flow's
+configuration. Utilization is measured on the final layout and must lie within
+52 +- 1%. The notch's inner corner then lies 100.6 um below the north edge, so
+the strip north of it stays above the 86 um that the north cache group needs.
 
 Protocol models
 ---------------

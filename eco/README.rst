@@ -1,232 +1,394 @@
-Revision B0 trial
-=================
+Revision B0
+===========
 
-``b0_trial.tcl`` builds the trial B0 netlist on an A0 database from spare
-cells alone and times it at the slow corner in the same OpenROAD session. No
-instance is added or moved and the clock tree is not touched. Connections are
-made with ``dbITerm`` connect and disconnect, and a spare pin that takes
-logic leaves its tie. No database is written.
+Revision B0 adds the two changes of the specification to A0 as a metal-only
+ECO: a ring released by a completion wins the next pick once, and STATUS
+bit 12 becomes the sticky unsupported-request bit. Both are made by name on
+the ECO hooks that A0 carries (``rtl/eco_hooks.v``), from spare cells alone.
+No instance is added, moved or resized, and no clock net is touched, since
+the spare flops already sit on ungated clock leaves.
 
-Running
--------
+``b0.tcl`` builds B0 on a copy of A0's final database and routes the
+changed nets. ``b0_trial.tcl`` makes the same change in memory on an A0
+database, times it and writes the trial netlist. Both take the change from
+``b0_change.tcl``, so the trial and the layout cannot differ.
 
-``b0_trial.sh`` takes the database in ``ODB`` and the results folder in
-``RESULTS``, which must hold ``spare_cells.tsv``. It reads the flow's slow
-Liberty list with the macro views. The constraints are the database's own
-SDC from ``RESULTS``, or ``constraints/func.sdc`` with the clock tree taken
-as built for a database after the clock tree stage::
+Change
+------
 
-   ODB=build/flow/results/asap7/dma_translator/base/5_1_grt.odb \
-   RESULTS=build/flow/results/asap7/dma_translator/base \
-   NUM_CORES=2 eco/b0_trial.sh
-
-Both timing runs take their parasitics from the same source.
+The hooks are found by their instance names, and the script stops when one
+is missing or is wired other than in ``rtl/eco_hooks.v``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 40 60
 
-   * - Source
-     - Used
-   * - SPEF
-     - When ``SPEF`` names a file, as ``6_final.spef`` does for
-       ``6_final.odb``. The SPEF holds none of the nets that the change
-       touches, so after the change each of these gets a placement estimate
-       and every other net keeps its extracted values.
-   * - global routing
-     - By default for a database that holds global routes and no detailed
-       routing, such as ``5_1_grt.odb``, or with
-       ``PARASITICS=global_routing``. Global routing is kept incremental over
-       the change, so the changed and new nets are routed before the second
-       timing run.
-   * - placement
-     - In every other case, or with ``PARASITICS=placement``.
+   * - Hook
+     - Use in B0
+   * - ``scheduler_unit.hook_select_unit/select_tie``
+     - its output leaves the select net and drives nothing
+   * - ``scheduler_unit.hook_select_unit/select_inv``, ``pointer_gate``
+     - unchanged, so the pointer's load enable is held during a priority pick
+   * - ``scheduler_unit.hook_pick[k].mux/mux``
+     - unchanged, with the select now taken from the released strobe
+   * - ``registers.hook_status/bit12_tie``
+     - its output leaves STATUS bit 12 and drives nothing
+   * - ``registers.hook_status/event_load``
+     - its input net ``hook_unsupported_event`` sets the sticky bit
+   * - ``registers.hook_status/clear_gate``
+     - its output (the clearing write of bit 12) clears the sticky bit
 
-Nets
-----
+The priority select is the released strobe alone, because A0 raises the
+strobe only in a cycle that makes a pick and only with credit for two picks
+in the released ring's direction. The strobe register
+``tracker_unit.strobe_q`` has a QN output only, so a spare inverter of the
+``pick`` cluster, beside the hook muxes, drives the select net. The logic
+check takes QN as the strobe inverted, as the mapper builds it, and the
+trial simulation confirms that polarity.
 
-The synthesized netlist keeps the register names of the RTL but not the
-names of the nets between them. Timing repair after placement, the clock
-tree and global routing then adds buffers, inverter pairs and cloned gates
-on any net. Every net is therefore found from named registers by its
-structure or its function, through such chains, and the log lists what was
-matched. A buffered net is changed at its driver side, so that every branch
-carries the change.
+The sticky bit follows next = reset inactive and (event or (bit and not
+clear)). The event wins over a clearing write in the same cycle, and the bit
+is reset with the core, synchronously. The spare flop has a QN output only
+and no reset pin, so it holds the inverted next value, and its QN drives
+the net of bit 12 in place of the tie. Its scan chain goes on from that net.
+The next value is built as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 80
 
-   * - Net
-     - Found as
-   * - encoded pick
-     - Traced back from ``scheduler_unit.s3_ring_q`` through buffers and
-       inverters to a root net per bit. The fan-in of the roots must leave
-       the round-robin tree only through them, the mask register and the
-       any-found net, or through both inputs of a NOR2 root. A buffered
-       register output in the fan-in is no tree net.
-   * - any found
-     - The tree exit, or the gate after one, that is high exactly when a
-       ring's ready flop is set, tried with no ring, each ring alone and 16
-       random sets of rings ready.
-   * - pick valid
-     - The two gates of ``scheduler_unit.withhold`` and the any-found net,
-       told apart by their truth tables. Each must be found once.
-   * - mask
-     - The flops ``scheduler_unit.after_pointer_q``, one a ring, and the
-       gates of their cones up to the encoded pick, pick valid and the
-       registers. A gate of these cones whose output also reaches other
-       logic is shared.
-   * - released ring
-     - ``tracker_unit.strobe_q``, ``strobe_ring`` and ``strobe_dir``, which
-       load STATUS bits 8 to 0 one cycle later.
-   * - unsupported request
-     - The net nearest ``registers.xlate_fail_count[0]`` in its cone that
-       depends on tracker registers alone and behaves as the failure event.
-       It is constant without a held completion and on a successful one,
-       and takes its other level on a completion returned as unsupported
-       request. It is used at its driver side.
-   * - STATUS write and read
-     - The write strobe, an AND2 or NOR2 with the STATUS decode, in front of
-       ``registers.status_release``, and the register read of bit 12 in
-       front of ``registers.held_data[12]`` before the slot-context response
-       joins it.
+   * - Spare
+     - Function
+   * - NOR2
+     - keep = not (reset active or clear)
+   * - AOI22
+     - next low = not ((reset inactive and event) or (bit and keep))
+   * - flop
+     - D = next low, QN = bit 12
 
-Logic
------
+The core reset is found from the hold flop of ``core_reset``. Every gate
+that joins the flop's output with ``test_mode`` is judged by its function
+with ``test_mode`` low, and the nearest buffered copy of the right polarity
+is used. Synthesis left the reset in both polarities, so no inverter is needed.
+Where only one polarity is found, a spare inverter supplies the other.
 
-The released ring takes the pick in the cycle of the release strobe, when its
-direction has egress credit. A released ring is ready on the edge that sets
-the strobe, which is one cycle before STATUS holds it, so a pick taken from
-STATUS would let the round-robin pick take the ring first and then pick it a
-second time. The strobe is one cycle long, so no flag flop is needed. A
-release in a cycle withheld for a fill or sweep step is not given priority.
-
-The pick reaches the slices as an encoded number, which each slice decodes
-for its own pick. A per-ring override of the slices' pick would need the
-released ring decoded to 48 lines and a gate in front of every slice's pick,
-well over the 30 gates of the revision, so the released ring is muxed into
-the encoded number instead. Each bit is an AOI22 and an inverter between the
-round-robin root and the released ring number, which puts two spare gates
-between the trees and the slices. Where synthesis split a root into two nets
-that are used apart, the first takes the mux and the second is held low
-during the priority pick.
-
-The mask must keep its value during a priority pick. Synthesis merged pick
-valid into compare terms that the mask shares with the slices' decode, so the
-mask has no load enable of its own to hold. The script finds hold points
-instead: pick valid, its complement and the withhold flop where gates of the
-mask alone take them, and each shared term that depends on pick valid where
-it enters such a gate. A hold point is low, or high, whenever the pick is
-withheld, and the mask's gates get a copy of it that is forced to that level
-during the priority pick. The copy is a NOR2 or NAND2 with the select where
-the term's complement exists, a copy of a two-input gate onto a held input,
-or else a NAND2 or NOR2 and an inverter.
-
-The unsupported-request bit is STATUS bit 12, sticky, cleared by writing 1,
-and reset with the core. The event wins over a clearing write in the same
-cycle. The spare flop stores the bit inverted, since it has a QN output only,
-and its output stays on its scan chain. The A0 netlist has no tie for STATUS
-bits 31 to 12, because synthesis removed the constants, so the bit is merged
-into the register read ahead of the slot-context response.
+The select inverter is the free spare inverter of the ``pick`` cluster
+nearest the select's loads. The sticky flop is the free spare flop on an
+ungated leaf nearest the loads of bit 12 and the two status hooks, and its
+gates are the free spares of their kinds nearest the flop. A spare pin leaves its tie net when it takes logic, and the script
+stops if a used pin is still tied.
 
 Checks
 ------
 
-Before the change, the script checks on random values that the read and
-decode nets of STATUS behave as a read multiplexer. The failure event is
-matched on random values too, with ``tracker_unit.completion_held`` set and
-the completion kind 0, so that the completed entry is outstanding in one
-draw of eight. The unsupported request is tried on 256 draws. With every
-input random, a completion is taken in only one draw of 64, and 64 draws can
-miss it.
-After the change it evaluates every changed cone over all input values
-against the intended function: the priority select over the strobe,
-direction and credit, the pick ring field, each mask bit against its A0
-function with pick valid low during a priority pick, the sticky bit and its
-read. The mask check takes the select as a free input, which holds because
-the select is checked first and reaches the mask through no other net. The
-pick check takes the round-robin nets as free inputs, so it is preceded by a
-check that the fan-in of each of them reaches no net that the change drives.
-The script stops on a mismatch. This was seen with the held copy of one
-shared mask term connected in the wrong polarity, which failed 5,300
-assignments. The script also stops, after its report, when the change takes
-more than 30 gates or 8 flops.
+After the change, and before any routing or timing, the script evaluates
+each changed cone from its cells' functions over every input value against
+the B0 function: each pick mux (strobe, tree pick, released ring), the
+pointer's load enable, and the sticky bit's next value. Inputs of the
+reset that contradict each other are skipped. It then counts the spare gates
+and flops used and stops on more than 30 gates or 8 flops.
+``tests/b0_change_fails.sh`` shows both stops on bad inputs: an OA22 in
+place of one pick mux's AO22 fails the logic check, and a budget of two
+gates fails the count.
+
+Running
+-------
+
+``make b0`` runs ``b0.tcl`` as a flow step of variant ``b0``. The script
+copies A0's ``6_final.odb``, its SDC and the spare-cell map into the
+variant's results folder, makes the change on the copy and writes
+``5_route.odb``. The flow's final stage and GDS then run for
+variant ``b0`` (``do-finish do-gds``), reading that database as the final
+stage reads the routing stage's. The report ``b0_eco.rpt`` in the variant's
+reports folder lists the spare cells used, each new connection's length and
+the routed length of each changed net. ``make b0_checks_fails`` runs the
+three tests in which the scripts' own checks stop on bad inputs, on A0's
+placed and final databases and its final netlist.
+
+The start is ``6_final.odb``, not ``5_route.odb``. The final database is
+the one that A0's GDS is streamed from and that sign-off judges, so B0
+starts from exactly the layout of A0's masks. In this flow ``5_route.odb``
+of A0 is the threshold-swap stage's database copied, and the final stage
+adds only ``global_connect`` (metal density fill is off on this platform),
+which B0's own final stage runs again without effect.
+
+The filler and decap cells of A0 stay where they are, so the base layers
+are A0's. The only fill that a final stage redoes is metal density fill,
+which is off on this platform (``USE_FILL`` 0) for both revisions.
+
+Routing
+-------
+
+Only the changed nets are routed: those that gained or lost a pin, new nets
+included. Each loses its wires and guides and is routed again whole. The
+detailed router rips up and moves every regular net in its windows and
+writes every net's wires anew, whatever their wire type or dont_touch mark.
+``b0_hold.tcl`` therefore holds every other net as a special net whose
+wires are copied as special shapes, with its own wire detached and its
+guides set aside. Patch rectangles are read from a DEF of the database,
+because odb gives them to Tcl without their size. Global routing then finds
+guides for the changed nets alone, and detailed routing routes them against
+the held shapes. Afterwards each held net gets its own wire and guides back,
+and the script stops when a held wire differs from its copy taken before
+(by a sum over its segments and vias) or when the router left a wire of its
+own on a held net. ``tests/b0_hold_fails.sh`` shows that stop on two nets
+that come back with each other's wires.
+
+Access points stored in the database make the router crash while it writes
+its own (in ``dbITerm::setAccessPoint``), so they are cleared first. The
+router finds them again.
+
+The script stops when detailed routing ends with a violation, when a changed
+net has no wire, or when a net breaks the antenna rules. A metal-only ECO
+cannot add a diode, so an antenna failure must be fixed by the choice of
+spares.
+
+Trial
+-----
+
+``b0_trial.sh`` runs ``b0_trial.tcl`` once a corner, as sign-off does,
+for setup at the slow corner and hold at the fast one. Each session reads the corner's Liberty and macro views, the
+functional constraints and the database's SPEF (``SPEF_SLOW``,
+``SPEF_FAST``). The changed nets are not in the SPEF, so each of them gets
+a placement estimate. Without a SPEF an unrouted database is timed from its
+global routes, kept incremental over the change, or from placement.
+``make b0_trial`` uses the sign-off's SPEF of each corner when a sign-off run
+left them after the final database was written, else the final stage's
+extraction, which uses the same rules at both corners on ASAP7::
+
+   ODB=build/flow/results/asap7/dma_translator/base/6_final.odb \
+   RESULTS=build/flow/results/asap7/dma_translator/base \
+   SPEF_SLOW=build/signoff/dma_translator/parasitics/SS.spef \
+   SPEF_FAST=build/signoff/dma_translator/parasitics/FF.spef \
+   OUT=build/flow/b0_trial eco/b0_trial.sh
+
+The slow session writes the trial netlist ``b0_trial.v``.
+``make b0_trial_simulation`` (``b0_trial_simulation.sh``) runs the B0 bench
+(``REVISION_B0``) on the B0 RTL of ``make b0_rtl`` and on the trial netlist,
+with the kit's cells and the project's macro models, in the tests
+``priority``, ``sticky`` and ``random`` with seed 1. Both designs must pass
+each test. ``tests/b0_trial_simulation_fails.sh`` shows that an A0 netlist,
+which has neither change, fails it.
 
 Results
 -------
 
-.. list-table:: Trial at the slow corner (ps), on the placed and the globally routed database of the full pass on the mask pick loop, with placement and global-route parasitics
+The change takes 3 spare gates and 1 spare flop of the 30 and 8 allowed.
+These were run at 338d7a1 on the placed database, the clock tree stage's
+database, the globally routed database and the detailed routing stage's
+database with fill (``5_3_fillcell.odb``) of one run from a clean checkout.
+That run's final database did not exist yet, so ``b0.tcl`` ran on its
+routed database in place of ``6_final.odb``, before the threshold-swap and
+ECO stages of A0.
+
+.. list-table:: Spare cells used on the placed database
+   :header-rows: 1
+
+   * - Spare
+     - Cluster
+     - Use
+   * - ``spare_pick_inv_0`` (INVx1)
+     - ``pick``
+     - drives the priority select from ``tracker_unit.strobe_q``
+   * - ``spare_r2c2_flop_5`` (SDFHx1)
+     - ``r2c2``
+     - the sticky bit, QN on STATUS bit 12
+   * - ``spare_r2c2_aoi22_3`` (AOI22x1)
+     - ``r2c2``
+     - the sticky bit's next value, low
+   * - ``spare_r2c2_nor2_3`` (NOR2x1)
+     - ``r2c2``
+     - keep, from the active core reset and the clearing write
+
+On the globally routed and the routed databases the nearest free spares
+are ``spare_pick_inv_1`` and ``spare_r2c2_flop_3`` in the same clusters,
+with the same AOI22 and NOR2. The longest new connections are the
+unsupported-request event (106.7 um, x plus y, to the nearest pin of its
+net), the clearing write (54.2 to 54.8 um) and the released strobe to the
+select inverter (54.7 to 58.2 um). The event and the clearing write come
+from the tracker and the register decode, while the bit's readers sit
+beside the flop.
+
+The trial's slack is given below, with placement parasitics on the first
+two databases (ideal clocks on the placed one), global-route parasitics on
+the third and, on the routed one, a SPEF extracted from it by OpenROAD with
+the platform's rules, which serves both corners.
+
+.. list-table:: Setup slack at the slow corner (ps)
    :header-rows: 1
 
    * - Figure
      - placed A0
      - placed B0
-     - routed A0
-     - routed B0
-   * - worst setup slack
-     - -5.7
-     - -76.0
-     - -30.2
-     - -142.9
-   * - total negative slack
-     - -21.2
-     - -837.6
-     - -1,793.1
-     - -9,360.3
-   * - pick loop through the encoded pick
-     - 94.8
-     - 8.7
-     - 24.6
-     - -39.1
-   * - mask register
-     - 136.8
-     - 130.5
-     - 32.0
-     - 54.1
-   * - released-ring select
+     - tree A0
+     - tree B0
+     - global A0
+     - global B0
+     - extracted A0
+     - extracted B0
+   * - worst, every path
      -
-     - -76.0
      -
-     - -142.9
-   * - sticky bit flop and its read
+     - -24.9
+     - -24.9
+     - -7.1
+     - -7.1
+     - -48.0
+     - -48.0
+   * - pick loop, through the hook muxes
+     - 9.9
+     - 9.6
+     - -5.9
+     - -6.1
+     - 2.5
+     - 2.4
+     - -31.9
+     - -32.1
+   * - pointer load enable
+     - 389.2
+     - 389.2
+     - 336.2
+     - 336.2
+     - 351.1
+     - 351.1
+     - 341.3
+     - 341.3
+   * - priority select
      -
-     - 490.7 and 517.3
+     - 230.2
      -
-     - 446.0 and 489.8
-   * - longest new connection (um)
+     - 200.8
      -
-     - 155.1
+     - 206.6
      -
-     - 153.5
+     - 195.6
+   * - sticky flop
+     -
+     - 488.3
+     -
+     - 437.4
+     -
+     - 426.2
+     -
+     - 419.2
+   * - STATUS bit 12 read
+     -
+     - 868.6
+     -
+     - 842.0
+     -
+     - 840.4
+     -
+     - 845.1
 
-Both trials take 34 gates and one flop, which is four gates over the 30 of
-the revision, so the script stops after its report. The priority select takes
-3 gates, the pick mux 12, the mask hold 13 and the status bit 6. The hold
-found eleven hold points: pick valid and its complement, which take 2 gates,
-and nine compare terms shared with the slices' decode, which take 11. With
-the encoded pointer of the earlier A0, whose load enable survived synthesis
-as a few nets, the hold took 4 gates and the whole change 28. The revision
-fits only if A0 keeps pick valid out of the compare terms that the mask
-shares with the slices.
+.. list-table:: Hold slack at the fast corner (ps)
+   :header-rows: 1
 
-The pick loop runs from a ring's ready flop through the trees and the mux
-into the slices. It loses 86.1 ps with placement parasitics and 63.7 ps with
-global routes, mostly in the spare INVx1 after each AOI22, which drives the
-16 or 17 loads of the round-robin root at up to 257 ps of slew. The worst B0
-path starts at ``scheduler_unit.credit_q[1]`` and runs through the priority
-select, whose spare NOR2 and INVx1 drive 10 and 11 loads, into the same mux.
-The worst slack and total negative slack include paths at the SRAM macros,
-whose views are typical only, so these two figures are estimates. The rise
-of the mask register's figure on the routed database was not examined.
+   * - Figure
+     - placed A0
+     - placed B0
+     - tree A0
+     - tree B0
+     - global A0
+     - global B0
+     - extracted A0
+     - extracted B0
+   * - worst, every path
+     -
+     -
+     - -31.8
+     - -31.8
+     - 10.0
+     - 10.0
+     - 2.3
+     - 2.3
+   * - pick loop, through the hook muxes
+     - 87.5
+     - 77.2
+     - 66.3
+     - 59.6
+     - 71.3
+     - 66.6
+     - 75.5
+     - 66.7
+   * - pointer load enable
+     - 136.2
+     - 136.3
+     - 142.1
+     - 126.0
+     - 139.8
+     - 129.1
+     - 141.6
+     - 126.4
+   * - priority select
+     -
+     - 98.4
+     -
+     - 69.6
+     -
+     - 74.7
+     -
+     - 73.7
+   * - sticky flop
+     -
+     - 47.7
+     -
+     - 47.8
+     -
+     - 47.3
+     -
+     - 47.9
+   * - STATUS bit 12 read
+     -
+     - 42.0
+     -
+     - 40.5
+     -
+     - 39.2
+     -
+     - 40.5
 
-The longest new connection carries completion status bit 7 from the tracker
-to the next-state AOI22 beside the sticky flop, which the failure event also
-reaches over about the same distance. A new connection is measured in x plus
-y from each pin that the change connects to the nearest other pin of its
-net.
+The worst figures are A0's own, which the change leaves as they are, and
+the placed database's were not taken. The routed database is timed before
+A0's threshold-swap and ECO stages, which repair its setup. B0 costs the
+pick loop 0.1 to 0.3 ps of setup, whose worst path enters the hook muxes
+from the trees. The select path runs from the strobe flop through the spare
+inverter, whose 7 loads give an 88 ps slew on the placed database, the hook
+inverter and a hook mux into the pick register, with at least 195 ps to
+spare. The trial's SPEF timing was checked on the final database of run
+full_vt, whose worst setup slack it read as 4.9 ps at the slow corner with
+the sign-off's SPEF, as sign-off did.
 
-The routed database ``6_final.odb`` of this pass did not exist when the
-trial ran, so neither it nor an extracted SPEF was used. Not run: hold
-timing, the fast corner, a proof against changed RTL, the GDS XOR, and a
-testbench run of B0.
+The trial netlists of the placed and the globally routed databases passed
+the B0 bench tests ``priority``, ``sticky`` and ``random`` (seed 1), as the
+B0 RTL did. The A0 netlist of the placed database fails ``priority`` and
+``sticky`` in the same bench (``tests/b0_trial_simulation_fails.sh``).
+
+On the routed database ``b0.tcl`` changed and routed 14 nets in 360 s at 4
+threads, 2 of them new, and removed the sticky flop's old scan net.
+Detailed routing converged from 124 violations after the first pass to 6,
+4 and none, with no antenna violation, and the 86,058 held nets kept their
+wires. DEFs written from A0's and B0's databases have the same components
+and special nets, and their nets differ in the 12 changed nets that existed
+in A0 and in the two new and one removed nets alone. The routed lengths of
+the changed nets are 0.6 to 151.8 um, the longest being the reset copy that
+gained the AOI22's input. The final stage and GDS of variant ``b0`` then ran
+on the result, and the GDS XOR (``scripts/gds_xor.py``) against a GDS of the
+same A0 database from the same final stage found differences on metal and
+via layers only (M1 to M7 and V1 to V6).
+
+The routing was first run on the final database of run full_vt, which has
+no hooks, with a stand-in change of two spare gates (the strobe to a spare
+inverter of the ``pick`` cluster, its output to a spare NOR2 75 um away). It
+took about 190 s at 4 threads. Detailed routing went from 21 violations
+after the first pass to none after the second, and the 85,811 held nets
+kept their wires. A DEF written from the result differs from A0's
+``6_final.def`` in the routing of the 3 changed nets and in the one new net
+alone. The final stage and GDS of variant ``b0`` ran on it, and the GDS XOR
+against A0 (``scripts/gds_xor.py``) found differences on metal and via
+layers only (M1 to M6 and V1 to V5).
+
+Not run: ``b0.tcl`` and the trial on a final A0 database with the hooks,
+the trial with the sign-off's SPEF of such a database, ``make b0`` itself
+(its two flow steps were run by hand, as the target runs them) and the B0
+sign-off.

@@ -1,7 +1,7 @@
-# last timing repair on the routed database: it reads 5_3_fillcell.odb and
-# writes 5_4_eco.odb
+# timing repair by resizing on the routed database, for what the threshold
+# swaps (flow/vt_swap.tcl) left: it reads 5_4_vt.odb and writes 5_5_eco.odb
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_4_vt.odb 5_4_vt.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics: the sign-off's own SPEF files when a run left them, else the
@@ -12,12 +12,8 @@ if { $spef_dir != "" && [file exists $spef_dir/slow.spef] && [file exists $spef_
   read_spef -corner fast $spef_dir/fast.spef
   puts "eco: parasitics from $spef_dir"
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  set spef $::env(RESULTS_DIR)/5_5_eco_before.spef
+  source $::env(PROJECT_DIR)/flow/extract.tcl
   puts "eco: parasitics extracted by the flow"
 }
 
@@ -25,11 +21,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# nothing to mend: the routed database goes on unchanged
+# nothing to mend: the routed database goes on unchanged, copied as a file
+# since the extraction rewrites this session's wires
 if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
   puts "eco: no setup or hold miss, database unchanged"
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+  file copy -force $::env(RESULTS_DIR)/5_4_vt.odb $::env(RESULTS_DIR)/5_5_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_4_vt.sdc $::env(RESULTS_DIR)/5_5_eco.sdc
   exit
 }
 
@@ -94,10 +91,14 @@ puts "eco: $rerouted nets touched by repair"
 global_route -end_incremental
 
 # every signal and clock net then loses its wires and detailed routing
-# starts again from the global routes: on run outline's routed database, a
-# detailed routing that kept the untouched nets' wires counted 2.8 million
-# violations in its first round (against 23,347 in the routing stage) and
-# was stopped
+# starts again from the global routes. With the untouched nets' wires held,
+# run outline's first round counted 2,768,075 violations at 90%, and on gcd
+# (hold buffers and 59 touched nets) the router stopped in its connectivity
+# check (DRT-0206, pins outside the held nets' guides); with the held nets'
+# guides taken off, gcd stood at 11 violations after 20 rounds. A routing
+# of the held design from the same session after that stop stood at 3,308
+# violations, so this stage is reached only when the threshold swaps leave
+# a miss
 set unrouted 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
@@ -111,7 +112,7 @@ puts "eco: $unrouted nets lose their wires"
 # did not touch (DRT-1231); that net loses its wires too and routing starts
 # again, at most three times
 set attempt 0
-while { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
+while { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
   incr attempt
   set pins [regexp -all -inline {No access point for (\S+)/(\S+)} $message]
   if { $attempt > 3 || $pins == {} } {
@@ -133,5 +134,5 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+write_db $::env(RESULTS_DIR)/5_5_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc

@@ -1,20 +1,18 @@
-# threshold-only repair of the ECO's routed database: cells on the worst
-# paths are swapped to their SLVT twin of the same footprint, so that no
-# wire moves. It reads 5_4_eco.odb, times it at the flow's extraction (on
-# routed databases it read the sign-off's slack within 0.1 ps), and writes
-# 5_5_vt.odb; it fails when a change is more than a threshold swap or when
-# hold misses. Its setup margin is 0 ps, since on run full's ECO database
-# the flow's extraction read the sign-off's setup and hold to 0.01 ps
+# threshold-only repair of the routed database, so that no wire moves:
+# cells on paths that miss setup go to their SLVT twin of the same
+# footprint, and cells on paths that miss hold to their RVT twin where the
+# setup paths through them keep room. It reads 5_3_fillcell.odb, times it
+# at the flow's extraction (on run full's ECO database it read the
+# sign-off's setup and hold to 0.01 ps), and writes 5_4_vt.odb; it fails
+# when a change is more than a threshold swap. What it leaves goes to the
+# ECO stage (flow/eco.tcl), which resizes and routes again
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_4_eco.sdc
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_5_vt_before.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-set margin 0
+set spef $::env(RESULTS_DIR)/5_4_vt_before.spef
+source $::env(PROJECT_DIR)/flow/extract.tcl
+set margin 2
+set hold_room 30
 
 proc base_name { master } { regsub {_ASAP7_75t_(L|R|SL)$} $master {} }
 
@@ -27,30 +25,93 @@ puts "vt_swap: before: setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e
 
 # repair_timing -sequence vt_swap crashed on run full's final database
 # (signal 11 in GlobalRouter::addDirtyNet, called from swapMaster), so the
-# swap is made here: each cell on the worst paths to an
-# endpoint below the margin goes to its SLVT twin, the worst path first.
-# The SDC's time unit is the picosecond: the margin is converted to it
+# swaps are made here, the worst path first. A cell of a threshold in from
+# goes to its twin of threshold to; for hold, only where every setup path
+# through it keeps hold_room ps. The flops and the clock tree keep their
+# threshold. The SDC's time unit is the picosecond
 set db [ord::get_db]
-for { set round 0 } { $round < 20 } { incr round } {
-  set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]]]
-  if { $paths == {} } { break }
+
+proc vt_swap_paths { paths from to room } {
   set changed 0
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if { [get_property $pin direction] ne "output" || [$pin is_top_level_port] } { continue }
-      set inst [[sta::sta_to_db_inst [$pin instance]] getName]
-      set dbinst [$block findInst $inst]
-      set master [[$dbinst getMaster] getName]
-      if { ![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> stem vt] } { continue }
-      if { [regexp {^(ICG|SDFL|DFFHQx4)|x1p|xp} $stem] } { continue }
-      set twin [$db findMaster ${stem}_ASAP7_75t_SL]
+      set dbinst [$::block findInst [[sta::sta_to_db_inst [$pin instance]] getName]]
+      if { ![regexp "^(.*)_ASAP7_75t_($from)\$" [[$dbinst getMaster] getName] -> stem vt] } { continue }
+      if { [regexp {^(ICG|SDF|DFF|ASYNC)|x1p|xp} $stem] } { continue }
+      if { $room ne "" } {
+        set slack [get_property $pin slack_max]
+        if { $slack eq "" || $slack < $room } { continue }
+      }
+      set twin [$::db findMaster ${stem}_ASAP7_75t_$to]
       if { $twin == "NULL" } { continue }
       $dbinst swapMaster $twin
       incr changed
     }
   }
+  return $changed
+}
+set ::block $block
+set ::db $db
+
+# setup: cells on paths under the margin go to SLVT
+for { set round 0 } { $round < 20 } { incr round } {
+  set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]]]
+  if { $paths == {} } { break }
+  set changed [vt_swap_paths $paths L|R SL ""]
   puts "vt_swap: round $round, [llength $paths] paths under the margin, $changed cells swapped, setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  if { $changed == 0 } { break }
+}
+
+# hold: cells on paths under 0 ps go to RVT where setup has room
+for { set round 0 } { $round < 10 } { incr round } {
+  set paths [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
+  if { $paths == {} } { break }
+  set changed [vt_swap_paths $paths L|SL R $hold_room]
+  puts "vt_swap: hold round $round, [llength $paths] paths under 0 ps, $changed cells swapped, hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+  if { $changed == 0 } { break }
+}
+
+# slew: the driver of a data net with a pin over the flow's slew limit goes
+# to SLVT, whose stronger output keeps the footprint; run hooks left 33
+# scan-enable pins over the sign-off's limit when nothing else was resized
+proc vt_swap_slew_pins { report } {
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set pins {}
+  foreach line [split [read $stream] "\n"] {
+    if { [string match "*VIOLATED*" $line] } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+for { set round 0 } { $round < 4 } { incr round } {
+  set pins [vt_swap_slew_pins $::env(REPORTS_DIR)/5_4_vt_slew.rpt]
+  if { $pins == {} } { break }
+  set drivers {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } { continue }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set dbinst [sta::sta_to_db_inst [$driver instance]]
+      dict set drivers [$dbinst getName] $dbinst
+    }
+  }
+  set changed 0
+  foreach dbinst [dict values $drivers] {
+    set output [$dbinst getFirstOutput]
+    if { $output == "NULL" || [[$output getNet] getSigType] eq "CLOCK" } { continue }
+    if { ![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$dbinst getMaster] getName] -> stem vt] } { continue }
+    if { [regexp {^(ICG|SDF|DFF|ASYNC)|x1p|xp} $stem] } { continue }
+    set twin [$db findMaster ${stem}_ASAP7_75t_SL]
+    if { $twin == "NULL" } { continue }
+    $dbinst swapMaster $twin
+    incr changed
+  }
+  puts "vt_swap: slew round $round, [llength $pins] pins over the limit, $changed drivers swapped"
   if { $changed == 0 } { break }
 }
 
@@ -84,13 +145,12 @@ set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts "vt_swap: after: $swapped threshold swaps, setup [format %.2f $setup] ps, hold [format %.2f $hold] ps"
 if { $bad } { error "vt_swap: $bad changes are not threshold swaps" }
-if { $hold < 0 } { error "vt_swap: hold misses after the swaps" }
 
 # the extraction rewrites the routed wires of this session's database (the
 # GDS of run full's first try lacked 19 M2 shapes), so the swaps are made on
-# a fresh copy of 5_4_eco.odb, which is then written
+# a fresh copy of 5_3_fillcell.odb, which is then written
 set fresh [odb::dbDatabase_create]
-odb::read_db $fresh $::env(RESULTS_DIR)/5_4_eco.odb
+odb::read_db $fresh $::env(RESULTS_DIR)/5_3_fillcell.odb
 set fresh_block [[$fresh getChip] getBlock]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -98,5 +158,5 @@ foreach inst [$block getInsts] {
   if { $master eq [dict get $before $name] } { continue }
   [$fresh_block findInst $name] swapMaster [$fresh findMaster $master]
 }
-odb::write_db $fresh $::env(RESULTS_DIR)/5_5_vt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_vt.sdc
+odb::write_db $fresh $::env(RESULTS_DIR)/5_4_vt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_vt.sdc

@@ -292,6 +292,16 @@ A dash means the stage did not produce the figure.
      - 0 (routing, ECO and sign-off)
      - -
 
+   * - hooks (`hooks.rst`_)
+     - 338d7a1 (ECO hooks, release rule), flow of the landing commit (threshold swaps, then the ECO stage)
+     - make signoff from an empty build folder on the 52% outline, 411 threshold swaps, no net routed again, 87,180 placed cells: SIGNOFF FAIL (ir, record); B0 by make b0 from 3 spare gates and 1 flop
+     - +2.37
+     - 0
+     - +2.32
+     - 0
+     - 0 (routing and sign-off)
+     - 13,959
+
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
 .. _place_c6fe.rst: place_c6fe.rst
@@ -315,3 +325,4 @@ A dash means the stage did not produce the figure.
 .. _chain.rst: chain.rst
 .. _eco.rst: eco.rst
 .. _full.rst: full.rst
+.. _hooks.rst: hooks.rst

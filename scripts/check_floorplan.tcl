@@ -621,6 +621,157 @@ if { $off_chain > 0 } {
 check_result scan_chains [expr { [llength $chain_faults] == 0 }] \
   "lengths $lengths, [dict size $scan_flops] scan flops [lrange $chain_faults 0 4]"
 
+# ECO hooks for revision B0, by instance name, cell kind and connection
+proc hook_inst { pattern } {
+  upvar 1 block block hook_faults hook_faults
+  set found {}
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [string map {\\ {}} [$inst getName]]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    lappend hook_faults "[llength $found] instances match $pattern"
+    return NULL
+  }
+  return [lindex $found 0]
+}
+
+proc hook_net { inst pin } {
+  if { $inst == "NULL" } {
+    return NULL
+  }
+  set iterm [$inst findITerm $pin]
+  if { $iterm == "NULL" } {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+proc hook_driver_master { net } {
+  if { $net == "NULL" } {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return ""
+  }
+  return [[[$driver getInst] getMaster] getName]
+}
+
+# the register behind a net, through buffers and inverters
+proc hook_register_source { net } {
+  for { set depth 0 } { $depth < 4 && $net != "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(SDFH|DFF)} $master] } {
+      return [$inst getName]
+    }
+    if { ![regexp {^(INV|BUF)} $master] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set hook_faults {}
+set rings [setting RINGS]
+set pick_bits [expr { int(ceil(log($rings) / log(2))) }]
+set hook_kinds {
+  *hook_select_unit/select_tie TIELO
+  *hook_select_unit/select_inv INV
+  *hook_select_unit/pointer_gate AND2
+  *hook_status/bit12_tie TIELO
+  *hook_status/event_load BUF
+  *hook_status/clear_gate AND2
+}
+for { set bit 0 } { $bit < $pick_bits } { incr bit } {
+  lappend hook_kinds "*hook_pick\\\[$bit\\\].mux/mux" AO22
+}
+set hooks {}
+foreach {pattern kind} $hook_kinds {
+  set inst [hook_inst $pattern]
+  dict set hooks $pattern $inst
+  if { $inst != "NULL" && ![string match ${kind}x* [[$inst getMaster] getName]] } {
+    lappend hook_faults "[$inst getName] is [[$inst getMaster] getName], not $kind"
+  }
+}
+set extra [llength [lsearch -all -inline [lmap inst [$block getInsts] { string match *hook_pick*mux/mux [$inst getName] }] 1]]
+if { $extra != $pick_bits } {
+  lappend hook_faults "$extra pick mux cells for $pick_bits pick bits"
+}
+
+# the select and its inverse reach every pick mux and the pointer gate
+set tie [dict get $hooks *hook_select_unit/select_tie]
+set inverter [dict get $hooks *hook_select_unit/select_inv]
+set gate [dict get $hooks *hook_select_unit/pointer_gate]
+set select [hook_net $tie L]
+set select_n [hook_net $inverter Y]
+if { $select == "NULL" || $select != [hook_net $inverter A] } {
+  lappend hook_faults "select tie does not drive the select inverter"
+}
+if { $select_n == "NULL" || $select_n != [hook_net $gate B] } {
+  lappend hook_faults "select inverse does not reach the pointer gate"
+}
+if { [hook_net $gate Y] == "NULL" || [llength [[hook_net $gate Y] getITerms]] < 2 } {
+  lappend hook_faults "pointer gate drives nothing"
+}
+for { set bit 0 } { $bit < $pick_bits } { incr bit } {
+  set mux [dict get $hooks "*hook_pick\\\[$bit\\\].mux/mux"]
+  if { $mux == "NULL" } {
+    continue
+  }
+  if { [hook_net $mux B2] != $select || [hook_net $mux A2] != $select_n } {
+    lappend hook_faults "pick mux $bit is not on the select"
+  }
+  if { ![string match *strobe_ring* [hook_register_source [hook_net $mux B1]]] } {
+    lappend hook_faults "pick mux $bit takes its released ring from [hook_driver_master [hook_net $mux B1]], not the released-ring register"
+  }
+  if { [hook_driver_master [hook_net $mux A1]] == "" || [hook_net $mux Y] == "NULL" || [llength [[hook_net $mux Y] getITerms]] < 2 } {
+    lappend hook_faults "pick mux $bit is not between the trees and their loads"
+  }
+}
+
+# status bit 12, the event and the clearing write
+set status_tie [dict get $hooks *hook_status/bit12_tie]
+set event_load [dict get $hooks *hook_status/event_load]
+set clear_gate [dict get $hooks *hook_status/clear_gate]
+set bit12 [hook_net $status_tie L]
+if { $bit12 == "NULL" || [llength [$bit12 getITerms]] < 2 } {
+  lappend hook_faults "status bit 12 tie drives nothing"
+}
+set event [hook_net $event_load A]
+if { $event == "NULL" || [$event getName] != "hook_unsupported_event" || [hook_driver_master $event] == "" } {
+  lappend hook_faults "unsupported-request event net missing or undriven"
+}
+foreach pin {A B} {
+  if { [hook_driver_master [hook_net $clear_gate $pin]] == "" } {
+    lappend hook_faults "clear gate input $pin undriven"
+  }
+}
+if { [hook_net $clear_gate Y] == "NULL" } {
+  lappend hook_faults "clear gate output has no net"
+}
+
+# what B0 reconnects is held from repair
+foreach inst [list $tie $inverter $status_tie $event_load $clear_gate] {
+  if { $inst != "NULL" && ![$inst isDoNotTouch] } {
+    lappend hook_faults "[$inst getName] not dont_touch"
+  }
+}
+foreach net [list $select $select_n $bit12 $event [hook_net $clear_gate Y]] {
+  if { $net != "NULL" && ![$net isDoNotTouch] } {
+    lappend hook_faults "net [$net getName] not dont_touch"
+  }
+}
+check_result eco_hooks [expr { [llength $hook_faults] == 0 }] \
+  "[expr { [llength $hook_kinds] / 2 }] hook cells, $pick_bits pick bits [lrange $hook_faults 0 4]"
+
 # report
 set failures 0
 foreach result $results {

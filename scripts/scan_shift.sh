@@ -15,24 +15,10 @@ for model in "${models[@]}"; do
 done
 threads=${THREADS:-2}
 work=${SCAN_SHIFT_WORK:-$root/build/scan_shift}
-library=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 mkdir -p "$work"
 
 # cell models from the kit's typical Liberty, every Vt
-if [ ! -s "$work/cells.v" ]; then
-  read_commands=""
-  for vt in RVT LVT SLVT; do
-    for lib in AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz OA_${vt}_TT_nldm_211120.lib.gz \
-               SIMPLE_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib; do
-      read_commands+="read_liberty -ignore_miss_func $library/asap7sc7p5t_$lib; "
-    done
-  done
-  yosys -q -p "$read_commands write_verilog -noattr $work/cells.v" >"$work/yosys.log" 2>&1
-
-  # taps, fill and decap have no logic but may stand in a netlist
-  awk '/^MACRO/ { name = $2 } /^ *CLASS CORE (SPACER|WELLTAP)/ { print "module " name " ();\nendmodule" }' \
-    "$library"/../../lef/asap7sc7p5t_28_*_1x_220121a.lef >>"$work/cells.v"
-fi
+"$root/scripts/liberty_models.sh" "$work/cells.v" || { echo "scan shift: cell models not made, see $work/cells.v.log"; exit 1; }
 
 # chain lengths from the stitching order
 plusargs=()

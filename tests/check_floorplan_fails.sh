@@ -14,7 +14,7 @@ run_check() {
 status=0
 run_check "$odb" "$work/original.log"
 
-for case in macro_turned macro_overlap pin_moved chain_cut chain_end_crossing stack_on_strap strap_removed; do
+for case in macro_turned macro_overlap pin_moved chain_cut chain_end_crossing stack_on_strap strap_removed hook_removed hook_released; do
   case $case in
     macro_turned)
       item=macro_orientation
@@ -72,6 +72,20 @@ for case in macro_turned macro_overlap pin_moved chain_cut chain_end_crossing st
               }
             }
             foreach sbox $doomed { odb::dbSBox_destroy $sbox }' ;;
+    hook_removed)
+      item=eco_hooks
+      edit='foreach inst [$block getInsts] {
+              if { [string match *hook_pick*2*.mux/mux [$inst getName]] } {
+                foreach iterm [$inst getITerms] { if { [$iterm getNet] != "NULL" } { [$iterm getNet] setDoNotTouch 0 } }
+                odb::dbInst_destroy $inst
+                break
+              }
+            }' ;;
+    hook_released)
+      item=eco_hooks
+      edit='foreach inst [$block getInsts] {
+              if { [string match *hook_status/bit12_tie [$inst getName]] } { $inst setDoNotTouch 0 }
+            }' ;;
   esac
   cat >"$work/$case.tcl" <<TCL
 read_db $odb

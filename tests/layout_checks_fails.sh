@@ -35,15 +35,7 @@ if ! grep -q '^layout checks: PASS' "$work/relaxed.log"; then
 fi
 
 # scratch copies of the database and the spare map
-edit_database() {
-  cat >"$work/$1.tcl" <<TCL
-read_db $odb
-set block [ord::get_db_block]
-$2
-write_db $work/$1.odb
-TCL
-  openroad -no_init -exit "$work/$1.tcl" >"$work/$1.edit.log" 2>&1 && [ -f "$work/$1.odb" ]
-}
+source tests/edit_database.sh
 
 status=0
 for case in utilization_target slvt_limit spare_removed spare_flop_swapped spare_flop_gated spare_cluster_unlisted spare_map_missing \

@@ -1,0 +1,543 @@
+dma_translator integration
+==========================
+
+The dma_translator is delivered as one hard block for the server I/O die, in
+two revisions. A0 is the first tape-out. B0 is a metal-only respin of A0 that
+adds two changes from spare cells, so both revisions have the same outline,
+pins, supply straps, base layers and clock tree. The block is flat and runs on
+two clocks. It has 914 signal pins and two supply nets, and its outline is an
+L around a notch at the northeast corner, which is kept free for the IOMMU's
+interface logic.
+
+Ports, formats, registers and the outcome of colliding requests are given in
+the interface document. The reasons behind the clocking, resets, floorplan
+and power grid are given in the specification. This document gives what chip
+integration needs to place, connect, time and test the block.
+
+Figures are marked with the run they come from. Run ``full_vt`` (commit
+9e0c2bf) is the last complete run. It was made on the earlier outline of
+196 x 281 um and without the ECO hooks of B0, so its figures describe that
+layout and will be replaced by those of the first complete run on the current
+outline. The SRAM macros have only a typical view, which every corner uses,
+so each timing, power and drop figure of the layout is an estimate.
+
+Outline
+-------
+
+The die is the bounding box of the L, with the notch taken out of its
+northeast corner. The notch takes 40% of the width and 35% of the height,
+with its corner moved west and south onto the core's site and row grid. The
+core is inset by 1.08 um on every side of the bounding box. The outline is
+set in ``flow/config.mk`` (``DIE_WIDTH``, ``DIE_HEIGHT`` and the two notch
+fractions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Current outline
+     - Run ``full_vt``
+   * - bounding box
+     - 200.48 x 287.43 um
+     - 196 x 281 um
+   * - notch, west and south edges
+     - not yet built
+     - x = 117.558 um, y = 182.52 um
+   * - notch size
+     - not yet built
+     - 78.442 x 98.48 um
+
+Inside the block the notch carries a placement blockage and an obstruction
+on every layer from M1 to M9, and no standard-cell row enters it. The M1 and
+M2 rail along the notch's south edge lies half inside the notch, by 9 nm,
+and the M3 jumpers and vias on it by 14 nm (run ``full_vt``). The LEF view
+keeps those layers obstructed up to these shapes.
+
+Pins
+----
+
+Every signal pin is a 0.2 um stub on a routing track at the die edge or at
+an inner edge of the notch, where it stands just outside the notch.
+``flow/pins.tcl`` places them by name, spread evenly between the limits below,
+alternating over the two layers given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 10 34 8
+
+   * - Edge
+     - Ports
+     - Layers
+     - Placement
+     - Pins
+   * - west
+     - controller ports 0 to 3
+     - M4, M6
+     - one quarter of the height for each controller, controller 0 to the
+       north, 2 um from each end of its quarter
+     - 456
+   * - east, below the notch
+     - AXI AR and AW
+     - M4, M6
+     - AR in the upper half between the south edge and the notch, AW in the
+       lower half
+     - 232
+   * - notch, south edge
+     - IOMMU request, completion and their handshakes
+     - M5, M7
+     - from 1 um east of the notch's corner to 1 um from the east edge
+     - 164
+   * - notch, west edge
+     - ``iommu_invalidate_done``, ``iommu_invalidate_tag``
+     - M4, M6
+     - between 0.5 and 4.5 um above the notch's south edge, because the north
+       cache group lies along the rest of that edge
+     - 6
+   * - south
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
+     - M5
+     - within 1 um of a third of the width, near the centre of the clock
+       sinks
+     - 4
+   * - south
+     - scan ports
+     - M5, M7
+     - from 20 to 4 um west of that point
+     - 18
+   * - south
+     - configuration ring
+     - M5, M7
+     - from 4 to 34 um east of that point
+     - 34
+
+In run ``full_vt`` the clock pins lay between x = 64.56 and 66.05 um, the scan
+ports between 45.7 and 61.3 um and the ring ports between 69.3 and 98.9 um.
+The exact pin shapes of a revision are in its LEF view.
+
+IOMMU interface logic in the notch
+----------------------------------
+
+The notch is left for the IOMMU's interface logic, so that the IOMMU request,
+completion and invalidation handshakes stay short. Their budget of 440 ps
+outside the block (see `Port timing`_) counts on the notch logic's registers
+sitting next to the pins on the notch's inner edges. The LEF view leaves the
+notch open on every layer, and the block draws nothing inside it beyond the
+rail edge given under `Outline`_. The block's M9 supply straps end below the
+notch, so the notch logic needs a supply grid of its own from the chip.
+
+The notch logic must meet these rules of the interface document:
+
+- It takes ``rst_n`` together with the block and resets within two ``clk``
+  cycles, so that no translation request, completion or invalidation is
+  outstanding on either side after a core reset (section Resets at the
+  ports).
+- It accepts ``iommu_invalidate_done`` in every cycle, with no ready signal
+  (section Invalidation acknowledgement).
+- It reports an invalidation complete only after the transfers outstanding
+  in the fabric have finished, because the strobe means only that no address
+  translated with the old mapping is left in the block.
+- It sends every translation completion that follows an invalidation request
+  with the invalidation already applied, since the completion port is
+  ordered.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Drives
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - every register and macro except the ring node
+   * - ``cfg_clk``
+     - 10 ns
+     - 10 ns
+     - the configuration ring node, asynchronous to ``clk``
+
+Each clock has its own tree inside the block, built from its pin. The chip
+must clock the registers that exchange data with the block at the block's
+mean register arrival, because every port budget counts from it. The figures
+below are from run ``full_vt``. The mean arrival is the sign-off's, midway
+between the early and late derates and with the port driver at the clock
+pin. The insertion range is that of the block's Liberty views, which leave
+out the driver and the derates.
+
+.. list-table:: Clock arrival (run ``full_vt``, estimates)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean register arrival
+     - Insertion, rising edge, least to most
+   * - ``clk``
+     - SS
+     - 378.7 ps
+     - 331.2 to 389.6 ps
+   * - ``clk``
+     - TT
+     - 288.2 ps
+     - 256.0 to 303.0 ps
+   * - ``clk``
+     - FF
+     - 238.1 ps
+     - 212.4 to 258.2 ps
+   * - ``cfg_clk``
+     - SS
+     - 103.5 ps
+     - 60.4 to 72.5 ps
+   * - ``cfg_clk``
+     - TT
+     - 76.0 ps
+     - 47.7 to 58.6 ps
+   * - ``cfg_clk``
+     - FF
+     - 60.4 ps
+     - 40.5 to 51.0 ps
+
+The sign-off measured a port skew of 22.9 ps in run ``full_vt``.
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own clock domain. They may be asserted and
+released in any order and may overlap. With ``test_mode`` high both
+synchronizers are bypassed, and the reset pins then reach the registers
+directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Reset
+     - Minimum assertion
+     - Clears
+   * - ``rst_n``
+     - 2 ``clk`` cycles, with ``clk`` and ``cfg_clk`` running
+     - the core, its registers and queues. The IOMMU interface logic in the
+       notch must take it too. After the release a clearing sweep of 256
+       ``clk`` cycles runs, during which no port takes a request.
+   * - ``cfg_rst_n``
+     - 2 ``cfg_clk`` cycles, with both clocks running
+     - the ring node only. A register access in flight is lost without a
+       response, and the core keeps running.
+
+What each port shows during and after each reset is given in the interface
+document (section Resets at the ports).
+
+Port timing
+-----------
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives
+10 fF. The outside delays below hold in the functional mode ``func`` and are
+counted from the mean register arrival of the port's clock. Setup uncertainty
+is 3% of the period and hold uncertainty 10 ps. Controller ready and every
+AXI, IOMMU and ring output come straight from registers, and every input goes
+to a register near its pin. The constraints are ``constraints/func.sdc`` and
+``constraints/shift.sdc``, and the budgets are those of the specification
+(section Timing), held by the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay, in and out
+   * - ``xhcN_req_*``
+     - ``clk``
+     - 625 ps
+   * - ``axi_ar*``, ``axi_aw*``
+     - ``clk``
+     - 560 ps
+   * - ``iommu_*``
+     - ``clk``
+     - 440 ps
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - ``cfg_clk``
+     - 4 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 625 ps in ``func``, 4 ns in ``shift``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 4 ns
+
+In ``shift`` the functional ports keep their functional budgets against the
+10 ns ``clk``. ``rst_n`` and ``cfg_rst_n`` carry a maximum delay of one period
+of their clock in ``func`` (1.25 ns and 10 ns) and 10 ns in ``shift``, and no
+hold check. ``scan_en`` and ``test_mode`` are static and are held by case
+analysis in each mode. Every path between the two clocks lies inside the
+block and carries a maximum delay of one ``clk`` period (1.25 ns in ``func``,
+10 ns in ``shift``), so the chip has no crossing of its own to constrain at
+the block.
+
+The Liberty views give these arcs at the block's pins, relative to the edge at
+the ``clk`` or ``cfg_clk`` pin. Clock to output is read at the tables' load
+of 11.52 fF, the nearest to the 10 fF budget.
+
+.. list-table:: Liberty arcs (views of run ``full_vt``, estimates)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, most, SS
+     - Hold, most, SS
+     - Hold, most, FF
+     - Clock to output, most at SS, least at FF
+   * - controller inputs
+     - -30.0 ps
+     - 269.0 ps
+     - 183.3 ps
+     -
+   * - controller ready
+     -
+     -
+     -
+     - 828.8 ps, 406.6 ps
+   * - ``axi_arready``, ``axi_awready``
+     - 166.4 ps
+     - 234.7 ps
+     - 177.5 ps
+     -
+   * - AXI outputs
+     -
+     -
+     -
+     - 590.8 ps, 300.6 ps
+   * - IOMMU inputs
+     - 258.9 ps
+     - 260.5 ps
+     - 183.1 ps
+     -
+   * - IOMMU outputs
+     -
+     -
+     -
+     - 925.8 ps, 315.6 ps
+   * - ring inputs
+     - 260.9 ps
+     - 14.8 ps
+     - 15.8 ps
+     -
+   * - ring outputs
+     -
+     -
+     -
+     - 278.9 ps, 121.1 ps
+
+The input hold figures are large because the data is captured one insertion
+delay after the edge at the clock pin. Each is smaller than the least
+insertion delay of its corner, so a chip tree that reaches the block's clock
+pin one insertion delay ahead of the partner registers, as the port budgets
+assume, has every hold time end before the partners' own clock edge.
+
+Supply
+------
+
+The block has one supply, VDD (0.63 V at SS, 0.70 V at TT, 0.77 V at FF),
+and ground VSS. Both are pins on the block's M9 straps, which run north to
+south, 1.2 um wide, in VDD and VSS pairs at a 4.4 um pitch (45 straps of each
+net in run ``full_vt``). An M8 mesh at the same pitch joins them inside the
+block. No other layer carries a supply pin, and M8 and M9 are obstructed over
+the whole L in the LEF view, so the chip connects to the block only through
+V9 and the Pad layer (the bumps).
+
+The grid is fed at the chip's bump points. Each rail has a bump every 50 um
+in both directions, with the VSS bumps offset by half a pitch, and each bump
+is a 16 um pad that feeds every M9 strap of its net whose centre line lies
+under it. ``scripts/power_sources.tcl`` writes these points from the floorplan
+database into the ``[power]`` table of ``signoff/dma_translator.toml``, which
+the drop analysis uses. A chip bump map that differs from that table must be
+analysed again.
+
+The block holds the whole static drop limit of 3% of the supply on each rail
+(19 mV at 0.63 V), taking 3 mW for each 256x64 macro and 2 mW for every other
+macro. In run ``full_vt`` the sign-off measured 2.25% on VDD and 2.71% on VSS
+(estimates). At the chip the drop above the bumps adds to the block's, so the
+3% must be shared out between the package and bumps and the block. On the
+figures of run ``full_vt`` the block leaves 0.75% on VDD and 0.29% on VSS of
+it (estimates).
+
+Views
+-----
+
+``make handoff`` writes the views of A0 from the final database of the base
+variant, and ``make handoff FLOW_VARIANT=b0`` those of B0 from the final
+database of variant b0. It runs after the final stage (``make final``, or
+``make b0``) and builds nothing before it. Each view is made in an OpenROAD
+session of its own by ``flow/handoff.tcl``, driven by ``scripts/handoff.sh``.
+``HANDOFF_RESULTS`` names another results folder, ``HANDOFF_SIGNOFF`` another
+sign-off folder and ``HANDOFF_DIR`` another output folder.
+
+.. list-table:: Views in ``build/handoff/a0/`` and ``build/handoff/b0/``
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Made by
+   * - ``dma_translator.gds``
+     - a copy of the flow's final GDS (``6_final.gds``)
+   * - ``dma_translator.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, which obstructs the
+       bounding box on every layer. ``flow/handoff_lef.tcl`` then replaces
+       each such box with the two boxes of the L, which on a layer whose
+       supply shapes enter the notch (the rail edge on M1 to M3) reach over
+       those shapes, and stops if a layer holds anything else.
+   * - ``dma_translator.v``
+     - ``write_verilog`` of the final database, without fill, taps and other
+       cells without a function, as in the flow's own final netlist
+   * - ``dma_translator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``write_timing_model`` with one corner loaded in each session, from
+       ``constraints/func.sdc`` without its ``set_driving_cell`` line and
+       with the corner's SPEF and propagated clocks
+   * - ``dma_translator_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the sign-off's extraction (``parasitics/`` of the revision's sign-off
+       folder) when its ``report.json`` lists the same database, else
+       ``extract_parasitics`` with the platform's rules
+       (``rcx_patterns.rules``) and via resistances (``setRC.tcl``)
+   * - ``dma_translator_func.sdc``, ``_shift.sdc``
+     - ``write_sdc`` after the mode's constraints were read on the final
+       database with its SPEF at SS, TT and FF
+   * - ``views.tsv``
+     - the database's checksum, and for each view its source and the
+       seconds it took
+
+The timing views have these limits:
+
+- The Liberty views model the ``func`` mode only, with ``scan_en`` and
+  ``test_mode`` at 0. They contain no port driver, because
+  ``write_timing_model`` would count the clock port's driver into every arc,
+  and no derate, since ``write_timing_model`` sets the derates aside and the
+  chip applies its own. With several corners in one session every view
+  would get the slow corner's clock to output, which is why each corner has
+  its own session.
+- The platform's extraction rules have one process corner, so the three SPEF
+  files of a revision are one extraction.
+- The SDC files time the block alone, on its netlist and SPEF. Their port
+  delays name a register clock pin inside the block as the reference for the
+  mean clock arrival (``-reference_pin``). The register is the one nearest
+  the mean at all three corners and may differ between the modes.
+- The LEF view holds no antenna data for the pins, so a chip antenna check
+  does not see the gate area behind the block's inputs.
+
+The views were made on a copy of run ``full_vt``'s final database with
+``make handoff NUM_CORES=4``, once with its sign-off folder and once without.
+The two sets were equal apart from the date in the SPEF header, and the
+netlist equalled the flow's ``6_final.v``. Timed in OpenROAD from the
+netlist, the SS SPEF and the ``func`` SDC alone, with the kit's SS
+libraries, the block met setup by +4.89 ps, against +4.894 ps at the
+sign-off. Views of the current outline and of B0 have not been made yet.
+
+The times below span four runs, two of them with earlier versions of the
+scripts, on a machine shared with other jobs.
+
+.. list-table:: Run time of each view (run ``full_vt``'s database, 4 threads)
+   :header-rows: 1
+
+   * - View
+     - Seconds
+   * - GDS
+     - 0
+   * - SPEF, copied from the sign-off, or extracted
+     - 1, or 44 to 56
+   * - LEF
+     - 10 to 14
+   * - netlist
+     - 8 to 11
+   * - Liberty, each corner
+     - 63 to 88
+   * - SDC, each mode
+     - 132 to 177
+   * - all views
+     - 530 to 550, or 570 to 660 with the extraction
+
+The LEF and the Liberty views are committed for each revision. The sign-off
+compares each committed view with the one just built (``[[rebuilt]]``), so
+``make handoff`` must run before the sign-off reads them.
+
+Scan
+----
+
+Every flop is a scan flop, and the block has eight chains, stitched in the
+layout. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
+``cfg_clk`` flops of the ring node, so no chain spans two clocks and no
+lockup latch is needed. The spare flops are on the chains from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``scan_en``
+     - 1 in ``shift``, 0 otherwise. Static.
+   * - ``test_mode``
+     - 1 in ``shift``, 0 in ``func``. Static. It opens every clock gate
+       through its test enable and bypasses both reset synchronizers.
+   * - ``scan_in[c]``, ``scan_out[c]``
+     - chain c, on ``clk`` for c = 0 to 6 and on ``cfg_clk`` for c = 7
+
+In ``shift`` both clocks run at 10 ns and the scan ports have 4 ns budgets.
+Only ``func`` and ``shift`` are constrained and signed off.
+Each scan flop (``SDFHx1``) passes its inverted output to the next, so a
+chain of odd length delivers its bits inverted at ``scan_out``. The order of
+each chain is written to ``scan_chains.tsv`` in the results folder. In run
+``full_vt`` chain 0 held 2,006 flops, chains 1 to 6 held 2,005 each and
+chain 7 held 85. A shift simulation through every chain is one of the
+project's own checks (``make own_checks``).
+
+Spare cells
+-----------
+
+Spare clusters lie on a grid so that every point of the core is within
+30 um of one, with one more cluster, ``pick``, beside the scheduler's pick
+register and the B0 hook multiplexers. Each cluster holds scan flops on
+ungated clock leaves, already on the chains, and NAND2, NOR2, inverter,
+AOI22 and XOR2 gates whose inputs are tied. Spare cells are named
+``spare_<cluster>_<kind>_<n>`` (``spare_r0c0_nand2_0``), and the flow writes
+their list with placements to ``spare_cells.tsv`` in the results folder.
+``make spare_map`` writes the spare-cell map of A0 and B0 from their final
+databases to ``build/spare_map/``, as a table and a picture.
+
+.. list-table:: Spare cells in run ``full_vt``
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - clusters
+     - 52
+   * - scan flops
+     - 316
+   * - gates (NAND2, NOR2, inverter, AOI22, XOR2, 314 each)
+     - 1,570
+   * - tie cells
+     - 523
+   * - share of the cell area
+     - 2.05%
+   * - farthest core point from a cluster
+     - 26.0 um
+
+Revision B0
+-----------
+
+B0 makes two changes, both from spare cells and in metal only:
+
+1. A ring released by a completion wins the next pick once, ahead of the
+   round-robin order, which it leaves unchanged.
+2. STATUS bit 12 becomes a sticky flag, set by every translation completion
+   returned as unsupported request and cleared by writing 1.
+
+No instance is added, moved or resized, and the clock tree is not touched.
+The two changes take at most 30 gates and eight flops. A0 already holds the
+hooks that they use as kept library cells with named nets: a tie-low select
+that drives multiplexers on the encoded pick and a gate on the round-robin
+pointer's load, and a tie on STATUS bit 12 beside named event and clear nets.
+B0 reconnects the two tie nets to spare logic. A GDS XOR of B0 against A0 must
+be empty outside the metal and via layers, so B0 needs new masks for those
+layers only. Pins, outline and supply straps are those of A0, and the views
+of B0 are made from its own final database.
+
+The register and pick behaviour of each revision is given in the interface
+document (sections STATUS and Pick order). IDENT reads the same in both. B0
+is signed off with its own configuration (``signoff/dma_translator_b0.toml``)
+under the limits of A0.

@@ -8,82 +8,88 @@ of 2,048 pages before the request leaves on AXI4 AR or AW. A miss goes to the
 IOMMU, and only the ring that missed waits. The block is flat, on ASAP7, at
 800 MHz at the SS corner, with 24 SRAM macros on an L-shaped outline.
 
-<img src="runs/final_full.png" width="260" alt="dma_translator final layout of run full, die 196 x 281 um">
+<img src="runs/final_hooks.png" width="260" alt="dma_translator final layout of run hooks, die 200.48 x 287.43 um">
 
 The RTL was frozen at fdc67e6 (that of 6fe98af, with RINGS = 48 as its
-default). One change has come since, with its reason from a report: the
-pick loop's pointer is held as a mask of the rings after the last pick
+default). Two changes have come since, each with its reason from a report:
+the pick loop's pointer is held as a mask of the rings after the last pick
 (d57ffbc), since run `freeze` missed setup in the pick loop by 41.1 ps and
-its trial B0 netlist by 89.3 ps (review item R11). Later RTL changes need a
-reason from a report, a review finding or a failing test.
+its trial B0 netlist by 89.3 ps (review item R11); and the ECO hooks of
+revision B0 with the release rule (338d7a1), since the trial B0 of run
+`chain` needed 34 of the 30 spare gates and missed by 80.6 ps in the loop
+and 216.1 ps at the released-ring select (review items R11, H1 and H2).
+Later RTL changes need a reason from a report, a review finding or a
+failing test.
 
 ## Targets and results
 
-Figures come from run `full_vt` (`runs/full.rst`): `make signoff
-NUM_CORES=8` in a new clone of c6485d5 with an empty build folder, on the
-RTL of d57ffbc, die 196 x 281 um, through the ECO stage, GDS, the full
-`signoff run` in both modes and the own checks (run `full`, which missed
-setup by 3.36 ps on 2 endpoints). While it routed, the folder was brought
-to 9d1a19b, which raised the ECO stage's setup margin from 5 to 25 ps
-after run `eco` (`runs/eco.rst`), before the ECO stage started. After its
-verdict the folder was brought to 9e0c2bf, which adds the threshold-swap
-stage (`make vtswap`) between the ECO and the final stage, and `make
-signoff NUM_CORES=8` rebuilt that stage, the final stage, the sign-off and
-the own checks: run `full_vt`. Its flow and RTL are those of 9e0c2bf;
-later commits change documents only. `runs/signoff.csv` holds run
-`full`'s figures (slack renewed by `signoff run --only slack --record`),
-against which run `full_vt`'s record check passed.
+Figures come from run `hooks` (`runs/hooks.rst`): `make signoff
+NUM_CORES=8` in a new clone of 338d7a1 with an empty build folder, on the
+52% outline (die 200.48 x 287.43 um). While it routed, the clone's
+threshold-swap and ECO scripts and the stage order were brought to those
+of the landing commit, and the stages from the threshold swaps on were
+run with them; its flow is that of this commit. Revision B0 was then built
+by `make b0` on the run's final database and judged by `signoff run
+signoff/dma_translator_b0.toml`. Later commits change documents only.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| hit throughput (`FIGURE hit_throughput`) | 1.0 request per cycle | 1.0 | testbench `+test=workload` |
-| hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 7 | testbench `+test=workload` |
-| cell count | about 48,000 | 72,631 in the synthesis netlist, 86,956 placed cells (sign-off counts) | `full` |
-| setup at SS, hold at FF, extracted | 0 ps | +4.9 ps, +3.4 ps (run `full`: -3.36 ps on 2 pick-loop endpoints before 8 threshold swaps) | `full_vt` sign-off |
-| clock slew, signal slew | locked limits | no pin over (clock 20.6 ps, signal 0.2871 ns) | `full_vt` sign-off |
-| clock insertion and skew at SS | under 400 ps and 40 ps | 389.6 ps and 58.5 ps | `full_vt` own checks |
-| pick loop slack kept for B0 | 150 ps | -34.4 ps in run `chain`, -80.6 ps with the trial B0 mux (released-ring select -216.1 ps), 34 of 30 spare gates; in run `full` the loop held the worst setup path, -3.36 ps | `chain` B0 trial, `full` sign-off |
-| utilization of the L core | 52% | 54.45% (52% needs a die of 200.48 x 287.43 um, L core 48,672 um2) | `full_vt` own checks |
-| SLVT share of cells | at most 28% | 10.87% | `full_vt` own checks |
-| spare cells | at least 2% of cell area, 30 um reach | 2.05%, 26.0 um | `full_vt` own checks |
-| scan shift through every chain | 8 chains | 8 of 8 passed | `full_vt` own checks |
-| reset X-check (four-state) | no unknown control output | passed | `full_vt` own checks |
-| coverage | 90% of lines and branches | passed | `full_vt` sign-off |
-| mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors listed | `full_vt` sign-off |
-| detailed routing | no violation | 0 (routing stage and ECO stage) | `full` |
-| grid, LVS, routing | locked limits | passed | `full_vt` sign-off |
-| DRC | no class beyond a stock block's | passed | `full_vt` sign-off |
-| IR drop | 3% | 2.25% (VDD), 2.71% (VSS) | `full_vt` sign-off |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 groups passed, 5 not applicable | `full_vt` sign-off |
+| hit throughput (`FIGURE hit_throughput`) | 1.0 request per cycle | 1.0 | testbench `+test=workload`, `hooks` sign-off |
+| hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 8 (7 before the hooks, listed) | testbench `+test=workload`, `hooks` sign-off |
+| cell count | about 48,000 (estimate) | 70,654 in the synthesis netlist, 87,180 placed cells (sign-off counts); the corrected plan is about 72,600 synthesized cells (`doc/specification.rst`, Sizes and margins) | `hooks` |
+| setup at SS, hold at FF, extracted | 0 ps | +2.4 ps, +2.3 ps, after 411 threshold swaps and no wire moved (routed: -47.98 ps) | `hooks` sign-off |
+| clock slew, signal slew | locked limits | no pin over (clock 20.8 ps, signal 0.3177 ns) | `hooks` sign-off |
+| clock insertion and skew at SS | under 400 ps and 40 ps | 382.2 ps and 67.0 ps (listed) | `hooks` own checks |
+| utilization of the L core | 52 +- 1% | 52.17% | `hooks` own checks |
+| SLVT share of cells | at most 28% | 11.27% | `hooks` own checks |
+| spare cells | at least 2% of cell area, 30 um reach | 2.04%, 26.6 um | `hooks` own checks |
+| scan shift through every chain | 8 chains | 8 of 8 passed | `hooks` own checks |
+| reset X-check (four-state) | no unknown control output | passed | `hooks` own checks |
+| coverage | 90% of lines and branches | 99.7% and 99.2% | `hooks` sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20, 3 survivors listed | `hooks` sign-off |
+| detailed routing | no violation | 0 | `hooks` |
+| grid, LVS, routing, DRC, equivalence, crossings | locked limits | passed | `hooks` sign-off |
+| IR drop | 3% | 2.25% (VDD), 3.20% (VSS, listed) | `hooks` sign-off |
+| power | | 141.5 mW | `hooks` sign-off |
+| A0 sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 groups passed, ir and record failed | `hooks` sign-off |
+| B0 from spares | at most 30 gates and 8 flops | 3 gates and 1 flop, 14 nets routed with 86,058 held, 0 violations | `make b0` on `hooks` |
+| B0 GDS XOR against A0 | empty outside metal and via | differences on M1 to M7 and V1 to V6 only | `make b0_xor` on `hooks` |
+| B0 sign-off | SIGNOFF PASS | see `runs/hooks.rst`: frozen, equiv and slack passed, electrical failed on 2 pins | `hooks` B0 sign-off |
 
 ## What is closed and what is open
 
-Closed: the full-size RTL passes all twelve testbench runs, coverage and
-the mutant bars are met, and the second review's cases S1 to S6 each have a
-directed test seen to fail on a planted fault. The protocol models pass
-(`make model`). Run `full_vt` took the RTL from an empty build folder
-through the ECO and threshold-swap stages to a routed layout free of
-violations and GDS, and `signoff run` signed it off: SIGNOFF PASS in both
-modes, with setup +4.9 ps at SS and hold +3.4 ps at FF, DRC and LVS with
-the M8 mesh over the macros, IR drop under 3% on both supplies, clock and
-signal slew, port skew, routing, grid, power, crossings and equivalence.
-Clock insertion (389.6 ps), SLVT share, spares, scan shift and the X-check
-pass.
+Closed: the RTL with the ECO hooks passes the testbench, coverage and the
+mutant bars, and the B0 RTL (`eco/b0.patch`) passes the testbench with the
+directed tests of the priority pick and the sticky bit, each seen to fail
+on a planted fault. The release rule (H1) is asserted inside the scheduler
+on both revisions and seen to fail without it. The hooks survive synthesis
+and every flow step by name, and the floorplan check holds them and fails
+with one removed (H2). Run `hooks` took the new RTL on the 52% outline
+from an empty build folder to a routed layout free of violations and GDS:
+setup, hold, slew, DRC, LVS, routing, grid, power, crossings and
+equivalence pass, with utilization 52.17%, clock insertion 382.2 ps,
+SLVT share, spares, scan shift and the X-check. The routed database closed
+by threshold swaps alone, so the ECO stage routed no net again. B0 was built
+on the final A0 database from 3 spare gates and 1 spare flop with only the
+14 changed nets routed, its frozen check (placement, base layers, clock
+tree, pins, outline) and equivalence passed, and its GDS differs from A0's
+on metal and via layers only.
 
-Open (each in `signoff/pending` with its figure; the project's own
-checks):
-- Clock skew 58.5 ps against the plan's 40 ps; run `full`'s worst setup
-  path, in the pick loop, launched 68.5 ps after it captured.
-- Utilization 54.45% against 52 +- 1%: gate copies and hold buffers grew
-  the cell area to 13,892 um2. 52% needs a die of 200.48 x 287.43 um.
-- The pick loop keeps a few picoseconds (the worst setup slack is +4.9 ps),
-  not the 150 ps that the B0 mux needs,
-  and the trial B0 netlist misses by 80.6 ps in the loop and 216.1 ps at
-  the released-ring select, with 34 of the 30 spare gates (review item
-  R11, run `chain`).
-- The cell count is 86,956 placed cells against about 48,000.
-- Two mutant survivors change no output and have no test.
-- The locked limits set `cells = 96000`, twice the requirements' figure.
+Open (each in `signoff/pending` with its figure):
+- A0 is not signed off: static IR drop on VSS is 3.20% at a north way
+  pair, and the record file is renewed for the moved figures.
+- B0 is not signed off: the unsupported-request event net, 114.6 um long,
+  breaks the slew limit at 2 pins.
+- Clock skew 67.0 ps against the plan's 40 ps; the pick loop's balanced
+  clock group (H3) is not built (`runs/clock_paths.rst`).
+- The worst uncontended hit latency rose from 7 to 8 cycles, within the
+  limit of 9, for a cause not yet found.
+- Three mutant survivors have no test that can catch them.
+- The hand-off views (`make handoff`) are not built from run `hooks`, no
+  `[[rebuilt]]` entry is listed, and release 1.0 is not marked.
+- The ECO stage routes every net again when it must resize; routing only
+  the touched nets with the others held stopped on gcd (DRT-0206), while
+  B0's own held-wire routing (`eco/b0_hold.tcl`) converged.
 
 ## Using it
 
@@ -101,15 +107,20 @@ design off. The block is flat, so its flat timing is the sign-off's own.
 | `make model` | the Murphi protocol models |
 | `make ci` | what continuous integration runs (`.ci/run`) |
 | `make place_report`, `make grt_report`, `make final_report` | timing, area and the layout picture of the placed, globally routed or final database |
-| `make eco` | the last timing repair on the routed database (`flow/eco.tcl`): repair at the flow's extraction, then every net routed again from the guides; it writes `5_4_eco.odb` |
-| `make vtswap` | threshold swaps on the ECO's routed database (`flow/vt_swap.tcl`): cells on paths that miss setup at the flow's extraction go to their SLVT twin of the same footprint, so no wire moves; it writes `5_5_vt.odb`, from which the final stage is built |
+| `make vtswap` | threshold swaps on the routed database (`flow/vt_swap.tcl`): cells on paths that miss setup at the flow's extraction go to their SLVT twin, cells on paths that miss hold to their RVT twin where setup has room, all of the same footprint, so no wire moves; it writes `5_4_vt.odb` |
+| `make eco` | the ECO stage on the threshold swaps' database (`flow/eco.tcl`): passed on unchanged when it meets setup and hold, else resized at the flow's extraction and every net routed again from the guides; it writes `5_5_eco.odb`, from which the final stage is built |
 | `make signoff` | the whole flow, `signoff run signoff/dma_translator.toml` and the project's own checks (`scripts/own_checks.sh`) |
 | `make own_checks`, `make layout_checks_fails` | the own checks alone, and each layout check seen to fail |
-| `make b0_trial` | the trial B0 netlist from spares, timed on the final database |
+| `make b0_rtl`, `make function_b0` | revision B0's RTL (`eco/b0.patch` on a copy of `rtl/` in `build/b0/rtl`), and its design and bench checks (`signoff/dma_translator_b0.toml`) |
+| `make release_rule` | the release rule of design review item H1 asserted inside the scheduler, on both revisions (`tests/release_rule.sh`) |
+| `make b0_trial`, `make b0_trial_simulation` | the trial B0 netlist from spares, timed on the final A0 database, and simulated against the B0 RTL |
+| `make b0` | revision B0 by metal-only ECO on A0's final database (`eco/b0.tcl`), then its final stage and GDS |
+| `make b0_xor`, `make spare_map` | the GDS XOR of B0 against A0 (`scripts/gds_xor.py`), and the spare-cell map of both revisions with its picture |
+| `make handoff` | the hand-off views of a revision (`FLOW_VARIANT=b0` for B0): GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode, in `build/handoff/` |
 
 The test command, which `.ci/run` calls, is `make -j 2 ci NUM_CORES=7`.
-`make signoff ECO=0` builds the final stage without the ECO stage.
+`make signoff ECO=vt` builds the final stage from the threshold swaps without the ECO stage, `ECO=0` from the routing stage.
 
 Documents: `doc/specification.rst` (the design as a reference manual),
 `doc/interface.rst` (ports, formats, registers and collision outcomes) and
-`doc/design_review.rst` (the review table). Run records are in `runs/`.
+`doc/design_review.rst` (the review table) and `doc/integration.rst` (chip integration). Run records are in `runs/`.
