@@ -51,7 +51,7 @@ signoff/dma_translator_b0.toml`. Later commits change documents only.
 | grid, LVS, routing, DRC, equivalence, crossings | locked limits | passed | `hooks` sign-off |
 | IR drop | 3% | 2.25% (VDD), 3.20% (VSS, listed) | `hooks` sign-off |
 | power | | 141.5 mW | `hooks` sign-off |
-| A0 sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 groups passed, ir and record failed | `hooks` sign-off |
+| A0 sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 groups passed, ir failed, and record failed on the moved figures, which `runs/signoff.csv` now holds (renewed by `--record` from this run) | `hooks` sign-off |
 | B0 from spares | at most 30 gates and 8 flops | 3 gates and 1 flop, 14 nets routed with 86,058 held, 0 violations | `make b0` on `hooks` |
 | B0 GDS XOR against A0 | empty outside metal and via | differences on M1 to M7 and V1 to V6 only | `make b0_xor` on `hooks` |
 | B0 sign-off | SIGNOFF PASS | see `runs/hooks.rst`: frozen, equiv and slack passed, electrical failed on 2 pins | `hooks` B0 sign-off |
@@ -77,7 +77,8 @@ on metal and via layers only.
 
 Open (each in `signoff/pending` with its figure):
 - A0 is not signed off: static IR drop on VSS is 3.20% at a north way
-  pair, and the record file is renewed for the moved figures.
+  pair. The record check failed on the figures that the hooks and the
+  outline moved; `runs/signoff.csv` now holds this run's.
 - B0 is not signed off: the unsupported-request event net, 114.6 um long,
   breaks the slew limit at 2 pins.
 - Clock skew 67.0 ps against the plan's 40 ps; the pick loop's balanced
