@@ -6,7 +6,7 @@ folder: the RTL with the ECO hooks of revision B0 and the release rule of
 design review item H1, die 200.48 x 287.43 um with the notch at 40% x 35%,
 L core 48,654 um2. While detailed routing ran, the clone's threshold-swap
 and ECO scripts and the Makefile's stage order were replaced by those of
-the landing commit (threshold swaps first, then the ECO stage), and the
+58b9341 (threshold swaps first, then the ECO stage), and the
 first ``make`` was stopped where it reached the old ECO stage and started
 again; every stage up to routing kept its stamp.
 

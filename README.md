@@ -27,10 +27,11 @@ Figures come from run `hooks` (`runs/hooks.rst`): `make signoff
 NUM_CORES=8` in a new clone of 338d7a1 with an empty build folder, on the
 52% outline (die 200.48 x 287.43 um). While it routed, the clone's
 threshold-swap and ECO scripts and the stage order were brought to those
-of the landing commit, and the stages from the threshold swaps on were
-run with them; its flow is that of this commit. Revision B0 was then built
-by `make b0` on the run's final database and judged by `signoff run
-signoff/dma_translator_b0.toml`. Later commits change documents only.
+of 58b9341, and the stages from the threshold swaps on were run with them,
+so its flow and RTL are those of 58b9341. Revision B0 was then built by
+`make b0` on the run's final database and judged by `signoff run
+signoff/dma_translator_b0.toml`. Later commits change documents and the
+record file only.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
