@@ -158,12 +158,19 @@ ci_floorplan_check: global_place
 
 ci: function function_b0 release_rule ci_floorplan_check ci_early
 
-# the full sign-off and the project's own checks; both run, and either
-# failing fails the target
+# the release: both revisions built, both sign-offs, the own checks of each,
+# the B0 trial, XOR and spare-cell map, and the hand-off views of both; every
+# step runs, and any failing fails the target
 signoff: final
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/dma_translator || status=1; \
 	THREADS=$(NUM_CORES) scripts/own_checks.sh $(RESULTS) || status=1; \
+	$(MAKE) --no-print-directory b0 || status=1; \
+	signoff run signoff/dma_translator_b0.toml -j $(NUM_CORES) --out build/signoff/dma_translator_b0 || status=1; \
+	OWN_CHECKS_DIR=$(CURDIR)/build/own_checks_b0 THREADS=$(NUM_CORES) scripts/own_checks.sh $(B0_RESULTS) || status=1; \
+	for target in b0_trial b0_trial_simulation b0_xor spare_map; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff FLOW_VARIANT=b0 || status=1; \
 	exit $$status
 
 # the project's own checks alone, and the proof that each layout check fails

@@ -126,7 +126,7 @@ foreach {label key} {"worst slack" worst "pick loop, through the hook muxes" pic
 foreach {label key} {"priority select" select "sticky flop" sticky "STATUS bit 12 read" bit12} {
   lappend lines [format "  %-44s %10s %10s" $label - [dict get $figures after $key]]
 }
-lappend lines "  spares: $gate_count gates, $flop_count flops: [lmap inst [concat $used_gates $used_flops] {$inst getName}]"
+lappend lines "  spares: $gate_count gate[expr { $gate_count == 1 ? "" : "s" }], $flop_count flop[expr { $flop_count == 1 ? "" : "s" }]: [lmap inst [concat $used_gates $used_flops] {$inst getName}]"
 foreach entry [lsort -real -decreasing -index 0 [b0_connection_lengths]] {
   lappend lines [format "  new connection %6.1f um  %s on %s" {*}$entry]
 }

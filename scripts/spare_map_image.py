@@ -52,8 +52,10 @@ used = [row for row in spares.values() if row["b0"] == "used"]
 if all(row["b0"] == "-" for row in spares.values()):
     title = "spare cells of A0, B0 not built"
 else:
-    title = (f"spare cells, {sum(row['kind'] == 'gate' for row in used)} gates and "
-             f"{sum(row['kind'] == 'flop' for row in used)} flops used in B0 (framed)")
+    gates = sum(row["kind"] == "gate" for row in used)
+    flops = sum(row["kind"] == "flop" for row in used)
+    title = (f"spare cells, {gates} gate{'' if gates == 1 else 's'} and "
+             f"{flops} flop{'' if flops == 1 else 's'} used in B0 (framed)")
 die = top.dbbox(die_layer)
 top.shapes(label_layer).insert(db.DText(title, db.DTrans(db.DVector(die.left, die.top + 4.0))))
 
