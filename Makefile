@@ -158,19 +158,20 @@ ci_floorplan_check: global_place
 
 ci: function function_b0 release_rule ci_floorplan_check ci_early
 
-# the release: both revisions built, both sign-offs, the own checks of each,
-# the B0 trial, XOR and spare-cell map, and the hand-off views of both; every
+# the release: both revisions built with their hand-off views, both
+# sign-offs (whose rebuilt check compares the committed views with those just
+# built), the own checks of each, the B0 trial, XOR and spare-cell map; every
 # step runs, and any failing fails the target
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) --out build/signoff/dma_translator || status=1; \
 	THREADS=$(NUM_CORES) scripts/own_checks.sh $(RESULTS) || status=1; \
 	$(MAKE) --no-print-directory b0 || status=1; \
+	$(MAKE) --no-print-directory handoff FLOW_VARIANT=b0 || status=1; \
 	signoff run signoff/dma_translator_b0.toml -j $(NUM_CORES) --out build/signoff/dma_translator_b0 || status=1; \
 	OWN_CHECKS_DIR=$(CURDIR)/build/own_checks_b0 THREADS=$(NUM_CORES) scripts/own_checks.sh $(B0_RESULTS) || status=1; \
 	for target in b0_trial b0_trial_simulation b0_xor spare_map; do $(MAKE) --no-print-directory $$target || status=1; done; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory handoff FLOW_VARIANT=b0 || status=1; \
 	exit $$status
 
 # the project's own checks alone, and the proof that each layout check fails
@@ -239,11 +240,13 @@ b0_checks_fails: b0_rtl
 	tests/b0_trial_simulation_fails.sh $(B0_RTL) $(RESULTS)/6_final.v
 
 # hand-off views of one revision: A0 from the base variant, B0 from
-# FLOW_VARIANT=b0. The parasitics are the sign-off's when its report names
-# the same database, else extracted here
+# FLOW_VARIANT=b0. The views are made before the sign-off, which compares the
+# committed ones with them, so the parasitics are extracted here; a sign-off
+# folder given as HANDOFF_SIGNOFF lends its parasitics when its report names
+# the same database
 REVISION = $(if $(filter base,$(FLOW_VARIANT)),a0,$(FLOW_VARIANT))
 HANDOFF_RESULTS ?= $(RESULTS)
-HANDOFF_SIGNOFF ?= build/signoff/dma_translator$(if $(filter base,$(FLOW_VARIANT)),,_$(FLOW_VARIANT))
+HANDOFF_SIGNOFF ?=
 HANDOFF_DIR ?= build/handoff/$(REVISION)
 
 .PHONY: handoff

@@ -125,7 +125,7 @@ record in ``runs/``.
        drives only the select.
      - ``+test=blocked`` on the B0 revision, gate and flop count in the
        ECO run record
-     - trial B0 netlist built from spares by ``eco/b0_trial.tcl`` (28 gates, 1 flop, ``runs/b0_trial.rst``); B0 RTL and ``+test=blocked`` on it not run. With the hooks B0 is planned at about ten gates and one or two flops, built by name on the hook cells; not yet built (open)
+     - run: ``+test=priority`` (which holds 16 rings released one every 20 cycles against a wait limit for the streaming rings) and ``+test=blocked`` pass on the B0 RTL (``make function_b0``); on run hooks' final database the trial B0 takes 3 spare gates and 1 spare flop, and ``make b0`` built B0 from the same cells (``runs/hooks.rst``)
    * - R11
      - medium
      - A B0 mux built from spare AOI22 and inverter cells with 30 to 60 um
@@ -138,7 +138,7 @@ record in ``runs/``.
        driver, which starts at flops (H3).
      - ``runs/`` B0 trial timing record, A0 timing of the pick loop with
        the hooks
-     - failed: the trial B0 netlist leaves the pick loop at -49.4 ps on the placed A0 and at -97.3 ps on the globally routed A0 of run base, from 10.2 ps in A0 (``runs/b0_trial.rst``), and at -89.3 ps from 7.4 ps on the globally routed A0 of run freeze (``runs/freeze.rst``). The pick loop with a pointer mask (d57ffbc) keeps 24.6 ps on the globally routed A0 of run mask, and its trial B0 netlist leaves the loop at -39.1 ps and the released-ring select at -142.9 ps; synthesis merged the mask's load enable into terms that the slices' decode shares, so holding the mask takes 13 gates and B0 needs 34 of the 30 spare gates (``runs/mask.rst``). In the final layout of run outline the trial, timed with the final SPEF, leaves the loop at -32.6 ps from 19.1 ps and the released-ring select at -65.7 ps, with 34 of the 30 spare gates (``runs/outline.rst``). In the final layout of run chain the A0 loop itself misses by 34.4 ps, and the trial leaves the loop at -80.6 ps and the released-ring select at -216.1 ps, again with 34 of the 30 spare gates (``runs/chain.rst``). Failed before the hooks: the mask's load enable had to survive synthesis as one net, and the loop needed about 130 ps more, of which the clock skew between the slices took about 75 ps. With the hooks of 338d7a1 the trial B0 is built by name on the hook cells and nets; the A0 loop timing with the hooks and the trial's timing are pending (open)
+     - failed: the trial B0 netlist leaves the pick loop at -49.4 ps on the placed A0 and at -97.3 ps on the globally routed A0 of run base, from 10.2 ps in A0 (``runs/b0_trial.rst``), and at -89.3 ps from 7.4 ps on the globally routed A0 of run freeze (``runs/freeze.rst``). The pick loop with a pointer mask (d57ffbc) keeps 24.6 ps on the globally routed A0 of run mask, and its trial B0 netlist leaves the loop at -39.1 ps and the released-ring select at -142.9 ps; synthesis merged the mask's load enable into terms that the slices' decode shares, so holding the mask takes 13 gates and B0 needs 34 of the 30 spare gates (``runs/mask.rst``). In the final layout of run outline the trial, timed with the final SPEF, leaves the loop at -32.6 ps from 19.1 ps and the released-ring select at -65.7 ps, with 34 of the 30 spare gates (``runs/outline.rst``). In the final layout of run chain the A0 loop itself misses by 34.4 ps, and the trial leaves the loop at -80.6 ps and the released-ring select at -216.1 ps, again with 34 of the 30 spare gates (``runs/chain.rst``). Failed before the hooks: the mask's load enable had to survive synthesis as one net, and the loop needed about 130 ps more, of which the clock skew between the slices took about 75 ps. Passed with the hooks of 338d7a1: on run hooks' final database, timed with the sign-off's parasitics, the trial B0 keeps the pick loop through the hook muxes at +38.0 ps at SS (A0 +38.1 ps), the priority select at +195.5 ps, the sticky flop at +419.2 ps and their hold at FF at +40.5 ps or more, from 3 spare gates and 1 flop, and its netlist passes the B0 bench's priority, sticky and random tests (``make b0_trial``, ``make b0_trial_simulation``)
    * - R12
      - medium
      - Spare flops on a gated clock leaf miss events while the gate is
@@ -303,12 +303,14 @@ record in ``runs/``.
        input of the final mux of the two trees.
      - placed and final timing of the pick loop with the hooks; own skew
        check of the group
-     - open: the balanced group is not built. In run hooks, with the hook
-       muxes, the loop closed at placement with ideal clocks, the repair
-       after the tree took 5,243 s to reach +0.04 ps, the routed database
-       read -47.98 ps and 411 threshold swaps took it to +2.37 ps at the
-       sign-off; clock skew 67.0 ps (``runs/hooks.rst``,
-       ``runs/clock_paths.rst``)
+     - run: the balanced group is not built, and the loop closes without
+       it. In run hooks, with the hook muxes, the loop closed at placement
+       with ideal clocks, the repair after the tree took 5,243 s to reach
+       +0.04 ps, the routed database read -47.98 ps and 411 threshold swaps
+       took it to +2.37 ps at the sign-off. The worst path through the hook
+       muxes then kept +38.1 ps at SS in A0 and +38.0 ps in the trial B0, so
+       the hook's cost is carried by the repair and the swaps. Clock skew
+       67.0 ps stays open (``runs/hooks.rst``, ``runs/clock_paths.rst``)
    * - H4
      - low
      - 52% of a 48,700 um2 core leaves 14,180 um2 beside the macros, and

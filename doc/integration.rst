@@ -38,13 +38,13 @@ fractions).
      - Current outline
      - Run ``full_vt``
    * - bounding box
-     - 200.48 x 287.43 um
+     - 200.48 x 287.70 um
      - 196 x 281 um
    * - notch, west and south edges
-     - not yet built
+     - x = 120.258 um, y = 186.84 um
      - x = 117.558 um, y = 182.52 um
    * - notch size
-     - not yet built
+     - 80.222 x 100.86 um
      - 78.442 x 98.48 um
 
 Inside the block the notch carries a placement blockage and an obstruction
@@ -352,8 +352,13 @@ the drop analysis uses. A chip bump map that differs from that table must be
 analysed again.
 
 The block holds the whole static drop limit of 3% of the supply on each rail
-(19 mV at 0.63 V), taking 3 mW for each 256x64 macro and 2 mW for every other
-macro. In run ``full_vt`` the sign-off measured 2.25% on VDD and 2.71% on VSS
+(21 mV at 0.70 V, the typical corner of the analysis). The requirement takes
+3 mW for each 256x64 macro and 2 mW for every other macro, and the sign-off
+adds these figures to the macro models' own power, so it charges the macros
+119.4 mW in place of 56 mW. The die's height is set so that the north row of
+VSS bumps (y = 287.5 um with the block's origin on the bump grid) lies over
+the block. A chip that places the block off that grid must analyse the drop
+again. In run ``full_vt`` the sign-off measured 2.25% on VDD and 2.71% on VSS
 (estimates). At the chip the drop above the bumps adds to the block's, so the
 3% must be shared out between the package and bumps and the block. On the
 figures of run ``full_vt`` the block leaves 0.75% on VDD and 0.29% on VSS of

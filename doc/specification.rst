@@ -636,8 +636,9 @@ about 192 x 275 um, an L core of about 44,590 um2. Run mask, on the
 192 x 275 um die with the pick loop's mask and the clock tree plan, reached
 54.52%, so the die became 196 x 281 um. Run outline reached 52.46% on it
 (cells and taps 13,241 um2 and macros 11,146 um2 over an L core of
-46,486 um2), and run full 54.45%, so the die is now 200.48 x 287.43 um,
-derived in `Sizes and margins`_.
+46,486 um2), and run full 54.45%, so the die became 200.48 x 287.43 um,
+derived in `Sizes and margins`_, and then one row taller for the bump grid
+(200.48 x 287.70 um).
 
 .. list-table:: Pins
    :header-rows: 1
@@ -732,13 +733,27 @@ database, and the floorplan check fails when the committed table differs from
 it.
 
 The block is one level, so it holds the whole static IR-drop limit of 3% of the
-supply on each rail (19 mV at 0.63 V). The grid is designed to 1.5% from the
-source points to the via stacks, and leaves 1.5% for the via stacks, the rails
-and the macro pins. The analysis takes 3 mW for each 256x64 macro and 2 mW for
-each smaller macro (56 mW for the 24 macros), and the cells' power from the
+supply on each rail (21 mV at 0.70 V, the typical corner at which the drop is
+analysed). The grid is designed to 1.5% from the source points to the via
+stacks, and leaves 1.5% for the via stacks, the rails and the macro pins. The
+requirement takes 3 mW for each 256x64 macro and 2 mW for each smaller macro
+(56 mW for the 24 macros). The sign-off adds the locked figures to each macro's
+own Liberty power at the workload (2.28 mW for each 256x64, 256x34 and 256x32
+model and 4.43 mW for each 128x64 register file), so it charges the macros
+119.4 mW, and the grid is sized for that. The cells' power comes from the
 activity of the sustained workload run. The platform gives M8 and M9 no
 resistance, so the flow sets them from the extraction rules before its own drop
 analysis.
+
+The bump grid sets the die's height. With VSS bumps at y = 37.5 + 50k um, the
+north row (287.5 um) fell 0.07 um outside a die of 287.43 um, and the
+northeast cache macros, next to the notch, which holds no bump of the block,
+were 36 um from the nearest VSS bump (3.20% of drop on VSS in run ``hooks``).
+The die is therefore one row taller, 287.70 um, which puts that row over the
+block's north edge and stays under the locked die area (57,678 um2 against
+57,700 um2). ``scripts/ir_trial.tcl`` measured the change on the floorplan
+database before the run, with the cells of run ``hooks`` at their places
+(``runs/ir_outline.rst``).
 
 The rails reach the M9 straps through via stacks that pass the M8 straps,
 which the grid generator does not consider. After the grid is built, a stack
@@ -1033,8 +1048,9 @@ layout of run full holds 13,892 um2 of cells, 271 um2 of taps and 11,146 um2
 of macros. At 52% these 25,309 um2 need an L core of 48,672 um2. Keeping the
 core margins, the notch's fractions of the die and the die's aspect ratio, the
 utilization check of ``scripts/layout_checks.tcl`` gives a die of 200.48 x
-287.43 um with a notch of 80.19 x 100.60 um, the die of the flow's
-configuration. Utilization is measured on the final layout and must lie within
+287.43 um with a notch of 80.19 x 100.60 um. The flow's die is one row
+taller (287.70 um) so that a row of VSS bumps lies over the block, which moves
+utilization by less than 0.1%. Utilization is measured on the final layout and must lie within
 52 +- 1%. The notch's inner corner then lies 100.6 um below the north edge, so
 the strip north of it stays above the 86 um that the north cache group needs.
 
