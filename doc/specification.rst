@@ -190,8 +190,9 @@ request is in E1 or E2, and the free counts seen at E1 count the E2 allocation.
 Each controller keeps a reserve of 16 intake entries and 4 ring slices, so a
 controller with nothing queued is never shut out.
 
-The hit latency is 7 cycles from E0 to valid on AR or AW, without contention.
-The limit is 9. The two spare cycles are held for two registers that placed
+The hit latency is 7 cycles from E0 to valid on AR or AW, without contention,
+and 8 cycles when the request's pick falls in a cycle withheld for a waiting
+fill or sweep step (see `Fill and sweep slots`_). The limit is 9. The two spare cycles are held for two registers that placed
 timing may call for: one between the tag compare and the way select, and one
 that holds the set index before it fans out to the sixteen cache macros. Each
 adds one cycle to the latency and one stage to the credit count below.
@@ -375,7 +376,13 @@ waiting step is therefore served within six cycles, so steady hit traffic
 cannot hold off a fill or an invalidation (design review item S1). The pipeline
 model confirms the bound. A step can wait five cycles when it starts just
 behind a run of picks. Without a waiting fill or sweep step no pick is
-withheld.
+withheld. The count does not look at whether the step needs the slot, so a
+fill still in its tag probe also withholds a pick, and a request picked one
+cycle later then reads 8 cycles of hit latency. In the workload test the
+first latency probes start while the warm-up's last fills are queued, so
+whether one probe meets a withheld cycle follows the warm-up's phase: the
+figure reads 8 on the RTL of 338d7a1 and 7 on that of 9e0c2bf, and 8 on
+either with other seeds.
 
 Pending fills are written lowest entry first and have priority over sweep
 steps. ``iommu_cpl_ready`` does not wait for fills. It is low only in reset,
