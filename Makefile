@@ -238,6 +238,7 @@ b0_checks_fails: b0_rtl
 	tests/b0_change_fails.sh $(RESULTS)/3_place.odb $(RESULTS)/spare_cells.tsv
 	tests/b0_hold_fails.sh $(RESULTS)/6_final.odb
 	tests/b0_trial_simulation_fails.sh $(B0_RTL) $(RESULTS)/6_final.v
+	tests/b0_trial_fails.sh $(RESULTS) $(B0_SPEF)
 
 # hand-off views of one revision: A0 from the base variant, B0 from
 # FLOW_VARIANT=b0. The views are made before the sign-off, which compares the

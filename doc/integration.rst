@@ -395,12 +395,16 @@ sign-off folder and ``HANDOFF_DIR`` another output folder.
    * - ``dma_translator_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``write_timing_model`` with one corner loaded in each session, from
        ``constraints/func.sdc`` without its ``set_driving_cell`` line and
-       with the corner's SPEF and propagated clocks
+       with the corner's SPEF and propagated clocks. The supply ports, which
+       the model lists as inputs, are rewritten as ``pg_pin`` groups with a
+       ``voltage_map``, every signal pin names them as its related supplies,
+       and a last session reads the three views with the LEF view and stops
+       on any message or on a pin that the two views do not share
    * - ``dma_translator_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - the sign-off's extraction (``parasitics/`` of the revision's sign-off
-       folder) when its ``report.json`` lists the same database, else
-       ``extract_parasitics`` with the platform's rules
-       (``rcx_patterns.rules``) and via resistances (``setRC.tcl``)
+     - ``extract_parasitics`` with the platform's rules
+       (``rcx_patterns.rules``) and via resistances (``setRC.tcl``), or
+       the sign-off's extraction when ``HANDOFF_SIGNOFF`` names a sign-off
+       folder whose ``report.json`` lists the same database
    * - ``dma_translator_func.sdc``, ``_shift.sdc``
      - ``write_sdc`` after the mode's constraints were read on the final
        database with its SPEF at SS, TT and FF
@@ -419,10 +423,16 @@ The timing views have these limits:
   its own session.
 - The platform's extraction rules have one process corner, so the three SPEF
   files of a revision are one extraction.
-- The SDC files time the block alone, on its netlist and SPEF. Their port
-  delays name a register clock pin inside the block as the reference for the
-  mean clock arrival (``-reference_pin``). The register is the one nearest
-  the mean at all three corners and may differ between the modes.
+- The SDC files time the block alone, on its netlist and SPEF, as the
+  sign-off does. Their port delays count from the clock arrival at one
+  register clock pin inside the block (``-reference_pin``), so that each
+  budget follows the block's tree at every corner. The register is the one
+  nearest the mean register arrival at all three corners, and it can differ
+  between the modes and between the revisions. A chip timing run on the
+  Liberty or LEF view has no such pin and must not read these files. There
+  the budgets of `Port timing`_ apply at the block's pins against the chip's
+  clocks, with the mean register arrival of `Clocks and resets`_ as the
+  offset from the clock pin to the registers.
 - The LEF view holds no antenna data for the pins, so a chip antenna check
   does not see the gate area behind the block's inputs.
 

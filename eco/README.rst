@@ -162,7 +162,14 @@ extraction, which uses the same rules at both corners on ASAP7::
    SPEF_FAST=build/signoff/dma_translator/parasitics/FF.spef \
    OUT=build/flow/b0_trial eco/b0_trial.sh
 
-The slow session writes the trial netlist ``b0_trial.v``.
+The slow session writes the trial netlist ``b0_trial.v``. The trial fails
+when B0's worst setup slack at the slow corner or worst hold slack at the
+fast corner is below zero, when a hook path (pick loop, pointer load enable,
+priority select, sticky flop, STATUS bit 12 read) has no timing result, or
+when a changed net that carries logic has none; a changed net driven by a
+tie cell or without a load is not timed. ``tests/b0_trial_fails.sh`` shows
+each of the three stops on a copy of the constraints (a shorter clock
+period, a larger hold uncertainty, and a false path through the event net).
 ``make b0_trial_simulation`` (``b0_trial_simulation.sh``) runs the B0 bench
 (``REVISION_B0``) on the B0 RTL of ``make b0_rtl`` and on the trial netlist,
 with the kit's cells and the project's macro models, in the tests

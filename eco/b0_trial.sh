@@ -28,6 +28,7 @@ for corner in slow fast; do
   fi
   CORNER=$corner REPORT=$OUT/b0_trial_$corner.rpt
   export LIB_FILES SPEF NETLIST CORNER REPORT
+  rm -f "$REPORT"
   openroad -no_init -no_splash -exit -threads "${NUM_CORES:-2}" "$project/eco/b0_trial.tcl" \
     > "$OUT/b0_trial_$corner.log" 2>&1 || { tail -20 "$OUT/b0_trial_$corner.log"; exit 1; }
   cat "$REPORT"

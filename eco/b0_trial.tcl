@@ -42,13 +42,22 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
 }
 puts "b0: $::env(ODB) at the $corner corner, parasitics from [expr { $parasitics eq "spef" ? $::env(SPEF) : $parasitics }]"
 
-# worst slack through some nets, or to some pins
-proc b0_slack { args } {
+# worst path through some nets, or to some pins: slack and endpoint
+proc b0_worst { args } {
   set paths [find_timing_paths {*}$args -path_delay $::check -group_path_count 1 -sort_by_slack]
   if { [llength $paths] == 0 } {
+    return {}
+  }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+proc b0_slack { args } {
+  set worst [b0_worst {*}$args]
+  if { [llength $worst] == 0 } {
     return unconstrained
   }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
+  return [format %.1f [lindex $worst 0]]
 }
 
 # one name at a time, since a list of names would double their escapes
@@ -93,12 +102,56 @@ switch $parasitics {
   }
 }
 
-dict set figures after worst [b0_slack]
+set worst [b0_worst]
+dict set figures after worst [expr { [llength $worst] == 0 ? "unconstrained" : [format %.1f [lindex $worst 0]] }]
 dict set figures after pick [b0_slack -through [b0_pins $mux_insts Y]]
 dict set figures after pointer [b0_slack -through [get_pins scheduler_unit.hook_select_unit/pointer_gate/Y]]
 dict set figures after select [b0_slack -through [get_nets [$select getName]]]
 dict set figures after sticky [b0_slack -to [get_pins [$sticky getName]/D]]
 dict set figures after bit12 [b0_slack -through [get_nets [$bit12 getName]]]
+
+# stops: a negative worst slack, a hook path without a result, or a changed
+# net that carries logic and is not timed. A net left on a tie, or with no
+# load, has nothing to time.
+set check_name [expr { $check eq "max" ? "setup" : "hold" }]
+set failures {}
+if { [llength $worst] == 0 } {
+  lappend failures "no $check_name path at all"
+} elseif { [lindex $worst 0] < 0 } {
+  lappend failures [format "worst %s slack %.1f ps at %s" $check_name {*}$worst]
+}
+foreach {label key} {"pick loop" pick "pointer load enable" pointer "priority select" select "sticky flop" sticky "STATUS bit 12 read" bit12} {
+  if { [dict get $figures after $key] eq "unconstrained" } {
+    lappend failures "no $check_name result for the $label"
+  }
+}
+set timed_nets 0
+set idle_nets {}
+dict for {net unused} $changed_nets {
+  set tied 0
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+      set tied 1
+    } elseif { [$iterm isInputSignal] } {
+      set loaded 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      set loaded 1
+    }
+  }
+  if { $tied || !$loaded } {
+    lappend idle_nets [$net getName]
+    continue
+  }
+  if { [llength [b0_worst -through [get_nets [$net getName]]]] == 0 } {
+    lappend failures "no $check_name result through the changed net [$net getName]"
+  } else {
+    incr timed_nets
+  }
+}
 
 report_checks -through [get_nets [$select getName]] -path_delay $check -fields {fanout cap slew} -digits 1
 report_checks -to [get_pins [$sticky getName]/D] -path_delay $check -fields {fanout cap slew} -digits 1
@@ -130,9 +183,19 @@ lappend lines "  spares: $gate_count gate[expr { $gate_count == 1 ? "" : "s" }],
 foreach entry [lsort -real -decreasing -index 0 [b0_connection_lengths]] {
   lappend lines [format "  new connection %6.1f um  %s on %s" {*}$entry]
 }
+lappend lines "  changed nets: [dict size $changed_nets], $timed_nets timed, [llength $idle_nets] on ties or without a load: $idle_nets"
+if { [llength $worst] } {
+  lappend lines [format "  worst %s endpoint %s" $check_name [lindex $worst 1]]
+}
+foreach failure $failures {
+  lappend lines "  FAILED: $failure"
+}
 puts [join $lines \n]
 if { [info exists ::env(REPORT)] && $::env(REPORT) ne "" } {
   set stream [open $::env(REPORT) w]
   puts $stream [join $lines \n]
   close $stream
+}
+if { [llength $failures] } {
+  error "b0: the trial fails at the $corner corner: [join $failures {, }]"
 }

@@ -47,10 +47,11 @@ SS_LIB_FILES=$(flow_variable SLOW_LIB_FILES)
 TT_LIB_FILES="$(flow_variable TC_NLDM_LIB_FILES) $(flow_variable ADDITIONAL_LIBS)"
 FF_LIB_FILES=$(flow_variable FAST_LIB_FILES)
 RCX_RULES=$(flow_variable RCX_RULES)
-for list in "$SS_LIB_FILES" "$TT_LIB_FILES" "$FF_LIB_FILES" "$RCX_RULES"; do
-  [ -n "${list// /}" ] || fail "a Liberty list or the extraction rules are missing from the flow's configuration"
+TECH_LEF=$(flow_variable TECH_LEF)
+for list in "$SS_LIB_FILES" "$TT_LIB_FILES" "$FF_LIB_FILES" "$RCX_RULES" "$TECH_LEF"; do
+  [ -n "${list// /}" ] || fail "a Liberty list, the extraction rules or the technology LEF is missing from the flow's configuration"
 done
-export SS_LIB_FILES TT_LIB_FILES FF_LIB_FILES RCX_RULES
+export SS_LIB_FILES TT_LIB_FILES FF_LIB_FILES RCX_RULES TECH_LEF
 
 # one OpenROAD session: name, view, corners, then more variables
 session() {
@@ -110,8 +111,12 @@ for corner in SS TT FF; do
     "$out/work/dma_translator_$corner.lib" >"$out/dma_translator_$corner.lib"
   grep -q '^  comment : "written by make handoff' "$out/dma_translator_$corner.lib" \
     || fail "liberty $corner: no comment line in the model"
-  record "liberty $corner" "dma_translator_$corner.lib" "write_timing_model, func mode without the port driver" "$start"
+  record "liberty $corner" "dma_translator_$corner.lib" "write_timing_model, func mode without the port driver, supplies as pg_pin" "$start"
 done
+
+# the Liberty views read back, their signal pins against the LEF view's
+session liberty_check liberty_check "SS TT FF"
+grep '^liberty check' "$out/logs/liberty_check.log"
 
 # constraints by mode, with the port budgets resolved on this layout
 for mode in func shift; do

@@ -71,4 +71,89 @@ if ! grep -q 'sets a driving cell' "$work/looped_driver.log"; then
   status=1
 fi
 
+# liberty check on a small block: the views read without a message and
+# carry the LEF view's signal pins, with the supplies as pg_pin groups
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PLATFORM_DIR=$FLOW_HOME/platforms/asap7
+TECH_LEF=$(make --no-print-directory -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" \
+  FLOW_HOME="$FLOW_HOME" WORK_HOME="$work/flow" print-TECH_LEF | sed 's/^TECH_LEF: *//')
+export TECH_LEF
+block=$work/block
+mkdir -p "$block"
+
+pin_lef() {
+  printf '  PIN %s\n    DIRECTION %s ;\n    USE %s ;\n    PORT\n      LAYER M4 ;\n        RECT 0 %s 0.2 %s.024 ;\n    END\n  END %s\n' \
+    "$1" "$2" "$3" "$4" "$4" "$1"
+}
+{
+  printf 'VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\nMACRO dma_translator\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 10 BY 10 ;\n'
+  pin_lef clk INPUT SIGNAL 1
+  pin_lef 'data[1]' INPUT SIGNAL 2
+  pin_lef 'data[0]' INPUT SIGNAL 3
+  pin_lef ready OUTPUT SIGNAL 4
+  pin_lef VDD INOUT POWER 5
+  pin_lef VSS INOUT GROUND 6
+  printf 'END dma_translator\nEND LIBRARY\n'
+} >"$block/dma_translator.lef"
+
+signal_lib() {
+  printf '    pin("%s") {\n      related_power_pin : "VDD";\n      related_ground_pin : "VSS";\n      direction : %s;\n      capacitance : 0.5;\n    }\n' "$1" "$2"
+}
+block_lib() {
+  printf 'library (dma_translator_%s) {\n  delay_model : table_lookup;\n  time_unit : "1ps";\n  voltage_unit : "1v";\n  capacitive_load_unit (1,fF);\n' "$1"
+  printf '  nom_voltage : 0.7;\n  voltage_map (VDD, 0.7);\n  voltage_map (VSS, 0);\n'
+  printf '  type ("data") {\n    base_type : array;\n    data_type : bit;\n    bit_width : 2;\n    bit_from : 1;\n    bit_to : 0;\n  }\n'
+  printf '  cell ("dma_translator") {\n'
+  printf '    pg_pin("VDD") {\n      voltage_name : "VDD";\n      pg_type : primary_power;\n    }\n'
+  printf '    pg_pin("VSS") {\n      voltage_name : "VSS";\n      pg_type : primary_ground;\n    }\n'
+  signal_lib clk input
+  printf '    bus("data") {\n      bus_type : data;\n      direction : input;\n'
+  signal_lib 'data[1]' input
+  signal_lib 'data[0]' input
+  printf '    }\n'
+  signal_lib ready output
+  printf '  }\n}\n'
+}
+good_libs() {
+  for corner in SS TT FF; do
+    block_lib $corner >"$block/dma_translator_$corner.lib"
+  done
+}
+
+because() {
+  if ! grep -q "$2" "$work/$1.log"; then
+    echo "$1: failed for another reason (see $work/$1.log)"
+    status=1
+  fi
+}
+
+liberty_check() {
+  env HANDOFF_VIEW=liberty_check HANDOFF_CORNERS="SS TT FF" HANDOFF_OUT="$block" \
+    openroad -no_init -no_splash -threads 1 -exit flow/handoff.tcl
+}
+
+good_libs
+expect passed liberty_good liberty_check
+if ! grep -q 'liberty check FF: 4 signal pins against 4 in the LEF view, 0 messages' "$work/liberty_good.log"; then
+  echo "liberty_good: the pins were not counted (see $work/liberty_good.log)"
+  status=1
+fi
+
+good_libs
+sed -i 's/pg_pin("VDD") {/pin("VDD") {\n      direction : input;/; /voltage_name : "VDD"/d; /pg_type : primary_power/d' "$block/dma_translator_FF.lib"
+expect failed supply_as_input liberty_check
+because supply_as_input 'not in the LEF view: VDD'
+
+good_libs
+awk '/pin\("ready"\)/ { skip = 1 } skip && /^    }$/ { skip = 0; next } !skip { print }' "$block/dma_translator_SS.lib" >"$block/cut.lib"
+mv "$block/cut.lib" "$block/dma_translator_SS.lib"
+expect failed missing_pin liberty_check
+because missing_pin 'not in the view: ready'
+
+good_libs
+head -n -3 "$block/dma_translator_TT.lib" >"$block/cut.lib"
+mv "$block/cut.lib" "$block/dma_translator_TT.lib"
+expect failed truncated_view liberty_check
+because truncated_view 'syntax error'
+
 exit $status
