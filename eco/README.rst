@@ -26,13 +26,15 @@ is missing or is wired other than in ``rtl/eco_hooks.v``.
    * - Hook
      - Use in B0
    * - ``scheduler_unit.hook_select_unit/select_tie``
-     - its output leaves the select net and drives nothing
+     - its output leaves the select net for a net of its own without a
+       load (``b0_select_tie``), so that the cell stays connected
    * - ``scheduler_unit.hook_select_unit/select_inv``, ``pointer_gate``
      - unchanged, so the pointer's load enable is held during a priority pick
    * - ``scheduler_unit.hook_pick[k].mux/mux``
      - unchanged, with the select now taken from the released strobe
    * - ``registers.hook_status/bit12_tie``
-     - its output leaves STATUS bit 12 and drives nothing
+     - its output leaves STATUS bit 12 for a net of its own without a load
+       (``b0_bit12_tie``)
    * - ``registers.hook_status/event_load``
      - its input net ``hook_unsupported_event`` sets the sticky bit
    * - ``registers.hook_status/clear_gate``
@@ -74,8 +76,13 @@ Where only one polarity is found, a spare inverter supplies the other.
 
 The select inverter is the free spare inverter of the ``pick`` cluster
 nearest the select's loads. The sticky flop is the free spare flop on an
-ungated leaf nearest the loads of bit 12 and the two status hooks, and its
-gates are the free spares of their kinds nearest the flop. A spare pin leaves its tie net when it takes logic, and the script
+ungated leaf nearest the loads of bit 12 and the clearing gate, and its
+gates are the free spares of their kinds nearest the flop. The event's
+driver can sit far from there (107 um in run ``hooks``, where its AND3x1
+then drove 114.6 um and broke the slew limit at 0.3952 ns), so a new
+connection longer than 60 um is repeated through an even number of spare
+inverters, the first beside the driver. In run ``hooks`` the event took four
+(worst slew on the chain 0.173 ns), and B0 used 7 spare gates and 1 flop. A spare pin leaves its tie net when it takes logic, and the script
 stops if a used pin is still tied.
 
 Checks
@@ -137,6 +144,17 @@ that come back with each other's wires.
 Access points stored in the database make the router crash while it writes
 its own (in ``dbITerm::setAccessPoint``), so they are cleared first. The
 router finds them again.
+
+The router keeps no corner spacing to the held special wires, and its own
+rule check in the routing session finds none of those markers. Once every net
+is regular again, a session of its own on ``5_route.odb`` checks the rules
+around the changed nets, and each changed net named in a marker is routed
+again with a blockage at the marker, in up to three rounds, each a session
+of its own. A round that the router cannot close is dropped. Markers that
+remain are listed in ``b0_eco.rpt`` and left to the sign-off's routing
+check: in run ``hooks`` two corner-spacing markers on M2 remained at pin
+access points, one at the first event repeater's input and one beside a
+hook mux pin.
 
 The script stops when detailed routing ends with a violation, when a changed
 net has no wire, or when a net breaks the antenna rules. A metal-only ECO

@@ -247,6 +247,34 @@ proc b0_new_net { name } {
   return $net
 }
 
+# A new connection longer than 60 um (x plus y) goes through an even number
+# of spare inverters, the first beside its driver and each next one an
+# equal share of the rest of the way on, and the copy is returned. A spare
+# INVx1 reaches the 0.32 ns slew limit at SS near 25 fF, about 120 um of
+# routed wire, and a cluster can sit 30 um off the line.
+set repeat_step 60.0
+set repeaters {}
+proc b0_repeat { net x y label } {
+  set driver [b0_driver $net]
+  if { $driver == "NULL" } {
+    error "b0: [$net getName] has no cell driving it"
+  }
+  lassign [b0_location $driver] from_x from_y
+  set distance [expr { abs($x - $from_x) + abs($y - $from_y) }]
+  set count [expr { $distance > $::repeat_step ? 2 * int(ceil($distance / (2 * $::repeat_step))) : 0 }]
+  for { set index 0 } { $index < $count } { incr index } {
+    set share [expr { $index ? 1.0 / ($count + 1 - $index) : 0.0 }]
+    set inverter [b0_take inv [expr { $from_x + $share * ($x - $from_x) }] [expr { $from_y + $share * ($y - $from_y) }]]
+    lassign [b0_location $inverter] from_x from_y
+    set copy [b0_new_net ${label}_repeat_$index]
+    b0_connect $inverter A $net
+    b0_connect $inverter Y $copy
+    set net $copy
+  }
+  dict set ::repeaters $label $count
+  return $net
+}
+
 # cell functions for the logic check
 set functions {
   INV {!A} BUF {A} HB1 {A} HB2 {A} HB3 {A} HB4 {A} TIEHI {1} TIELO {0}
@@ -396,13 +424,15 @@ proc b0_reset_near { x y polarity } {
 }
 
 # change 1: the released strobe drives the priority select in place of
-# its tie, through a spare inverter of the cluster beside the pick muxes
+# its tie, through a spare inverter of the cluster beside the pick muxes.
+# Each hook tie keeps its output on a net of its own with no load, because
+# a cell with nothing connected counts as removed from A0.
 set select_loads [lmap iterm [$select getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
 lassign [b0_centroid $select_loads] x y
 set select_driver [b0_take inv $x $y pick]
-b0_rewire [$select_tie findITerm L] NULL
+b0_rewire [$select_tie findITerm L] [b0_new_net select_tie]
 b0_connect $select_driver Y $select
-b0_connect $select_driver A $strobe_low
+b0_connect $select_driver A [b0_repeat $strobe_low {*}[b0_location $select_driver] strobe]
 set change_one_gates [llength $used_gates]
 
 # change 2: STATUS bit 12, sticky, set by the unsupported-request event,
@@ -410,8 +440,10 @@ set change_one_gates [llength $used_gates]
 # write. The spare flop has QN only, so it holds the inverted next value,
 # and its QN drives the bit in place of the tie (and goes on along its scan
 # chain, whose next pins move to the bit's net).
+# The flop sits by the bit's readers and the clearing write, and the event
+# from the completion stage is brought to it through repeaters.
 set status_pins [concat [lmap iterm [$bit12 getITerms] { expr { $iterm == [$bit12_tie findITerm L] ? [continue] : $iterm } }] \
-                   [list [$clear_gate findITerm Y] [$event_load findITerm A]]]
+                   [list [$clear_gate findITerm Y]]]
 lassign [b0_centroid $status_pins] x y
 set sticky [b0_take sdfh $x $y]
 lassign [b0_location $sticky] x y
@@ -419,7 +451,7 @@ set next_gate [b0_take aoi22 $x $y]
 set keep_gate [b0_take nor2 $x $y]
 
 set chain [b0_net $sticky QN]
-b0_rewire [$bit12_tie findITerm L] NULL
+b0_rewire [$bit12_tie findITerm L] [b0_new_net bit12_tie]
 b0_touch $chain
 b0_touch $bit12
 foreach iterm [$chain getITerms] {
@@ -453,10 +485,10 @@ if { $reset_active == "NULL" } {
 set keep [b0_new_net sticky_keep]
 set next_low [b0_new_net sticky_next_low]
 b0_connect $keep_gate A $reset_active
-b0_connect $keep_gate B $clear
+b0_connect $keep_gate B [b0_repeat $clear {*}[b0_location $keep_gate] clear]
 b0_connect $keep_gate Y $keep
 b0_connect $next_gate A1 $reset_inactive
-b0_connect $next_gate A2 $event
+b0_connect $next_gate A2 [b0_repeat $event {*}[b0_location $next_gate] event]
 b0_connect $next_gate B1 $bit12
 b0_connect $next_gate B2 $keep
 b0_connect $next_gate Y $next_low
@@ -506,8 +538,8 @@ b0_each [concat [list $bit12 $event $clear] $reset_inputs] {
   set next [expr { $levels && ([b0_bit $event] || [b0_bit $bit12] && ![b0_bit $clear]) }]
   b0_expect { [b0_value $next_low] == !$next } "sticky bit"
 }
-if { [b0_net $sticky QN] != $bit12 || [[$bit12_tie findITerm L] getNet] != "NULL" || [[$select_tie findITerm L] getNet] != "NULL" } {
-  error "b0: the sticky flop does not drive STATUS bit 12 alone"
+if { [b0_net $sticky QN] != $bit12 || [llength [[b0_net $bit12_tie L] getITerms]] != 1 || [llength [[b0_net $select_tie L] getITerms]] != 1 } {
+  error "b0: the sticky flop does not drive STATUS bit 12, or a hook tie still drives a load"
 }
 if { $failures } {
   error "b0: $failures logic check failures"
@@ -517,7 +549,8 @@ puts "b0: logic check passed over every input value (pick muxes, pointer load, s
 # the revision's budget
 set gate_count [llength $used_gates]
 set flop_count [llength $used_flops]
-puts "b0: spares used: $gate_count gates ($change_one_gates for the priority select), $flop_count flop[expr { $flop_count == 1 ? "" : "s" }]"
+set repeated [join [lmap {label count} $repeaters { format "%d repeating the %s" $count $label }] ", "]
+puts "b0: spares used: $gate_count gates ($change_one_gates for the priority select, $repeated), $flop_count flop[expr { $flop_count == 1 ? "" : "s" }]"
 if { $gate_count > $gate_limit || $flop_count > $flop_limit } {
   error "b0: $gate_count gates and $flop_count flops exceed the $gate_limit gates and $flop_limit flops of the revision"
 }

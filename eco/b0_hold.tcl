@@ -135,3 +135,68 @@ proc b0_release { held } {
     error "b0: [llength [lsort -unique $moved]] held nets do not keep their wires: [lrange [lsort -unique $moved] 0 9]"
   }
 }
+
+# markers of the router's own rule check in a box 1 um beyond each given
+# net's wire, as {type layer {x0 y0 x1 y1} nets} in database units; only a
+# marker that names one of the given nets is returned
+proc b0_markers { nets report } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set names [lmap net $nets { string map {\\ {}} [$net getName] }]
+  set markers {}
+  foreach net $nets {
+    if { [$net getWire] == "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach shape [b0_wire_shapes [$net getWire]] {
+      if { [lindex $shape 0] eq "via" } {
+        lassign $shape kind via x y
+        lappend xs $x
+        lappend ys $y
+      } else {
+        lassign $shape kind layer x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+      }
+    }
+    drt::check_drc -box [list [expr { [tcl::mathfunc::min {*}$xs] - $dbu }] [expr { [tcl::mathfunc::min {*}$ys] - $dbu }] \
+                           [expr { [tcl::mathfunc::max {*}$xs] + $dbu }] [expr { [tcl::mathfunc::max {*}$ys] + $dbu }]] -output_file $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    foreach {match type sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+      set sources [lmap source [regexp -all -inline {net:\S+} $sources] { string map {\\ {}} [string range $source 4 end] }]
+      if { [llength [lmap source $sources { expr { $source in $names ? 1 : [continue] } }]] == 0 } {
+        continue
+      }
+      set marker [list $type $layer [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $dbu) } }] $sources]
+      if { $marker ni $markers } {
+        lappend markers $marker
+      }
+    }
+  }
+  return $markers
+}
+
+# rectangles of a wire on one layer, via enclosures included
+proc b0_layer_rects { wire layer } {
+  set rects {}
+  foreach shape [b0_wire_shapes $wire] {
+    if { [lindex $shape 0] eq "via" } {
+      lassign $shape kind via x y
+      foreach box [$via getBoxes] {
+        if { [$box getTechLayer] == $layer } {
+          lappend rects [list [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]]
+        }
+      }
+    } else {
+      lassign $shape kind shape_layer x0 y0 x1 y1
+      if { $shape_layer == $layer } {
+        lappend rects [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $rects
+}

@@ -25,18 +25,19 @@ failing test.
 
 Figures come from run `hooks` (`runs/hooks.rst`): `make signoff
 NUM_CORES=8` in a new clone of 338d7a1 with an empty build folder, on the
-52% outline (die 200.48 x 287.43 um). While it routed, the clone's
-threshold-swap and ECO scripts and the stage order were brought to those
-of 58b9341, and the stages from the threshold swaps on were run with them,
-so its flow and RTL are those of 58b9341. Revision B0 was then built by
-`make b0` on the run's final database and judged by `signoff run
-signoff/dma_translator_b0.toml`. Later commits change documents and the
-record file only.
+52% outline (die 200.48 x 287.43 um), whose flow and RTL are those of
+58b9341. Revision B0 was then built by `make b0` on the run's final
+database and judged by `signoff run signoff/dma_translator_b0.toml`.
+Since then the die is one row taller, 200.48 x 287.70 um (7d05807), so
+that the north row of VSS bumps lies over the block (`runs/ir_outline.rst`).
+Run `release` (`runs/release.rst`) takes that commit from an empty build
+folder through the flow, both revisions and both sign-offs; at this commit
+it had not reached its sign-offs, so no figure below comes from it.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | hit throughput (`FIGURE hit_throughput`) | 1.0 request per cycle | 1.0 | testbench `+test=workload`, `hooks` sign-off |
-| hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 8 (7 before the hooks, listed) | testbench `+test=workload`, `hooks` sign-off |
+| hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 8, one probe whose pick met a cycle withheld for a waiting fill (7 without) | testbench `+test=workload`, `hooks` sign-off |
 | cell count | about 48,000 (estimate) | 70,654 in the synthesis netlist, 87,180 placed cells (sign-off counts); the corrected plan is about 72,600 synthesized cells (`doc/specification.rst`, Sizes and margins) | `hooks` |
 | setup at SS, hold at FF, extracted | 0 ps | +2.4 ps, +2.3 ps, after 411 threshold swaps and no wire moved (routed: -47.98 ps) | `hooks` sign-off |
 | clock slew, signal slew | locked limits | no pin over (clock 20.8 ps, signal 0.3177 ns) | `hooks` sign-off |
@@ -50,12 +51,14 @@ record file only.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20, 3 survivors listed | `hooks` sign-off |
 | detailed routing | no violation | 0 | `hooks` |
 | grid, LVS, routing, DRC, equivalence, crossings | locked limits | passed | `hooks` sign-off |
-| IR drop | 3% | 2.25% (VDD), 3.20% (VSS, listed) | `hooks` sign-off |
-| power | | 141.5 mW | `hooks` sign-off |
+| IR drop | 3% | 2.25% (VDD), 3.20% (VSS, listed); 2.29% on VSS in a floorplan trial of the taller die, an estimate | `hooks` sign-off; `runs/ir_outline.rst` |
+| power | | 141.5 mW, of which 119.4 mW in the macros (the locked macro figures added to the models' own, listed) | `hooks` sign-off |
 | A0 sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 groups passed, ir failed, and record failed on the moved figures, which `runs/signoff.csv` now holds (renewed by `--record` from this run) | `hooks` sign-off |
 | B0 from spares | at most 30 gates and 8 flops | 3 gates and 1 flop, 14 nets routed with 86,058 held, 0 violations | `make b0` on `hooks` |
+| trial B0 on the final A0 | setup at SS and hold at FF met, 30 gates, 8 flops | 3 gates and 1 flop; +2.4 ps and +2.3 ps overall, pick loop through the hooks +38.0 ps; trial netlist passes the B0 bench's priority, sticky and random tests | `make b0_trial`, `make b0_trial_simulation` on `hooks` |
 | B0 GDS XOR against A0 | empty outside metal and via | differences on M1 to M7 and V1 to V6 only | `make b0_xor` on `hooks` |
-| B0 sign-off | SIGNOFF PASS | see `runs/hooks.rst`: frozen, equiv and slack passed, electrical failed on 2 pins | `hooks` B0 sign-off |
+| B0 sign-off | SIGNOFF PASS | not passed, see below | `hooks` B0 sign-off |
+| hand-off views | LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF, SDC | built for A0 of `hooks` (914 signal pins in LEF and Liberty); not committed, since the outline has changed | `make handoff` on `hooks` |
 
 ## What is closed and what is open
 
@@ -71,24 +74,30 @@ setup, hold, slew, DRC, LVS, routing, grid, power, crossings and
 equivalence pass, with utilization 52.17%, clock insertion 382.2 ps,
 SLVT share, spares, scan shift and the X-check. The routed database closed
 by threshold swaps alone, so the ECO stage routed no net again. B0 was built
-on the final A0 database from 3 spare gates and 1 spare flop with only the
-14 changed nets routed, its frozen check (placement, base layers, clock
-tree, pins, outline) and equivalence passed, and its GDS differs from A0's
-on metal and via layers only.
+on the final A0 database from spare cells with only the changed nets routed,
+its frozen check (placement, base layers, clock tree, pins, outline) and
+equivalence passed, and its GDS differs from A0's on metal and via layers
+only. The trial B0 fits and times on the final A0 database and stops on a
+timing miss (`tests/b0_trial_fails.sh`). The pick loop closes with the hook
+muxes without a balanced clock group (H3). The eighth cycle of hit latency is
+a pick withheld for a waiting fill, on the RTL before the hooks as well.
 
 Open (each in `signoff/pending` with its figure):
-- A0 is not signed off: static IR drop on VSS is 3.20% at a north way
-  pair. The record check failed on the figures that the hooks and the
-  outline moved; `runs/signoff.csv` now holds this run's.
-- B0 is not signed off: the unsupported-request event net, 114.6 um long,
-  breaks the slew limit at 2 pins.
-- Clock skew 67.0 ps against the plan's 40 ps; the pick loop's balanced
-  clock group (H3) is not built (`runs/clock_paths.rst`).
-- The worst uncontended hit latency rose from 7 to 8 cycles, within the
-  limit of 9, for a cause not yet found.
+- A0 is not signed off: static IR drop on VSS was 3.20% in run `hooks`.
+  The taller die of 7d05807 is the fix, measured so far only by a
+  floorplan trial; run `release` is to show it at the sign-off.
+- The locked macro power figures are added by the sign-off to the macro
+  models' own power, so the drop and power checks charge the macros
+  119.4 mW against the requirement's 56 mW; the grid is sized for the
+  larger figure.
+- B0 is not signed off (see `runs/release.rst` for its state at this
+  commit).
+- Clock skew 67.0 ps against the plan's 40 ps, after four attempts on the
+  tree scripts (`runs/clock_paths.rst`).
 - Three mutant survivors have no test that can catch them.
-- The hand-off views (`make handoff`) are not built from run `hooks`, no
-  `[[rebuilt]]` entry is listed, and release 1.0 is not marked.
+- The hand-off views of the current outline are not built and not
+  committed, no `[[rebuilt]]` entry is listed, and release 1.0 is not
+  marked.
 - The ECO stage routes every net again when it must resize; routing only
   the touched nets with the others held stopped on gcd (DRT-0206), while
   B0's own held-wire routing (`eco/b0_hold.tcl`) converged.
@@ -111,7 +120,7 @@ design off. The block is flat, so its flat timing is the sign-off's own.
 | `make place_report`, `make grt_report`, `make final_report` | timing, area and the layout picture of the placed, globally routed or final database |
 | `make vtswap` | threshold swaps on the routed database (`flow/vt_swap.tcl`): cells on paths that miss setup at the flow's extraction go to their SLVT twin, cells on paths that miss hold to their RVT twin where setup has room, all of the same footprint, so no wire moves; it writes `5_4_vt.odb` |
 | `make eco` | the ECO stage on the threshold swaps' database (`flow/eco.tcl`): passed on unchanged when it meets setup and hold, else resized at the flow's extraction and every net routed again from the guides; it writes `5_5_eco.odb`, from which the final stage is built |
-| `make signoff` | the whole flow, `signoff run signoff/dma_translator.toml` and the project's own checks (`scripts/own_checks.sh`) |
+| `make signoff` | the release: the whole flow, A0's hand-off views, `signoff run signoff/dma_translator.toml` and the own checks (`scripts/own_checks.sh`), then B0 (`make b0`), its views, `signoff run signoff/dma_translator_b0.toml` and its own checks, the B0 trial and its simulation, the GDS XOR and the spare-cell map |
 | `make own_checks`, `make layout_checks_fails` | the own checks alone, and each layout check seen to fail |
 | `make b0_rtl`, `make function_b0` | revision B0's RTL (`eco/b0.patch` on a copy of `rtl/` in `build/b0/rtl`), and its design and bench checks (`signoff/dma_translator_b0.toml`) |
 | `make release_rule` | the release rule of design review item H1 asserted inside the scheduler, on both revisions (`tests/release_rule.sh`) |
