@@ -54,10 +54,10 @@ it had not reached its sign-offs, so no figure below comes from it.
 | IR drop | 3% | 2.25% (VDD), 3.20% (VSS, listed); 2.29% on VSS in a floorplan trial of the taller die, an estimate | `hooks` sign-off; `runs/ir_outline.rst` |
 | power | | 141.5 mW, of which 119.4 mW in the macros (the locked macro figures added to the models' own, listed) | `hooks` sign-off |
 | A0 sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 groups passed, ir failed, and record failed on the moved figures, which `runs/signoff.csv` now holds (renewed by `--record` from this run) | `hooks` sign-off |
-| B0 from spares | at most 30 gates and 8 flops | 3 gates and 1 flop, 14 nets routed with 86,058 held, 0 violations | `make b0` on `hooks` |
+| B0 from spares | at most 30 gates and 8 flops | 7 gates (4 of them repeating the event) and 1 flop; the router's own check clean, 2 corner-spacing markers on M2 at the sign-off | `make b0` on `hooks`, scripts of 34e6164 |
 | trial B0 on the final A0 | setup at SS and hold at FF met, 30 gates, 8 flops | 3 gates and 1 flop; +2.4 ps and +2.3 ps overall, pick loop through the hooks +38.0 ps; trial netlist passes the B0 bench's priority, sticky and random tests | `make b0_trial`, `make b0_trial_simulation` on `hooks` |
-| B0 GDS XOR against A0 | empty outside metal and via | differences on M1 to M7 and V1 to V6 only | `make b0_xor` on `hooks` |
-| B0 sign-off | SIGNOFF PASS | not passed, see below | `hooks` B0 sign-off |
+| B0 GDS XOR against A0 | empty outside metal and via | differences on M1 to M7 and V1 to V6 only, for the B0 of 3 gates (not run on the B0 of 7 gates) | `make b0_xor` on `hooks` |
+| B0 sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 groups passed (electrical now among them, event chain worst 0.173 ns); routing failed on 2 corner-spacing markers, ir on A0's VSS drop, record on no B0 row | `hooks` B0 sign-off, scripts of 34e6164 |
 | hand-off views | LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF, SDC | built for A0 of `hooks` (914 signal pins in LEF and Liberty); not committed, since the outline has changed | `make handoff` on `hooks` |
 
 ## What is closed and what is open
@@ -90,8 +90,9 @@ Open (each in `signoff/pending` with its figure):
   models' own power, so the drop and power checks charge the macros
   119.4 mW against the requirement's 56 mW; the grid is sized for the
   larger figure.
-- B0 is not signed off (see `runs/release.rst` for its state at this
-  commit).
+- B0 is not signed off: on run `hooks` two corner-spacing markers on M2
+  remain where new wires meet held ones at pin access points, its VSS drop
+  is A0's, and it has no row in `runs/signoff.csv`.
 - Clock skew 67.0 ps against the plan's 40 ps, after four attempts on the
   tree scripts (`runs/clock_paths.rst`).
 - Three mutant survivors have no test that can catch them.
