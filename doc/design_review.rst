@@ -138,7 +138,7 @@ record in ``runs/``.
        driver, which starts at flops (H3).
      - ``runs/`` B0 trial timing record, A0 timing of the pick loop with
        the hooks
-     - failed: the trial B0 netlist leaves the pick loop at -49.4 ps on the placed A0 and at -97.3 ps on the globally routed A0 of run base, from 10.2 ps in A0 (``runs/b0_trial.rst``), and at -89.3 ps from 7.4 ps on the globally routed A0 of run freeze (``runs/freeze.rst``). The pick loop with a pointer mask (d57ffbc) keeps 24.6 ps on the globally routed A0 of run mask, and its trial B0 netlist leaves the loop at -39.1 ps and the released-ring select at -142.9 ps; synthesis merged the mask's load enable into terms that the slices' decode shares, so holding the mask takes 13 gates and B0 needs 34 of the 30 spare gates (``runs/mask.rst``). In the final layout of run outline the trial, timed with the final SPEF, leaves the loop at -32.6 ps from 19.1 ps and the released-ring select at -65.7 ps, with 34 of the 30 spare gates (``runs/outline.rst``). In the final layout of run chain the A0 loop itself misses by 34.4 ps, and the trial leaves the loop at -80.6 ps and the released-ring select at -216.1 ps, again with 34 of the 30 spare gates (``runs/chain.rst``). Failed before the hooks: the mask's load enable had to survive synthesis as one net, and the loop needed about 130 ps more, of which the clock skew between the slices took about 75 ps. Passed with the hooks of 338d7a1: on run hooks' final database, timed with the sign-off's parasitics, the trial B0 keeps the pick loop through the hook muxes at +38.0 ps at SS (A0 +38.1 ps), the priority select at +195.5 ps, the sticky flop at +419.2 ps and their hold at FF at +40.5 ps or more, from 3 spare gates and 1 flop, and its netlist passes the B0 bench's priority, sticky and random tests (``make b0_trial``, ``make b0_trial_simulation``)
+     - failed: the trial B0 netlist leaves the pick loop at -49.4 ps on the placed A0 and at -97.3 ps on the globally routed A0 of run base, from 10.2 ps in A0 (``runs/b0_trial.rst``), and at -89.3 ps from 7.4 ps on the globally routed A0 of run freeze (``runs/freeze.rst``). The pick loop with a pointer mask (d57ffbc) keeps 24.6 ps on the globally routed A0 of run mask, and its trial B0 netlist leaves the loop at -39.1 ps and the released-ring select at -142.9 ps; synthesis merged the mask's load enable into terms that the slices' decode shares, so holding the mask takes 13 gates and B0 needs 34 of the 30 spare gates (``runs/mask.rst``). In the final layout of run outline the trial, timed with the final SPEF, leaves the loop at -32.6 ps from 19.1 ps and the released-ring select at -65.7 ps, with 34 of the 30 spare gates (``runs/outline.rst``). In the final layout of run chain the A0 loop itself misses by 34.4 ps, and the trial leaves the loop at -80.6 ps and the released-ring select at -216.1 ps, again with 34 of the 30 spare gates (``runs/chain.rst``). Failed before the hooks: the mask's load enable had to survive synthesis as one net, and the loop needed about 130 ps more, of which the clock skew between the slices took about 75 ps. Passed with the hooks of 338d7a1: on run hooks' final database, timed with the sign-off's parasitics, the trial B0 keeps the pick loop through the hook muxes at +38.0 ps at SS (A0 +38.1 ps), the priority select at +195.5 ps, the sticky flop at +419.2 ps and their hold at FF at +40.5 ps or more, from 3 spare gates and 1 flop (scripts of fea70f9; from 34e6164 the event is repeated through four more spare inverters), and its netlist passes the B0 bench's priority, sticky and random tests (``make b0_trial``, ``make b0_trial_simulation``)
    * - R12
      - medium
      - Spare flops on a gated clock leaf miss events while the gate is

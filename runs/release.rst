@@ -1,0 +1,31 @@
+Run release: the taller die, both revisions
+===========================================
+
+``make final NUM_CORES=8`` in a new clone of 7d05807 with an empty build
+folder: the RTL and flow of run ``hooks`` on the die of 200.48 x 287.70 um,
+one row taller so that the north row of VSS bumps lies over the block
+(``runs/ir_outline.rst``). A first ``make signoff`` was stopped in the
+floorplan stage and started again as ``make final``, so that the steps
+after the final stage could run as two chains side by side, A0's (hand-off
+views, sign-off, own checks) and B0's (``make b0`` with the scripts of
+34e6164, its views, sign-off and own checks). The clone was brought to
+34e6164 while the flow ran; no file that a flow stage reads changed.
+
+Stages
+------
+
+Stage times at 8 threads: synthesis 236 s, floorplan 359 s, placement
+1,072 s, clock tree and repair 6,323 s, global routing and repair 3,588 s.
+
+- Placement: the spare cluster of the priority select went beside the hook
+  muxes at (80.1, 122.5) um; 52 clusters, 1,570 gates and 316 flops, 2.80%
+  of the cell area, every core point within 26.7 um of one.
+- Clock tree: after the balance rounds the sinks lay between 472.1 and
+  501.5 ps at placement parasitics, about 45 ps later than in run ``hooks``
+  (429.5 to 456.3 ps), because the builder's latest branch came out at
+  494.9 ps against 450.4 ps; the cause was not read. The repair after the
+  tree stood at -53.4 ps on an egress queue clock gate's enable for about
+  600 passes and ended at -0.30 ps; hold repair put 4,051 buffers in
+  (hold +6.55 ps).
+- Global routing: no overflow; the repair ended at +0.03 ps, hold at
+  +10.0 ps with 268 more buffers.
