@@ -23,7 +23,15 @@ Stage times at 8 threads: synthesis 236 s, floorplan 359 s, placement
 - Clock tree: after the balance rounds the sinks lay between 472.1 and
   501.5 ps at placement parasitics, about 45 ps later than in run ``hooks``
   (429.5 to 456.3 ps), because the builder's latest branch came out at
-  494.9 ps against 450.4 ps; the cause was not read. The repair after the
+  494.9 ps against 450.4 ps. Read on the tree stage's database at SS with
+  placement parasitics, the latest sinks are the six flops of the spare
+  cluster ``x4`` (581.7 ps), 12 ps after the latest functional register
+  (``lookup_unit.s5_address[3]``, 569.5 ps); in run ``hooks`` the spare
+  cluster ``r5c5`` led by 7 ps (539.3 against 532.2 ps). The balance script
+  (``flow/clock_balance.tcl``) takes its target from the latest sink, spare
+  flops included, so a spare cluster on a late branch delays every register
+  of the block. Leaving the spare flops out of the target is the fix; it
+  changes the tree stage, so it was not made in this run. The repair after the
   tree stood at -53.4 ps on an egress queue clock gate's enable for about
   600 passes and ended at -0.30 ps; hold repair put 4,051 buffers in
   (hold +6.55 ps).
