@@ -31,8 +31,11 @@ puts "vt_swap: before: setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e
 # threshold. The SDC's time unit is the picosecond
 set db [ord::get_db]
 
+# the cells are chosen from every path before any is swapped: a slack read
+# after a swap, on a path found before it, stopped the session in run
+# release (an index out of range in the timing graph)
 proc vt_swap_paths { paths from to room } {
-  set changed 0
+  set chosen {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -46,11 +49,14 @@ proc vt_swap_paths { paths from to room } {
       }
       set twin [$::db findMaster ${stem}_ASAP7_75t_$to]
       if { $twin == "NULL" } { continue }
-      $dbinst swapMaster $twin
-      incr changed
+      dict set chosen [$dbinst getName] [list $dbinst $twin]
     }
   }
-  return $changed
+  dict for {name entry} $chosen {
+    lassign $entry dbinst twin
+    $dbinst swapMaster $twin
+  }
+  return [dict size $chosen]
 }
 set ::block $block
 set ::db $db
