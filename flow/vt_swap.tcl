@@ -1,7 +1,6 @@
 # threshold-only repair of the routed database, so that no wire moves:
 # cells on paths that miss setup go to their SLVT twin of the same
-# footprint, and cells on paths that miss hold to their RVT twin where the
-# setup paths through them keep room. It reads 5_3_fillcell.odb, times it
+# footprint. It reads 5_3_fillcell.odb, times it
 # at the flow's extraction (on run full's ECO database it read the
 # sign-off's setup and hold to 0.01 ps), and writes 5_4_vt.odb; it fails
 # when a change is more than a threshold swap. What it leaves goes to the
@@ -12,7 +11,6 @@ set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_4_vt_before.spef
 source $::env(PROJECT_DIR)/flow/extract.tcl
 set margin 2
-set hold_room 30
 
 proc base_name { master } { regsub {_ASAP7_75t_(L|R|SL)$} $master {} }
 
@@ -26,15 +24,12 @@ puts "vt_swap: before: setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e
 # repair_timing -sequence vt_swap crashed on run full's final database
 # (signal 11 in GlobalRouter::addDirtyNet, called from swapMaster), so the
 # swaps are made here, the worst path first. A cell of a threshold in from
-# goes to its twin of threshold to; for hold, only where every setup path
-# through it keeps hold_room ps. The flops and the clock tree keep their
+# goes to its twin of threshold to. The flops and the clock tree keep their
 # threshold. The SDC's time unit is the picosecond
 set db [ord::get_db]
 
-# the cells are chosen from every path before any is swapped: a slack read
-# after a swap, on a path found before it, stopped the session in run
-# release (an index out of range in the timing graph)
-proc vt_swap_paths { paths from to room } {
+# the cells are chosen from every path of a round before any is swapped
+proc vt_swap_paths { paths from to } {
   set chosen {}
   foreach path $paths {
     foreach point [get_property $path points] {
@@ -43,10 +38,6 @@ proc vt_swap_paths { paths from to room } {
       set dbinst [$::block findInst [[sta::sta_to_db_inst [$pin instance]] getName]]
       if { ![regexp "^(.*)_ASAP7_75t_($from)\$" [[$dbinst getMaster] getName] -> stem vt] } { continue }
       if { [regexp {^(ICG|SDF|DFF|ASYNC)|x1p|xp} $stem] } { continue }
-      if { $room ne "" } {
-        set slack [get_property $pin slack_max]
-        if { $slack eq "" || $slack < $room } { continue }
-      }
       set twin [$::db findMaster ${stem}_ASAP7_75t_$to]
       if { $twin == "NULL" } { continue }
       dict set chosen [$dbinst getName] [list $dbinst $twin]
@@ -65,19 +56,14 @@ set ::db $db
 for { set round 0 } { $round < 20 } { incr round } {
   set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]]]
   if { $paths == {} } { break }
-  set changed [vt_swap_paths $paths L|R SL ""]
+  set changed [vt_swap_paths $paths L|R SL]
   puts "vt_swap: round $round, [llength $paths] paths under the margin, $changed cells swapped, setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
   if { $changed == 0 } { break }
 }
 
-# hold: cells on paths under 0 ps go to RVT where setup has room
-for { set round 0 } { $round < 10 } { incr round } {
-  set paths [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
-  if { $paths == {} } { break }
-  set changed [vt_swap_paths $paths L|SL R $hold_room]
-  puts "vt_swap: hold round $round, [llength $paths] paths under 0 ps, $changed cells swapped, hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
-  if { $changed == 0 } { break }
-}
+# hold misses go to the ECO stage: the points of a hold path found after
+# the setup swaps stopped this OpenROAD in run release (an index out of
+# range in the timing graph), also after a full timing update
 
 # slew: the driver of a data net with a pin over the flow's slew limit goes
 # to SLVT, whose stronger output keeps the footprint; run hooks left 33
