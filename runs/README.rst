@@ -301,6 +301,24 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 (routing and sign-off)
      - 13,959
+   * - ir_outline (`ir_outline.rst`_)
+     - 58b9341, floorplans of candidate outlines
+     - floorplan trials of the static drop with run hooks' cells in place: VSS 22.0 mV on hooks' die, 16.0 mV on the 287.70 um die
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release (`release.rst`_)
+     - 58b9341, die 200.48 x 287.70 um (7d05807)
+     - make final from an empty build folder on the 287.70 um die: routed with 0 violations, 448 threshold swaps; hold -10.11 ps left to the ECO stage, which had not ended at eadd563
+     - +3.18
+     - 0
+     - -10.11
+     - 0
+     - 0 (routing)
+     - -
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -326,3 +344,5 @@ A dash means the stage did not produce the figure.
 .. _eco.rst: eco.rst
 .. _full.rst: full.rst
 .. _hooks.rst: hooks.rst
+.. _ir_outline.rst: ir_outline.rst
+.. _release.rst: release.rst

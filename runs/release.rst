@@ -37,3 +37,28 @@ Stage times at 8 threads: synthesis 236 s, floorplan 359 s, placement
   (hold +6.55 ps).
 - Global routing: no overflow; the repair ended at +0.03 ps, hold at
   +10.0 ps with 268 more buffers.
+- Detailed routing: 32,279 violations after the first round, then 5,401,
+  4,567, 152, 5 and 0, in 3,492 s with a peak of 38.3 GB; 758,572 um of
+  wire.
+
+Threshold swaps
+---------------
+
+The flow's extraction of the routed database read setup -55.26 ps at SS
+and hold -10.11 ps at FF, the first hold miss at this point in any run.
+Nine setup rounds took setup to +3.18 ps with 448 cells moved to SLVT. The
+session then stopped in the first hold round with an index out of range in
+the timing graph, inside the property read of a hold path's points. Choosing
+the cells of a round before swapping any (ff7089b) and a full timing update
+before each hold round did not change that, so the hold pass was taken out
+of ``flow/vt_swap.tcl`` (eadd563) and hold misses go to the ECO stage, which
+repairs them and routes every net again.
+
+State at this commit
+--------------------
+
+The threshold-swap stage was started again from the routed database with
+the script of eadd563, followed by the ECO stage, the final stage and then,
+as two chains side by side, A0's hand-off views, sign-off and own checks, and
+B0's ``make b0``, views, sign-off and own checks. None of these had ended
+when this commit was made, so this run has no sign-off figure yet.

@@ -31,8 +31,12 @@ database and judged by `signoff run signoff/dma_translator_b0.toml`.
 Since then the die is one row taller, 200.48 x 287.70 um (7d05807), so
 that the north row of VSS bumps lies over the block (`runs/ir_outline.rst`).
 Run `release` (`runs/release.rst`) takes that commit from an empty build
-folder through the flow, both revisions and both sign-offs; at this commit
-it had not reached its sign-offs, so no figure below comes from it.
+folder through the flow, both revisions and both sign-offs. It routed with
+no violation and closed setup by threshold swaps (+3.18 ps at the flow's
+extraction), but left hold at -10.11 ps, which the threshold-swap stage
+could not read without stopping (its hold pass is gone since eadd563). Its
+ECO stage and sign-offs had not ended at this commit, so no figure below
+comes from it.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -119,7 +123,7 @@ design off. The block is flat, so its flat timing is the sign-off's own.
 | `make model` | the Murphi protocol models |
 | `make ci` | what continuous integration runs (`.ci/run`) |
 | `make place_report`, `make grt_report`, `make final_report` | timing, area and the layout picture of the placed, globally routed or final database |
-| `make vtswap` | threshold swaps on the routed database (`flow/vt_swap.tcl`): cells on paths that miss setup at the flow's extraction go to their SLVT twin, cells on paths that miss hold to their RVT twin where setup has room, all of the same footprint, so no wire moves; it writes `5_4_vt.odb` |
+| `make vtswap` | threshold swaps on the routed database (`flow/vt_swap.tcl`): cells on paths that miss setup at the flow's extraction go to their SLVT twin of the same footprint, and drivers of pins over the slew limit too, so no wire moves; hold misses are left to the ECO stage; it writes `5_4_vt.odb` |
 | `make eco` | the ECO stage on the threshold swaps' database (`flow/eco.tcl`): passed on unchanged when it meets setup and hold, else resized at the flow's extraction and every net routed again from the guides; it writes `5_5_eco.odb`, from which the final stage is built |
 | `make signoff` | the release: the whole flow, A0's hand-off views, `signoff run signoff/dma_translator.toml` and the own checks (`scripts/own_checks.sh`), then B0 (`make b0`), its views, `signoff run signoff/dma_translator_b0.toml` and its own checks, the B0 trial and its simulation, the GDS XOR and the spare-cell map |
 | `make own_checks`, `make layout_checks_fails` | the own checks alone, and each layout check seen to fail |
