@@ -312,7 +312,7 @@ A dash means the stage did not produce the figure.
      - -
    * - release (`release.rst`_)
      - 58b9341, die 200.48 x 287.70 um (7d05807)
-     - make final from an empty build folder on the 287.70 um die: routed with 0 violations, 448 threshold swaps; hold -10.11 ps left to the ECO stage, which had not ended at eadd563
+     - make final from an empty build folder on the 287.70 um die: routed with 0 violations, 440 threshold swaps in the setup rounds; hold -10.11 ps left to the ECO stage, which had not ended at eadd563
      - +3.18
      - 0
      - -10.11

@@ -46,7 +46,7 @@ Threshold swaps
 
 The flow's extraction of the routed database read setup -55.26 ps at SS
 and hold -10.11 ps at FF, the first hold miss at this point in any run.
-Nine setup rounds took setup to +3.18 ps with 448 cells moved to SLVT. The
+Nine setup rounds took setup to +3.18 ps with 440 cells moved to SLVT. The
 session then stopped in the first hold round with an index out of range in
 the timing graph, inside the property read of a hold path's points. Choosing
 the cells of a round before swapping any (ff7089b) and a full timing update
