@@ -99,6 +99,13 @@ Open (each in `signoff/pending` with its figure):
   is A0's, and it has no row in `runs/signoff.csv`.
 - Clock skew 67.0 ps against the plan's 40 ps, after four attempts on the
   tree scripts (`runs/clock_paths.rst`).
+- In run `release` a spare flop cluster on a late branch set the clock
+  balance target, so every register arrives about 37 ps later than in run
+  `hooks`; leaving spare flops out of the target changes the tree stage and
+  is not made (`runs/release.rst`).
+- The threshold-swap stage has no hold pass (OpenROAD stops reading a hold
+  path's points after the setup swaps), so a hold miss on the routed
+  database costs the ECO stage's full routing.
 - Three mutant survivors have no test that can catch them.
 - The hand-off views of the current outline are not built and not
   committed, no `[[rebuilt]]` entry is listed, and release 1.0 is not
