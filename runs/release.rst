@@ -58,7 +58,10 @@ State at this commit
 --------------------
 
 The threshold-swap stage was started again from the routed database with
-the script of eadd563, followed by the ECO stage, the final stage and then,
+the script of eadd563 and ended in 227 s with 443 swaps (the setup rounds'
+440 and 3 slew drivers), setup +3.18 ps and hold -10.11 ps, with 33 pins
+still over the flow's slew limit, whose drivers have no faster twin. It was
+followed by the ECO stage, the final stage and then,
 as two chains side by side, A0's hand-off views, sign-off and own checks, and
 B0's ``make b0``, views, sign-off and own checks. None of these had ended
 when this commit was made, so this run has no sign-off figure yet.
