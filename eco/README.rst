@@ -149,12 +149,22 @@ The router keeps no corner spacing to the held special wires, and its own
 rule check in the routing session finds none of those markers. Once every net
 is regular again, a session of its own on ``5_route.odb`` checks the rules
 around the changed nets, and each changed net named in a marker is routed
-again with a blockage at the marker, in up to three rounds, each a session
-of its own. A round that the router cannot close is dropped. Markers that
-remain are listed in ``b0_eco.rpt`` and left to the sign-off's routing
-check: in run ``hooks`` two corner-spacing markers on M2 remained at pin
-access points, one at the first event repeater's input and one beside a
-hook mux pin.
+again in up to four rounds, each a session of its own. The marker's other
+net is routed again with it when it is a signal net, so that the router sees
+both as regular nets and keeps the rule between them; only that net's metal
+moves, its connections stay as they are, and it joins the changed nets for
+the checks that follow and is listed in ``b0_eco.rpt``. A clock or supply
+net in a marker keeps its wires and gets a blockage at the marker instead. A
+round that the router cannot close is dropped. Markers that remain are
+listed in ``b0_eco.rpt`` and left to the sign-off's routing check.
+
+With blockages alone, two corner-spacing markers on M2 remained in B0 of run
+``hooks``, at pin access points: one at the first event repeater's input and
+one beside a hook mux pin. The rounds with the neighbours routed again were
+run on that database by hand, one session at a time as ``b0.tcl`` runs them:
+the first round routed the two changed nets with their two neighbours and
+left two new markers on M3 between one neighbour and two other held nets;
+the second round routed those three and left none.
 
 The script stops when detailed routing ends with a violation, when a changed
 net has no wire, or when a net breaks the antenna rules. A metal-only ECO
