@@ -149,12 +149,14 @@ The router keeps no corner spacing to the held special wires, and its own
 rule check in the routing session finds none of those markers. Once every net
 is regular again, a session of its own on ``5_route.odb`` checks the rules
 around the changed nets, and each changed net named in a marker is routed
-again in up to four rounds, each a session of its own. The marker's other
+again in up to six rounds, each a session of its own. The marker's other
 net is routed again with it when it is a signal net, so that the router sees
 both as regular nets and keeps the rule between them; only that net's metal
 moves, its connections stay as they are, and it joins the changed nets for
 the checks that follow and is listed in ``b0_eco.rpt``. A clock or supply
-net in a marker keeps its wires and gets a blockage at the marker instead. A
+net in a marker keeps its wires and gets a blockage at the marker instead.
+A marker within one net (an end-of-line keep-out or a notch) gets a
+blockage over its gap while the net is routed again. A
 round that the router cannot close is dropped. Markers that remain are
 listed in ``b0_eco.rpt`` and left to the sign-off's routing check.
 
@@ -165,6 +167,14 @@ run on that database by hand, one session at a time as ``b0.tcl`` runs them:
 the first round routed the two changed nets with their two neighbours and
 left two new markers on M3 between one neighbour and two other held nets;
 the second round routed those three and left none.
+
+In run ``release`` the first route left 16 markers, and four rounds with
+the neighbours routed again took them to 4, all at one gap within the net
+``net16139`` (an end-of-line keep-out and a spacing on M2 at 47.47, 67.85
+um); 25 held nets were routed again on the way. Two more rounds on that
+database, run by hand one session at a time, with a blockage over the gap:
+the first moved the gap and left one corner-spacing marker against a clock
+net, which the second, with a blockage on the clock net's shapes, cleared.
 
 The script stops when detailed routing ends with a violation, when a changed
 net has no wire, or when a net breaks the antenna rules. A metal-only ECO

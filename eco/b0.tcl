@@ -129,10 +129,18 @@ if { [info exists ::env(B0_SESSION)] } {
   set blockages {}
   set rerouted {}
   set neighbours {}
+  set gaps {}
   foreach marker $markers {
     lassign $marker type layer box sources
     lassign $box x0 y0 x1 y1
     set layer [$tech findLayer $layer]
+    # a marker within one net gets a blockage over its gap, so that the
+    # net's new route leaves no notch there
+    if { [llength $sources] == 1 && ![dict exists $gaps [list $layer $box]] } {
+      dict set gaps [list $layer $box] 1
+      lappend blockages [odb::dbObstruction_create $block $layer [expr { $x0 - $margin }] [expr { $y0 - $margin }] \
+                           [expr { $x1 + $margin }] [expr { $y1 + $margin }]]
+    }
     foreach name $sources {
       set index [lsearch -exact $names $name]
       if { $index >= 0 } {
@@ -239,7 +247,7 @@ set found [b0_check]
 set first_markers [llength $found]
 set stuck {}
 set neighbour_names {}
-for { set round 1 } { $round <= 4 } { incr round } {
+for { set round 1 } { $round <= 6 } { incr round } {
   set markers [lmap marker $found { expr { [llength [lmap name [lindex $marker 3] { expr { $name in $changed_names && $name ni $stuck ? 1 : [continue] } }]] ? $marker : [continue] } }]
   if { ![llength $markers] } {
     break
