@@ -310,15 +310,15 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - -
-   * - release (`release.rst`_)
-     - 58b9341, die 200.48 x 287.70 um (7d05807)
-     - make final from an empty build folder on the 287.70 um die: routed with 0 violations, 440 threshold swaps in the setup rounds; hold -10.11 ps left to the ECO stage, which had not ended at eadd563
-     - +3.18
+   * - release (`release.rst`_, `signoff_release.rst`_, `release_paths.rst`_)
+     - 58b9341, die 200.48 x 287.70 um (7d05807), flow of f72a9a3
+     - make final from an empty build folder on the 287.70 um die, 443 threshold swaps, ECO stage (444 resized, 50 hold buffers, every net routed again), 87,862 placed cells: A0 SIGNOFF PASS; clock insertion 432.8 ps and skew 73.1 ps miss the plan
+     - +7.11
      - 0
-     - -10.11
+     - +4.52
      - 0
-     - 0 (routing)
-     - -
+     - 0 (routing and sign-off)
+     - 14,057
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -346,3 +346,5 @@ A dash means the stage did not produce the figure.
 .. _hooks.rst: hooks.rst
 .. _ir_outline.rst: ir_outline.rst
 .. _release.rst: release.rst
+.. _signoff_release.rst: signoff_release.rst
+.. _release_paths.rst: release_paths.rst

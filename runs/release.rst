@@ -27,11 +27,17 @@ Stage times at 8 threads: synthesis 236 s, floorplan 359 s, placement
   placement parasitics, the latest sinks are the six flops of the spare
   cluster ``x4`` (581.7 ps), 12 ps after the latest functional register
   (``lookup_unit.s5_address[3]``, 569.5 ps); in run ``hooks`` the spare
-  cluster ``r5c5`` led by 7 ps (539.3 against 532.2 ps). The balance script
-  (``flow/clock_balance.tcl``) takes its target from the latest sink, spare
-  flops included, so a spare cluster on a late branch delays every register
-  of the block. Leaving the spare flops out of the target is the fix; it
-  changes the tree stage, so it was not made in this run. The repair after the
+  cluster ``r5c5`` led by 7 ps (539.3 against 532.2 ps). A first reading
+  took the spare cluster for the balance target's source. A trial of the
+  tree stage with the spare flops left out of the target
+  (``flow/clock_balance.tcl`` changed so, on this run's placed database,
+  8 threads held to 4 cores, stopped once the balance was done) printed
+  the same rounds, target 494.9 ps and sinks from 472.1 to 501.5 ps as this
+  run, with the latest functional sink at 501.5 ps: at the balance, with
+  placement parasitics, the target came from a functional register, and
+  the spare flops took the lead only later, after the repair. The change
+  was not kept. The later tree of this run comes from the builder's own
+  latest branch (494.9 ps against 450.4 ps in run ``hooks``). The repair after the
   tree stood at -53.4 ps on an egress queue clock gate's enable for about
   600 passes and ended at -0.30 ps; hold repair put 4,051 buffers in
   (hold +6.55 ps).
@@ -53,6 +59,26 @@ the cells of a round before swapping any (ff7089b) and a full timing update
 before each hold round did not change that, so the hold pass was taken out
 of ``flow/vt_swap.tcl`` (eadd563) and hold misses go to the ECO stage, which
 repairs them and routes every net again.
+
+ECO and final stages
+--------------------
+
+``make final NUM_CORES=8`` was started again at f72a9a3 in the same clone
+and build folder after the session that ran the earlier stages had ended;
+every stage up to the threshold swaps was kept by its content hash.
+
+- ECO stage (``flow/eco.tcl``), 4,745 s: the flow's extraction read setup
+  +3.18 ps and hold -10.11 ps. ``repair_design`` mended 2 slew misses (4
+  buffers, 1 resize). The setup repair with its 25 ps margin resized 444
+  cells (390 of them to SLVT), swapped pins on 19 and cloned 2; its last
+  line reads a worst slack of 20.5 ps against the margin. The hold repair
+  put 50 buffers before 41 endpoints (-10.11 ps to +1.33 ps at the flow's
+  extraction, with its 5 ps margin). 1,569 nets were touched, and every
+  one of the 84,983 signal and clock nets was routed again from the guides:
+  32,869 violations after the first round, then 5,424, 4,489, 141, 9 and
+  6, then 2 for eight rounds and 0 in the last, in 57 minutes at a peak of
+  40.8 GB; 758,564 um of wire.
+- Final stage, 362 s: fill, the flow's reports and GDS.
 
 State at this commit
 --------------------

@@ -4,16 +4,16 @@ dma_translator,bench_hit_latency_cycles,8
 dma_translator,bench_hit_throughput,1
 dma_translator,bench_workload_from_ns,7843.1
 dma_translator,bench_workload_to_ns,12843.1
-dma_translator,cell_area_um2,13959.3
-dma_translator,core_area_um2,56535.9
-dma_translator,die_area_um2,57624
+dma_translator,cell_area_um2,14056.7
+dma_translator,core_area_um2,56589.4
+dma_translator,die_area_um2,57678.1
 dma_translator,excepted_endpoints,3982
 dma_translator,exceptions,17
-dma_translator,hold_slack_ns,0.002315
+dma_translator,hold_slack_ns,0.004518
 dma_translator,max_delays_ns,11.25
 dma_translator,period_ns,1.25
-dma_translator,power_mw,141.004
-dma_translator,setup_slack_ns,0.002373
+dma_translator,power_mw,142.444
+dma_translator,setup_slack_ns,0.00711
 dma_translator,synth_cells,70654
-dma_translator,timed_endpoints,62108
-dma_translator,wire_length_um,755306
+dma_translator,timed_endpoints,62194
+dma_translator,wire_length_um,758565

@@ -158,3 +158,13 @@ reason = "ring reset, released through its two-flop synchronizer"
 [power]
 sources.VDD = [["M9", 13.520, 12.500], ["M9", 17.920, 12.500], ["M9", 4.720, 12.500], ["M9", 9.120, 12.500], ["M9", 57.520, 12.500], ["M9", 61.920, 12.500], ["M9", 66.320, 12.500], ["M9", 105.920, 12.500], ["M9", 110.320, 12.500], ["M9", 114.720, 12.500], ["M9", 119.120, 12.500], ["M9", 158.720, 12.500], ["M9", 163.120, 12.500], ["M9", 167.520, 12.500], ["M9", 13.520, 62.500], ["M9", 17.920, 62.500], ["M9", 4.720, 62.500], ["M9", 9.120, 62.500], ["M9", 57.520, 62.500], ["M9", 61.920, 62.500], ["M9", 66.320, 62.500], ["M9", 105.920, 62.500], ["M9", 110.320, 62.500], ["M9", 114.720, 62.500], ["M9", 119.120, 62.500], ["M9", 158.720, 62.500], ["M9", 163.120, 62.500], ["M9", 167.520, 62.500], ["M9", 13.520, 112.500], ["M9", 17.920, 112.500], ["M9", 4.720, 112.500], ["M9", 9.120, 112.500], ["M9", 57.520, 112.500], ["M9", 61.920, 112.500], ["M9", 66.320, 112.500], ["M9", 105.920, 112.500], ["M9", 110.320, 112.500], ["M9", 114.720, 112.500], ["M9", 119.120, 112.500], ["M9", 158.720, 112.500], ["M9", 163.120, 112.500], ["M9", 167.520, 112.500], ["M9", 13.520, 162.500], ["M9", 17.920, 162.500], ["M9", 4.720, 162.500], ["M9", 9.120, 162.500], ["M9", 57.520, 162.500], ["M9", 61.920, 162.500], ["M9", 66.320, 162.500], ["M9", 105.920, 162.500], ["M9", 110.320, 162.500], ["M9", 114.720, 162.500], ["M9", 119.120, 162.500], ["M9", 158.720, 162.500], ["M9", 163.120, 162.500], ["M9", 167.520, 162.500], ["M9", 13.520, 212.500], ["M9", 17.920, 212.500], ["M9", 4.720, 212.500], ["M9", 9.120, 212.500], ["M9", 57.520, 212.500], ["M9", 61.920, 212.500], ["M9", 66.320, 212.500], ["M9", 105.920, 212.500], ["M9", 110.320, 212.500], ["M9", 114.720, 212.500], ["M9", 13.520, 262.500], ["M9", 17.920, 262.500], ["M9", 4.720, 262.500], ["M9", 9.120, 262.500], ["M9", 57.520, 262.500], ["M9", 61.920, 262.500], ["M9", 66.320, 262.500], ["M9", 105.920, 262.500], ["M9", 110.320, 262.500], ["M9", 114.720, 262.500]]
 sources.VSS = [["M9", 33.320, 37.500], ["M9", 37.720, 37.500], ["M9", 42.120, 37.500], ["M9", 81.720, 37.500], ["M9", 86.120, 37.500], ["M9", 90.520, 37.500], ["M9", 94.920, 37.500], ["M9", 130.120, 37.500], ["M9", 134.520, 37.500], ["M9", 138.920, 37.500], ["M9", 143.320, 37.500], ["M9", 182.920, 37.500], ["M9", 187.320, 37.500], ["M9", 191.720, 37.500], ["M9", 33.320, 87.500], ["M9", 37.720, 87.500], ["M9", 42.120, 87.500], ["M9", 81.720, 87.500], ["M9", 86.120, 87.500], ["M9", 90.520, 87.500], ["M9", 94.920, 87.500], ["M9", 130.120, 87.500], ["M9", 134.520, 87.500], ["M9", 138.920, 87.500], ["M9", 143.320, 87.500], ["M9", 182.920, 87.500], ["M9", 187.320, 87.500], ["M9", 191.720, 87.500], ["M9", 33.320, 137.500], ["M9", 37.720, 137.500], ["M9", 42.120, 137.500], ["M9", 81.720, 137.500], ["M9", 86.120, 137.500], ["M9", 90.520, 137.500], ["M9", 94.920, 137.500], ["M9", 130.120, 137.500], ["M9", 134.520, 137.500], ["M9", 138.920, 137.500], ["M9", 143.320, 137.500], ["M9", 182.920, 137.500], ["M9", 187.320, 137.500], ["M9", 191.720, 137.500], ["M9", 33.320, 187.500], ["M9", 37.720, 187.500], ["M9", 42.120, 187.500], ["M9", 81.720, 187.500], ["M9", 86.120, 187.500], ["M9", 90.520, 187.500], ["M9", 94.920, 187.500], ["M9", 33.320, 237.500], ["M9", 37.720, 237.500], ["M9", 42.120, 237.500], ["M9", 81.720, 237.500], ["M9", 86.120, 237.500], ["M9", 90.520, 237.500], ["M9", 94.920, 237.500], ["M9", 33.320, 286.479], ["M9", 37.720, 286.479], ["M9", 42.120, 286.479], ["M9", 81.720, 286.479], ["M9", 86.120, 286.479], ["M9", 90.520, 286.479], ["M9", 94.920, 286.479]]
+
+# hand-off views: the committed LEF and Liberty equal those that make handoff
+# builds from this revision's final database before the sign-off
+[[rebuilt]]
+committed = "views/b0/dma_translator.lef"
+built = "build/handoff/b0/dma_translator.lef"
+
+[[rebuilt]]
+committed = "views/b0/dma_translator_*.lib"
+built = "build/handoff/b0/dma_translator_*.lib"
