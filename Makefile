@@ -169,6 +169,7 @@ signoff: final
 	THREADS=$(NUM_CORES) scripts/own_checks.sh $(RESULTS) || status=1; \
 	$(MAKE) --no-print-directory b0 || status=1; \
 	$(MAKE) --no-print-directory handoff FLOW_VARIANT=b0 || status=1; \
+	$(MAKE) --no-print-directory b0_synth || status=1; \
 	signoff run signoff/dma_translator_b0.toml -j $(NUM_CORES) --out build/signoff/dma_translator_b0 || status=1; \
 	OWN_CHECKS_DIR=$(CURDIR)/build/own_checks_b0 THREADS=$(NUM_CORES) scripts/own_checks.sh $(B0_RESULTS) || status=1; \
 	for target in b0_trial b0_trial_simulation b0_xor spare_map; do $(MAKE) --no-print-directory $$target || status=1; done; \
@@ -211,6 +212,11 @@ function_b0: b0_rtl
 # variant b0, which read the ECO's database as 5_route.odb
 B0_RESULTS ?= $(BUILD)/results/asap7/dma_translator/b0
 B0_INPUTS = $(STAMPS)/final eco/b0.tcl eco/b0_change.tcl eco/b0_hold.tcl
+
+# the synthesized B0 RTL, which B0's sign-off proves the layout against
+.PHONY: b0_synth
+b0_synth: b0_rtl
+	$(MAKE) --no-print-directory synth RTL_DIR=$(CURDIR)/$(B0_RTL) FLOW_VARIANT=b0
 
 .PHONY: b0 b0_trial_simulation
 b0: final

@@ -7,7 +7,7 @@ patience = 4
 [vars]
 variant = "b0"
 
-# synth: make synth RTL_DIR=$(CURDIR)/build/b0/rtl FLOW_VARIANT=b0
+# synth: make b0_synth (the B0 RTL synthesized as variant b0)
 [files]
 synth = "build/flow/results/asap7/dma_translator/$variant/1_synth.v"
 odb = "build/flow/results/asap7/dma_translator/$variant/6_final.odb"
