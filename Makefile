@@ -171,7 +171,7 @@ signoff: final
 	$(MAKE) --no-print-directory handoff FLOW_VARIANT=b0 || status=1; \
 	$(MAKE) --no-print-directory b0_synth || status=1; \
 	signoff run signoff/dma_translator_b0.toml -j $(NUM_CORES) --out build/signoff/dma_translator_b0 || status=1; \
-	OWN_CHECKS_DIR=$(CURDIR)/build/own_checks_b0 THREADS=$(NUM_CORES) scripts/own_checks.sh $(B0_RESULTS) || status=1; \
+	OWN_CHECKS_DIR=$(CURDIR)/build/own_checks_b0 SCAN_CHAINS=$(RESULTS)/scan_chains.tsv THREADS=$(NUM_CORES) scripts/own_checks.sh $(B0_RESULTS) || status=1; \
 	for target in b0_trial b0_trial_simulation b0_xor spare_map; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 

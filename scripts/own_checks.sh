@@ -15,6 +15,8 @@ if [ -z "$spef" ] && [ -f "$results/6_final.spef" ]; then
   spef=$results/6_final.spef
 fi
 netlist=$results/6_final.v
+# B0 keeps A0's chains, whose order lies in A0's results
+chains=${SCAN_CHAINS:-$results/scan_chains.tsv}
 mkdir -p "$out"
 summary=$out/summary.txt
 printf 'check\tverdict\tfigure\tlimit\n' >"$summary"
@@ -32,8 +34,8 @@ for key in utilization slvt_share spares spare_reach clock_insertion clock_skew;
 done
 
 # scan shift through every chain
-if [ -f "$netlist" ] && [ -f "$results/scan_chains.tsv" ]; then
-  SCAN_SHIFT_WORK=$out/scan_shift THREADS=$threads "$root/scripts/scan_shift.sh" "$netlist" "$results/scan_chains.tsv" \
+if [ -f "$netlist" ] && [ -f "$chains" ]; then
+  SCAN_SHIFT_WORK=$out/scan_shift THREADS=$threads "$root/scripts/scan_shift.sh" "$netlist" "$chains" \
     >"$out/scan_shift.log" 2>&1
   rc=$?
   figure=$(grep -c '^chain .* bits shifted through' "$out/scan_shift.log")
@@ -43,7 +45,7 @@ if [ -f "$netlist" ] && [ -f "$results/scan_chains.tsv" ]; then
     printf 'scan_shift\tFAIL\t%s of 8 chains\t8 chains\n' "$figure" >>"$summary"
   fi
 else
-  printf 'scan_shift\tFAIL\tno %s or scan_chains.tsv\t8 chains\n' "$netlist" >>"$summary"
+  printf 'scan_shift\tFAIL\tno %s or %s\t8 chains\n' "$netlist" "$chains" >>"$summary"
 fi
 
 # four-state reset check of the final netlist
