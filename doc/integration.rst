@@ -14,12 +14,13 @@ the interface document. The reasons behind the clocking, resets, floorplan
 and power grid are given in the specification. This document gives what chip
 integration needs to place, connect, time and test the block.
 
-Figures are marked with the run they come from. Run ``full_vt`` (commit
-9e0c2bf) is the last complete run. It was made on the earlier outline of
-196 x 281 um and without the ECO hooks of B0, so its figures describe that
-layout and will be replaced by those of the first complete run on the current
-outline. The SRAM macros have only a typical view, which every corner uses,
-so each timing, power and drop figure of the layout is an estimate.
+Figures are marked with the run they come from. Run ``release`` is the
+first complete run on the current outline with the ECO hooks of B0. Its A0
+flow stages were built from commit f72a9a3 and its B0 stage from b716abb.
+Both revisions passed the sign-off (SIGNOFF PASS), A0 with setup met by
+7.11 ps at SS and hold by 4.52 ps at FF. The SRAM macros have only a typical
+view, which every corner uses, so each timing, power and drop figure of the
+layout is an estimate.
 
 Outline
 -------
@@ -36,21 +37,17 @@ fractions).
 
    * - Item
      - Current outline
-     - Run ``full_vt``
    * - bounding box
      - 200.48 x 287.70 um
-     - 196 x 281 um
    * - notch, west and south edges
      - x = 120.258 um, y = 186.84 um
-     - x = 117.558 um, y = 182.52 um
    * - notch size
      - 80.222 x 100.86 um
-     - 78.442 x 98.48 um
 
 Inside the block the notch carries a placement blockage and an obstruction
 on every layer from M1 to M9, and no standard-cell row enters it. The M1 and
 M2 rail along the notch's south edge lies half inside the notch, by 9 nm,
-and the M3 jumpers and vias on it by 14 nm (run ``full_vt``). The LEF view
+and the M3 jumpers and vias on it by 14 nm (run ``release``). The LEF view
 keeps those layers obstructed up to these shapes.
 
 Pins
@@ -110,8 +107,9 @@ alternating over the two layers given.
      - from 4 to 34 um east of that point
      - 34
 
-In run ``full_vt`` the clock pins lay between x = 64.56 and 66.05 um, the scan
-ports between 45.7 and 61.3 um and the ring ports between 69.3 and 98.9 um.
+In run ``release`` the centres of the clock pins lay between x = 66.06 and
+67.60 um (``clk`` at 66.59 um), the scan ports between 47.3 and 62.4 um and
+the ring ports between 71.2 and 100.4 um.
 The exact pin shapes of a revision are in its LEF view.
 
 IOMMU interface logic in the notch
@@ -162,12 +160,12 @@ Clocks and resets
 Each clock has its own tree inside the block, built from its pin. The chip
 must clock the registers that exchange data with the block at the block's
 mean register arrival, because every port budget counts from it. The figures
-below are from run ``full_vt``. The mean arrival is the sign-off's, midway
+below are from run ``release``. The mean arrival is the sign-off's, midway
 between the early and late derates and with the port driver at the clock
 pin. The insertion range is that of the block's Liberty views, which leave
 out the driver and the derates.
 
-.. list-table:: Clock arrival (run ``full_vt``, estimates)
+.. list-table:: Clock arrival (run ``release``, estimates)
    :header-rows: 1
 
    * - Clock
@@ -176,30 +174,33 @@ out the driver and the derates.
      - Insertion, rising edge, least to most
    * - ``clk``
      - SS
-     - 378.7 ps
-     - 331.2 to 389.6 ps
+     - 423.1 ps
+     - 359.7 to 432.8 ps
    * - ``clk``
      - TT
-     - 288.2 ps
-     - 256.0 to 303.0 ps
+     - 322.2 ps
+     - 278.4 to 340.3 ps
    * - ``clk``
      - FF
-     - 238.1 ps
-     - 212.4 to 258.2 ps
+     - 265.9 ps
+     - 233.0 to 287.7 ps
    * - ``cfg_clk``
      - SS
-     - 103.5 ps
-     - 60.4 to 72.5 ps
+     - 97.2 ps
+     - 53.6 to 73.0 ps
    * - ``cfg_clk``
      - TT
-     - 76.0 ps
-     - 47.7 to 58.6 ps
+     - 71.6 ps
+     - 41.3 to 59.2 ps
    * - ``cfg_clk``
      - FF
-     - 60.4 ps
-     - 40.5 to 51.0 ps
+     - 57.7 ps
+     - 34.5 to 51.9 ps
 
-The sign-off measured a port skew of 22.9 ps in run ``full_vt``.
+The sign-off measured a port skew of 22.8 ps in run ``release``. The
+``clk`` tree of that run misses the specification's targets at SS, with an
+insertion delay of 432.8 ps against 400 ps and a skew of 73.1 ps against
+40 ps, as measured by the project's own check. Both misses are open.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own clock domain. They may be asserted and
@@ -277,7 +278,7 @@ The Liberty views give these arcs at the block's pins, relative to the edge at
 the ``clk`` or ``cfg_clk`` pin. Clock to output is read at the tables' load
 of 11.52 fF, the nearest to the 10 fF budget.
 
-.. list-table:: Liberty arcs (views of run ``full_vt``, estimates)
+.. list-table:: Liberty arcs (views of run ``release``, estimates)
    :header-rows: 1
 
    * - Ports
@@ -286,45 +287,45 @@ of 11.52 fF, the nearest to the 10 fF budget.
      - Hold, most, FF
      - Clock to output, most at SS, least at FF
    * - controller inputs
-     - -30.0 ps
-     - 269.0 ps
-     - 183.3 ps
+     - -94.5 ps
+     - 304.5 ps
+     - 208.1 ps
      -
    * - controller ready
      -
      -
      -
-     - 828.8 ps, 406.6 ps
+     - 815.1 ps, 442.1 ps
    * - ``axi_arready``, ``axi_awready``
-     - 166.4 ps
-     - 234.7 ps
-     - 177.5 ps
+     - 153.5 ps
+     - 263.1 ps
+     - 195.4 ps
      -
    * - AXI outputs
      -
      -
      -
-     - 590.8 ps, 300.6 ps
+     - 667.8 ps, 323.0 ps
    * - IOMMU inputs
-     - 258.9 ps
-     - 260.5 ps
-     - 183.1 ps
+     - 268.1 ps
+     - 288.4 ps
+     - 199.5 ps
      -
    * - IOMMU outputs
      -
      -
      -
-     - 925.8 ps, 315.6 ps
+     - 886.8 ps, 347.2 ps
    * - ring inputs
-     - 260.9 ps
+     - 341.7 ps
+     - 12.6 ps
      - 14.8 ps
-     - 15.8 ps
      -
    * - ring outputs
      -
      -
      -
-     - 278.9 ps, 121.1 ps
+     - 352.9 ps, 126.7 ps
 
 The input hold figures are large because the data is captured one insertion
 delay after the edge at the clock pin. Each is smaller than the least
@@ -338,7 +339,7 @@ Supply
 The block has one supply, VDD (0.63 V at SS, 0.70 V at TT, 0.77 V at FF),
 and ground VSS. Both are pins on the block's M9 straps, which run north to
 south, 1.2 um wide, in VDD and VSS pairs at a 4.4 um pitch (45 straps of each
-net in run ``full_vt``). An M8 mesh at the same pitch joins them inside the
+net in run ``release``). An M8 mesh at the same pitch joins them inside the
 block. No other layer carries a supply pin, and M8 and M9 are obstructed over
 the whole L in the LEF view, so the chip connects to the block only through
 V9 and the Pad layer (the bumps).
@@ -355,14 +356,16 @@ The block holds the whole static drop limit of 3% of the supply on each rail
 (21 mV at 0.70 V, the typical corner of the analysis). The requirement takes
 3 mW for each 256x64 macro and 2 mW for every other macro, and the sign-off
 adds these figures to the macro models' own power, so it charges the macros
-119.4 mW in place of 56 mW. The die's height is set so that the north row of
+119.4 mW in place of 56 mW. In run ``release`` the block drew 142.4 mW in
+all, macros included, on the testbench's workload in ``func`` at TT
+(estimate). The die's height is set so that the north row of
 VSS bumps (y = 287.5 um with the block's origin on the bump grid) lies over
 the block. A chip that places the block off that grid must analyse the drop
-again. In run ``full_vt`` the sign-off measured 2.25% on VDD and 2.71% on VSS
-(estimates). At the chip the drop above the bumps adds to the block's, so the
-3% must be shared out between the package and bumps and the block. On the
-figures of run ``full_vt`` the block leaves 0.75% on VDD and 0.29% on VSS of
-it (estimates).
+again. In run ``release`` the sign-off measured 2.28% on VDD and 2.40% on
+VSS (estimates). At the chip the drop above the bumps adds to the block's, so
+the 3% must be shared out between the package and bumps and the block. On
+the figures of run ``release`` the block leaves 0.72% on VDD and 0.60% on VSS
+of it (estimates).
 
 Views
 -----
@@ -436,36 +439,39 @@ The timing views have these limits:
 - The LEF view holds no antenna data for the pins, so a chip antenna check
   does not see the gate area behind the block's inputs.
 
-The views were made on a copy of run ``full_vt``'s final database with
-``make handoff NUM_CORES=4``, once with its sign-off folder and once without.
-The two sets were equal apart from the date in the SPEF header, and the
-netlist equalled the flow's ``6_final.v``. Timed in OpenROAD from the
-netlist, the SS SPEF and the ``func`` SDC alone, with the kit's SS
-libraries, the block met setup by +4.89 ps, against +4.894 ps at the
-sign-off. Views of the current outline and of B0 have not been made yet.
+The views of A0 in run ``release`` were made with ``make handoff
+NUM_CORES=4`` from its final database, with their own extraction. The last
+session found the 914 signal pins of each Liberty view in the LEF view, with
+no message. The views of B0 were made in the same way from the final database
+of variant b0, and its last session also found the 914 signal pins with no
+message. Views made with and without a sign-off folder were compared only
+on run ``full_vt``, on the earlier outline of 196 x 281 um. There the two
+sets were equal apart from the date in the SPEF header, and the netlist
+equalled the flow's ``6_final.v``. Timed in OpenROAD from the netlist, the SS
+SPEF and the ``func`` SDC alone, with the kit's SS libraries, that block met
+setup by +4.89 ps, against +4.894 ps at its sign-off. Neither comparison was
+repeated on run ``release``.
 
-The times below span four runs, two of them with earlier versions of the
-scripts, on a machine shared with other jobs.
+The times below are those of run ``release``, on a machine shared with other
+jobs.
 
-.. list-table:: Run time of each view (run ``full_vt``'s database, 4 threads)
+.. list-table:: Run time of each view (run ``release``'s database, 4 threads)
    :header-rows: 1
 
    * - View
      - Seconds
    * - GDS
      - 0
-   * - SPEF, copied from the sign-off, or extracted
-     - 1, or 44 to 56
+   * - SPEF, extracted
+     - 43
    * - LEF
-     - 10 to 14
+     - 11
    * - netlist
-     - 8 to 11
+     - 7
    * - Liberty, each corner
-     - 63 to 88
+     - 62 to 72
    * - SDC, each mode
-     - 132 to 177
-   * - all views
-     - 530 to 550, or 570 to 660 with the extraction
+     - 116 to 128
 
 The LEF and the Liberty views are committed for each revision. The sign-off
 compares each committed view with the one just built (``[[rebuilt]]``), so
@@ -497,9 +503,10 @@ Only ``func`` and ``shift`` are constrained and signed off.
 Each scan flop (``SDFHx1``) passes its inverted output to the next, so a
 chain of odd length delivers its bits inverted at ``scan_out``. The order of
 each chain is written to ``scan_chains.tsv`` in the results folder. In run
-``full_vt`` chain 0 held 2,006 flops, chains 1 to 6 held 2,005 each and
+``release`` chain 0 held 2,006 flops, chains 1 to 6 held 2,005 each and
 chain 7 held 85. A shift simulation through every chain is one of the
-project's own checks (``make own_checks``).
+project's own checks (``make own_checks``), and it passed on all eight
+chains of A0 in run ``release``.
 
 Spare cells
 -----------
@@ -514,7 +521,7 @@ their list with placements to ``spare_cells.tsv`` in the results folder.
 ``make spare_map`` writes the spare-cell map of A0 and B0 from their final
 databases to ``build/spare_map/``, as a table and a picture.
 
-.. list-table:: Spare cells in run ``full_vt``
+.. list-table:: Spare cells of A0 in run ``release``
    :header-rows: 1
 
    * - Item
@@ -528,9 +535,9 @@ databases to ``build/spare_map/``, as a table and a picture.
    * - tie cells
      - 523
    * - share of the cell area
-     - 2.05%
+     - 2.02%
    * - farthest core point from a cluster
-     - 26.0 um
+     - 26.6 um
 
 Revision B0
 -----------
@@ -556,3 +563,16 @@ The register and pick behaviour of each revision is given in the interface
 document (sections STATUS and Pick order). IDENT reads the same in both. B0
 is signed off with its own configuration (``signoff/dma_translator_b0.toml``)
 under the limits of A0.
+
+In run ``release`` B0 took 7 spare gates and 1 spare flop. The priority
+select is driven by an inverter of the ``pick`` cluster. The sticky bit is a
+flop, a NOR2 and an AOI22 of cluster ``r1c1``, and the unsupported-request
+event reaches them through four spare inverters. Besides the changed nets,
+25 nets of A0 were routed again beside them to keep the corner spacing,
+with their connections unchanged. The GDS XOR against A0 differs on metal
+and via layers only. The sign-off of B0 found no change to the placement,
+base layers, clock tree, pins or outline of A0, no cell added, removed,
+resized or moved, and no routing violation, and proved B0 equal to its
+changed RTL. B0 meets setup by 6.90 ps at SS and hold by 4.57 ps at FF,
+with a drop of 2.28% on VDD and 2.40% on VSS and 142.6 mW on the workload
+(estimates). Its verdict is SIGNOFF PASS.

@@ -312,7 +312,7 @@ A dash means the stage did not produce the figure.
      - -
    * - release (`release.rst`_, `signoff_release.rst`_, `release_paths.rst`_)
      - 58b9341, die 200.48 x 287.70 um (7d05807), flow of f72a9a3
-     - make final from an empty build folder on the 287.70 um die, 443 threshold swaps, ECO stage (444 resized, 50 hold buffers, every net routed again), 87,862 placed cells: A0 SIGNOFF PASS; clock insertion 432.8 ps and skew 73.1 ps miss the plan
+     - make final from an empty build folder on the 287.70 um die, 443 threshold swaps, ECO stage (444 resized, 50 hold buffers, every net routed again), 87,862 placed cells: A0 SIGNOFF PASS; B0 by make b0 (scripts of b716abb) from 7 spare gates and 1 flop, SIGNOFF PASS (+6.90 ps, +4.57 ps); clock insertion 432.8 ps and skew 73.1 ps miss the plan, the B0 trial stops on -0.1 ps
      - +7.11
      - 0
      - +4.52
