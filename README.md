@@ -75,8 +75,7 @@ of b716abb on a copy of A0's results, and `make b0_synth`), not from one
 uninterrupted `make signoff` at one commit. And three of the project's own
 checks miss: clock insertion and skew, and the B0 trial.
 
-Release 1.0 is marked below with the commit whose files built these
-results.
+Release 1.0 is commit 82ca226 (section Release 1.0).
 
 Closed: the RTL with the ECO hooks passes the testbench, coverage and the
 mutant bars, and the B0 RTL (`eco/b0.patch`) passes the testbench with the
@@ -115,6 +114,16 @@ Open (each in `signoff/pending` with its figure):
   held stopped on gcd (DRT-0206).
 - B0's repair rounds route held nets next to a changed net again (25 in
   run `release`), since the router keeps no corner spacing to held wires.
+
+## Release 1.0
+
+Release 1.0 is commit 82ca226. Its RTL, flow, ECO scripts and sign-off
+configurations built the results above, and its `views/a0` and `views/b0`
+hold the LEF and Liberty views that both sign-offs compared with the views
+rebuilt from the final databases. It is released with the open items listed
+above, so it is not signed off in the requirements' sense: a `make signoff`
+from a clean checkout of this commit has not been run in one piece, and
+clock insertion, clock skew and the B0 trial miss.
 
 ## Using it
 
