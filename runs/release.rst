@@ -155,7 +155,7 @@ event over 65.4, 37.0 and 64.8 um to the sticky logic. The first route left
        the B0 netlist was there (below)
    * - third, in a second clone on a copy of A0's results and stamps
      - b716abb (a blockage over a gap within one net, six rounds)
-     - 16, 8, 9, 3, then 0 after round 5 (2,131 s)
+     - 16, 8, 9, 3, then 0 after round 4 (2,131 s)
      - SIGNOFF PASS once the B0 RTL was made (below)
 
 Both routed B0s routed 25 held nets again beside changed nets, with their

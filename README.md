@@ -55,7 +55,7 @@ committed.
 | power | | 142.4 mW, of which 119.4 mW in the macros (the locked macro figures added to the models' own, listed) | `release` A0 sign-off |
 | A0 sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 groups passed, none failed | `release` A0 sign-off |
 | hand-off views | LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF, SDC | built for A0 (914 signal pins in LEF and Liberty, 0 messages on read-back); LEF and Liberty committed in `views/a0`, equal to the rebuilt ones | `make handoff`, `release` A0 sign-off |
-| B0 from spares | at most 30 gates and 8 flops | 7 gates (4 of them repeating the event) and 1 flop; 16 rule markers after the first route, 0 after five repair rounds, which routed 25 held nets again with their connections unchanged | `make b0` on `release`, scripts of b716abb |
+| B0 from spares | at most 30 gates and 8 flops | 7 gates (4 of them repeating the event) and 1 flop; 16 rule markers after the first route, 0 after four repair rounds, which routed 25 held nets again with their connections unchanged | `make b0` on `release`, scripts of b716abb |
 | B0 sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups passed: setup +6.90 ps, hold +4.57 ps, drop 2.40% on VSS and 2.28% on VDD, frozen placement, base layers, clock tree, pins and outline unchanged, no cell added, moved or resized, equivalence to the B0 RTL proved | `release` B0 sign-off |
 | B0 own checks | as A0's | utilization 52.31%, SLVT 11.76%, spares 2.02% and 26.6 um, scan shift 8 of 8 chains with A0's chain order, X-check passed; clock insertion 432.9 ps and skew 73.1 ps (listed, as A0's) | `release` B0 own checks |
 | B0 GDS XOR against A0 | empty outside metal and via | passed: 47 layers compared, differences on M1 to M7 and V1 to V6 only | `make b0_xor` on `release` |
