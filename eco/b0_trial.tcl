@@ -7,13 +7,6 @@ set project [file dirname [file dirname [file normalize [info script]]]]
 set corner $::env(CORNER)
 set check [expr { $corner eq "fast" ? "min" : "max" }]
 
-# functional constraints; clocks are propagated once the tree is built
-set stem [file rootname [file tail $::env(ODB)]]
-set ::clock_tree_built [regexp {^[4-6]_} $stem]
-read_sdc $project/constraints/func.sdc
-if { $::clock_tree_built } {
-  set_propagated_clock [all_clocks]
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics: the database's SPEF, else its global routes, else placement
@@ -39,6 +32,23 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
 } else {
   set parasitics placement
   estimate_parasitics -placement
+}
+# functional constraints, read once the parasitics are loaded: the port
+# budgets count from the register nearest the mean clock arrival, which
+# at_mean_arrival picks from the timing that the session has when the SDC is
+# read. Read before the parasitics, the trial of run release read A0's input
+# path from iommu_req_ready at -0.1 ps against the sign-off's +7.11 ps; read
+# after them, +7.1 ps. Clocks are propagated once the tree is built; a SPEF
+# is read again after the SDC, since the output loads that the SDC sets are
+# timed wrongly until then ('signoff help timing')
+set stem [file rootname [file tail $::env(ODB)]]
+set ::clock_tree_built [regexp {^[4-6]_} $stem]
+read_sdc $project/constraints/func.sdc
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
+if { $parasitics eq "spef" } {
+  read_spef $::env(SPEF)
 }
 puts "b0: $::env(ODB) at the $corner corner, parasitics from [expr { $parasitics eq "spef" ? $::env(SPEF) : $parasitics }]"
 

@@ -24,10 +24,30 @@ gds=$results/6_final.gds
 for file in "$odb" "$gds"; do
   [ -s "$file" ] || fail "no $file"
 done
-rm -rf "$out/work" "$out/logs"
-mkdir -p "$out/work" "$out/logs"
 hash=$(sha256sum "$odb" | cut -c1-64)
 views=$out/views.tsv
+
+# the views are made again when the content of their inputs changes: the
+# database, the GDS, the scripts, the constraints, the flow's configuration,
+# the sign-off folder named and the thread count
+inputs_hash=$( { echo "$hash $threads ${signoff:-}"; sha256sum <"$gds"; cat "$0" "$root/flow/handoff.tcl" \
+  "$root/flow/handoff_lef.tcl" "$root/constraints/func.sdc" "$root/constraints/shift.sdc" "$root/flow/config.mk"; } \
+  | sha256sum | cut -c1-64 )
+stamp=$out/inputs.sha256
+if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$inputs_hash" ] && [ -f "$views" ]; then
+  kept=1
+  for file in $(tail -n +3 "$views" | cut -f2); do
+    [ -s "$out/$file" ] || kept=0
+  done
+  if [ $kept = 1 ]; then
+    tail -n +2 "$views" | column -t -s $'\t'
+    echo "handoff: inputs unchanged, views in $out kept"
+    exit 0
+  fi
+fi
+rm -f "$stamp"
+rm -rf "$out/work" "$out/logs"
+mkdir -p "$out/work" "$out/logs"
 printf '# database %s, sha256 %s\nview\tfile\tmade by\tseconds\n' "$odb" "$hash" >"$views"
 
 # constraints of the timing models: without the port driver, which the
@@ -125,5 +145,6 @@ for mode in func shift; do
   record "sdc $mode" "dma_translator_$mode.sdc" "write_sdc after constraints/$mode.sdc" "$start"
 done
 
+echo "$inputs_hash" >"$stamp"
 tail -n +2 "$views" | column -t -s $'\t'
 echo "handoff: views in $out"
