@@ -140,7 +140,9 @@ global_place: floorplan
 	$(call stage,global_place,$(PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # checks
-SIGNOFF = signoff run signoff/dma_translator.toml -j $(NUM_CORES)
+# SIGNOFF_FLAGS=--record writes both sign-offs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run signoff/dma_translator.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 PLACED_ODB = $(RESULTS)/3_place.odb
 GLOBAL_ODB = $(RESULTS)/3_3_place_gp.odb
 
@@ -177,7 +179,7 @@ signoff: final
 	$(MAKE) --no-print-directory b0 || status=1; \
 	$(MAKE) --no-print-directory handoff FLOW_VARIANT=b0 || status=1; \
 	$(MAKE) --no-print-directory b0_synth || status=1; \
-	signoff run signoff/dma_translator_b0.toml -j $(NUM_CORES) --out build/signoff/dma_translator_b0 || status=1; \
+	signoff run signoff/dma_translator_b0.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/dma_translator_b0 || status=1; \
 	OWN_CHECKS_DIR=$(CURDIR)/build/own_checks_b0 SCAN_CHAINS=$(RESULTS)/scan_chains.tsv THREADS=$(NUM_CORES) scripts/own_checks.sh $(B0_RESULTS) || status=1; \
 	for target in b0_trial b0_trial_simulation b0_xor spare_map; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
