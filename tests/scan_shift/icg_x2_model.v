@@ -12,3 +12,11 @@ module ICGx2_ASAP7_75t_L (GCLK, ENA, SE, CLK);
         .CLK(CLK)
     );
 endmodule
+
+// after the ECO stage the clock-tree threshold swap (flow/clock_vt.tcl)
+// takes the clock gates to the SLVT ICGx2, the same function
+module ICGx2_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    ICGx2_ASAP7_75t_L gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
