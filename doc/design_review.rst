@@ -138,7 +138,7 @@ record in ``runs/``.
        driver, which starts at flops (H3).
      - ``runs/`` B0 trial timing record, A0 timing of the pick loop with
        the hooks
-     - failed: the trial B0 netlist leaves the pick loop at -49.4 ps on the placed A0 and at -97.3 ps on the globally routed A0 of run base, from 10.2 ps in A0 (``runs/b0_trial.rst``), and at -89.3 ps from 7.4 ps on the globally routed A0 of run freeze (``runs/freeze.rst``). The pick loop with a pointer mask (d57ffbc) keeps 24.6 ps on the globally routed A0 of run mask, and its trial B0 netlist leaves the loop at -39.1 ps and the released-ring select at -142.9 ps; synthesis merged the mask's load enable into terms that the slices' decode shares, so holding the mask takes 13 gates and B0 needs 34 of the 30 spare gates (``runs/mask.rst``). In the final layout of run outline the trial, timed with the final SPEF, leaves the loop at -32.6 ps from 19.1 ps and the released-ring select at -65.7 ps, with 34 of the 30 spare gates (``runs/outline.rst``). In the final layout of run chain the A0 loop itself misses by 34.4 ps, and the trial leaves the loop at -80.6 ps and the released-ring select at -216.1 ps, again with 34 of the 30 spare gates (``runs/chain.rst``). Failed before the hooks: the mask's load enable had to survive synthesis as one net, and the loop needed about 130 ps more, of which the clock skew between the slices took about 75 ps. Passed with the hooks of 338d7a1: on run hooks' final database, timed with the sign-off's parasitics, the trial B0 keeps the pick loop through the hook muxes at +38.0 ps at SS (A0 +38.1 ps), the priority select at +195.5 ps, the sticky flop at +419.2 ps and their hold at FF at +40.5 ps or more, from 3 spare gates and 1 flop (scripts of fea70f9; from 34e6164 the event is repeated through four more spare inverters), and its netlist passes the B0 bench's priority, sticky and random tests (``make b0_trial``, ``make b0_trial_simulation``). Failed in run release by 0.1 ps on an A0 path: the trial stops at the slow corner at -0.1 ps on ``registers.xlate_req_count[31]``, reached from the ``iommu_req_ready`` input through no changed net, which the same session also reads at -0.1 ps in A0 while the sign-off reads +7.11 ps (the trial reads the functional SDC with the flow's Liberty, and the cause of the 7.2 ps between the two readings was not traced); the hook paths keep +32.9 ps in the pick loop, +222.8 ps at the priority select and +250.1 ps at the sticky flop, with 7 spare gates and 1 flop, the fast corner was not run after the stop, and the trial netlist passes the priority, sticky and random tests (``runs/release.rst``)
+     - failed: the trial B0 netlist leaves the pick loop at -49.4 ps on the placed A0 and at -97.3 ps on the globally routed A0 of run base, from 10.2 ps in A0 (``runs/b0_trial.rst``), and at -89.3 ps from 7.4 ps on the globally routed A0 of run freeze (``runs/freeze.rst``). The pick loop with a pointer mask (d57ffbc) keeps 24.6 ps on the globally routed A0 of run mask, and its trial B0 netlist leaves the loop at -39.1 ps and the released-ring select at -142.9 ps; synthesis merged the mask's load enable into terms that the slices' decode shares, so holding the mask takes 13 gates and B0 needs 34 of the 30 spare gates (``runs/mask.rst``). In the final layout of run outline the trial, timed with the final SPEF, leaves the loop at -32.6 ps from 19.1 ps and the released-ring select at -65.7 ps, with 34 of the 30 spare gates (``runs/outline.rst``). In the final layout of run chain the A0 loop itself misses by 34.4 ps, and the trial leaves the loop at -80.6 ps and the released-ring select at -216.1 ps, again with 34 of the 30 spare gates (``runs/chain.rst``). Failed before the hooks: the mask's load enable had to survive synthesis as one net, and the loop needed about 130 ps more, of which the clock skew between the slices took about 75 ps. Passed with the hooks of 338d7a1: on run hooks' final database, timed with the sign-off's parasitics, the trial B0 keeps the pick loop through the hook muxes at +38.0 ps at SS (A0 +38.1 ps), the priority select at +195.5 ps, the sticky flop at +419.2 ps and their hold at FF at +40.5 ps or more, from 3 spare gates and 1 flop (scripts of fea70f9; from 34e6164 the event is repeated through four more spare inverters), and its netlist passes the B0 bench's priority, sticky and random tests (``make b0_trial``, ``make b0_trial_simulation``). Failed in run release by 0.1 ps on an A0 path: the trial stops at the slow corner at -0.1 ps on ``registers.xlate_req_count[31]``, reached from the ``iommu_req_ready`` input through no changed net, which the same session also reads at -0.1 ps in A0 while the sign-off reads +7.11 ps (the trial reads the functional SDC with the flow's Liberty, and the cause of the 7.2 ps between the two readings was not traced); the hook paths keep +32.9 ps in the pick loop, +222.8 ps at the priority select and +250.1 ps at the sticky flop, with 7 spare gates and 1 flop, the fast corner was not run after the stop, and the trial netlist passes the priority, sticky and random tests (``runs/release.rst``). Passed in run clock_vt: the trial reads the constraints after the parasitics since 08c74e3, so A0's own worst paths read +17.1 ps at SS and +5.6 ps at FF as at the sign-off, and the trial B0 keeps the pick loop through the hook muxes at +39.6 ps, the priority select at +226.9 ps and the sticky flop at +259.0 ps, with the hook paths' hold at +25.0 ps or more at FF, from 7 spare gates and 1 flop; its netlist passes the priority, sticky and random tests, and B0 itself passed the sign-off (``runs/clock_vt.rst``)
    * - R12
      - medium
      - Spare flops on a gated clock leaf miss events while the gate is
@@ -174,7 +174,7 @@ record in ``runs/``.
        has built yet.
      - ``runs/`` clock tree record, own skew check of the pick loop's
        group
-     - failed: 561 ps of insertion and 160 ps of skew after the tree (``runs/cts_base.rst``), and 510.1 ps and 205.7 ps in the final layout of run freeze (``runs/freeze.rst``); the tree of the later commits reads 487.6 ps and 96.5 ps on that run's placed database (``runs/cts_tree.rst``); in run freeze the clock nets are routed on M4 to M7, and holding the trunk to M6 and M7 needs a layer range for single nets, which this OpenROAD does not have; 444.5 ps and 80.4 ps in the final layout of run outline (``runs/signoff_outline.rst``); 393.3 ps and 59.5 ps in the final layout of run chain, insertion now under 400 ps and skew still over 40 ps (``runs/chain.rst``); 389.6 ps and 58.5 ps in the final layout of run full, where the worst setup path, in the pick loop, launches 68.5 ps after it captures (``runs/full.rst``); 382.2 ps and 67.0 ps in run hooks; 432.8 ps and 73.1 ps in the final layout of run release, whose tree builder put its latest branch 44 ps later than in run hooks (``runs/release.rst``, ``runs/signoff_release.rst``); the balanced group of the pick loop is not built and its skew is not measured (open)
+     - failed: 561 ps of insertion and 160 ps of skew after the tree (``runs/cts_base.rst``), and 510.1 ps and 205.7 ps in the final layout of run freeze (``runs/freeze.rst``); the tree of the later commits reads 487.6 ps and 96.5 ps on that run's placed database (``runs/cts_tree.rst``); in run freeze the clock nets are routed on M4 to M7, and holding the trunk to M6 and M7 needs a layer range for single nets, which this OpenROAD does not have; 444.5 ps and 80.4 ps in the final layout of run outline (``runs/signoff_outline.rst``); 393.3 ps and 59.5 ps in the final layout of run chain, insertion now under 400 ps and skew still over 40 ps (``runs/chain.rst``); 389.6 ps and 58.5 ps in the final layout of run full, where the worst setup path, in the pick loop, launches 68.5 ps after it captures (``runs/full.rst``); 382.2 ps and 67.0 ps in run hooks; 432.8 ps and 73.1 ps in the final layout of run release, whose tree builder put its latest branch 44 ps later than in run hooks (``runs/release.rst``, ``runs/signoff_release.rst``); 379.9 ps and 64.6 ps in the final layout of run clock_vt, after the tree's 7,728 buffers and clock gates were swapped to SLVT behind the ECO stage (``flow/clock_vt.tcl``), so insertion meets 400 ps and skew still misses 40 ps (``runs/clock_vt.rst``, ``runs/signoff_clock_vt.rst``); the balanced group of the pick loop is not built and its skew is not measured (open)
    * - S1
      - high
      - Two rings hit in every cycle, so no fill or sweep step ever finds a
@@ -312,9 +312,11 @@ record in ``runs/``.
        the hook's cost is carried by the repair and the swaps. In run
        release A0 passed the sign-off at +7.11 ps, and the trial B0 read the
        pick loop through the hook muxes at +32.9 ps at SS (A0 +33.2 ps in the
-       same session). Clock skew, 67.0 ps in run hooks and 73.1 ps in run
-       release, stays open (``runs/hooks.rst``, ``runs/clock_paths.rst``,
-       ``runs/release.rst``)
+       same session). Clock skew, 67.0 ps in run hooks, 73.1 ps in run
+       release and 64.6 ps in run clock_vt, stays open. In run clock_vt,
+       with the clock tree in SLVT, A0 passed the sign-off at +17.07 ps
+       (``runs/hooks.rst``, ``runs/clock_paths.rst``, ``runs/release.rst``,
+       ``runs/clock_vt.rst``)
    * - H4
      - low
      - 52% of a 48,700 um2 core leaves 14,180 um2 beside the macros, and

@@ -15,10 +15,16 @@ and power grid are given in the specification. This document gives what chip
 integration needs to place, connect, time and test the block.
 
 Figures are marked with the run they come from. Run ``release`` is the
-first complete run on the current outline with the ECO hooks of B0. Its A0
-flow stages were built from commit f72a9a3 and its B0 stage from b716abb.
-Both revisions passed the sign-off (SIGNOFF PASS), A0 with setup met by
-7.11 ps at SS and hold by 4.52 ps at FF. The SRAM macros have only a typical
+first complete run on the current outline with the ECO hooks of B0; its A0
+flow stages were built from commit f72a9a3. Run ``clock_vt`` continues it:
+the same database to the ECO stage, then the clock tree's buffers and clock
+gates swapped to SLVT with no wire or cell moved, and B0 built again on the
+result, in one ``make signoff`` at 5eaa7b9. The hand-off views in
+``views/`` are run ``clock_vt``'s. Placement, pins, grid, spares and wires
+are the same in both runs, so the figures of run ``release`` for them
+stand. Both revisions passed the sign-off (SIGNOFF PASS) in run
+``clock_vt``, A0 with setup met by 17.07 ps at SS and hold by 5.62 ps at
+FF. The SRAM macros have only a typical
 view, which every corner uses, so each timing, power and drop figure of the
 layout is an estimate.
 
@@ -160,12 +166,12 @@ Clocks and resets
 Each clock has its own tree inside the block, built from its pin. The chip
 must clock the registers that exchange data with the block at the block's
 mean register arrival, because every port budget counts from it. The figures
-below are from run ``release``. The mean arrival is the sign-off's, midway
+below are from run ``clock_vt``. The mean arrival is the sign-off's, midway
 between the early and late derates and with the port driver at the clock
 pin. The insertion range is that of the block's Liberty views, which leave
 out the driver and the derates.
 
-.. list-table:: Clock arrival (run ``release``, estimates)
+.. list-table:: Clock arrival (run ``clock_vt``, estimates)
    :header-rows: 1
 
    * - Clock
@@ -174,33 +180,34 @@ out the driver and the derates.
      - Insertion, rising edge, least to most
    * - ``clk``
      - SS
-     - 423.1 ps
-     - 359.7 to 432.8 ps
+     - 373.1 ps
+     - 315.3 to 379.9 ps
    * - ``clk``
      - TT
-     - 322.2 ps
-     - 278.4 to 340.3 ps
+     - 292.4 ps
+     - 252.0 to 307.9 ps
    * - ``clk``
      - FF
-     - 265.9 ps
-     - 233.0 to 287.7 ps
+     - 250.7 ps
+     - 219.6 to 271.1 ps
    * - ``cfg_clk``
      - SS
-     - 97.2 ps
-     - 53.6 to 73.0 ps
+     - 86.6 ps
+     - 46.1 to 63.8 ps
    * - ``cfg_clk``
      - TT
-     - 71.6 ps
-     - 41.3 to 59.2 ps
+     - 65.4 ps
+     - 36.9 to 53.7 ps
    * - ``cfg_clk``
      - FF
-     - 57.7 ps
-     - 34.5 to 51.9 ps
+     - 54.6 ps
+     - 32.4 to 49.2 ps
 
-The sign-off measured a port skew of 22.8 ps in run ``release``. The
-``clk`` tree of that run misses the specification's targets at SS, with an
-insertion delay of 432.8 ps against 400 ps and a skew of 73.1 ps against
-40 ps, as measured by the project's own check. Both misses are open.
+The sign-off measured a port skew of 21.1 ps in run ``clock_vt``. In that
+run the tree's buffers and clock gates are SLVT (``flow/clock_vt.tcl``),
+and the ``clk`` tree meets the specification's insertion target at SS, with
+379.9 ps against 400 ps, but misses its skew target, with 64.6 ps against
+40 ps, as measured by the project's own check. The skew miss is open.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own clock domain. They may be asserted and
@@ -278,7 +285,7 @@ The Liberty views give these arcs at the block's pins, relative to the edge at
 the ``clk`` or ``cfg_clk`` pin. Clock to output is read at the tables' load
 of 11.52 fF, the nearest to the 10 fF budget.
 
-.. list-table:: Liberty arcs (views of run ``release``, estimates)
+.. list-table:: Liberty arcs (views of run ``clock_vt``, estimates)
    :header-rows: 1
 
    * - Ports
@@ -287,45 +294,45 @@ of 11.52 fF, the nearest to the 10 fF budget.
      - Hold, most, FF
      - Clock to output, most at SS, least at FF
    * - controller inputs
-     - -94.5 ps
-     - 304.5 ps
-     - 208.1 ps
+     - -47.8 ps
+     - 251.8 ps
+     - 191.8 ps
      -
    * - controller ready
      -
      -
      -
-     - 815.1 ps, 442.1 ps
+     - 764.3 ps, 426.5 ps
    * - ``axi_arready``, ``axi_awready``
-     - 153.5 ps
-     - 263.1 ps
-     - 195.4 ps
+     - 181.5 ps
+     - 214.5 ps
+     - 180.4 ps
      -
    * - AXI outputs
      -
      -
      -
-     - 667.8 ps, 323.0 ps
+     - 616.4 ps, 307.5 ps
    * - IOMMU inputs
-     - 268.1 ps
-     - 288.4 ps
-     - 199.5 ps
+     - 316.2 ps
+     - 235.7 ps
+     - 183.4 ps
      -
    * - IOMMU outputs
      -
      -
      -
-     - 886.8 ps, 347.2 ps
+     - 836.0 ps, 330.4 ps
    * - ring inputs
-     - 341.7 ps
-     - 12.6 ps
-     - 14.8 ps
+     - 349.6 ps
+     - 3.7 ps
+     - 11.9 ps
      -
    * - ring outputs
      -
      -
      -
-     - 352.9 ps, 126.7 ps
+     - 344.5 ps, 124.3 ps
 
 The input hold figures are large because the data is captured one insertion
 delay after the edge at the clock pin. Each is smaller than the least
@@ -356,16 +363,17 @@ The block holds the whole static drop limit of 3% of the supply on each rail
 (21 mV at 0.70 V, the typical corner of the analysis). The requirement takes
 3 mW for each 256x64 macro and 2 mW for every other macro, and the sign-off
 adds these figures to the macro models' own power, so it charges the macros
-119.4 mW in place of 56 mW. In run ``release`` the block drew 142.4 mW in
-all, macros included, on the testbench's workload in ``func`` at TT
+119.4 mW in place of 56 mW. In run ``clock_vt`` the block drew 146.7 mW
+in all, macros included (142.4 mW in run ``release``, before the clock
+tree went to SLVT), on the testbench's workload in ``func`` at TT
 (estimate). The die's height is set so that the north row of
 VSS bumps (y = 287.5 um with the block's origin on the bump grid) lies over
 the block. A chip that places the block off that grid must analyse the drop
-again. In run ``release`` the sign-off measured 2.28% on VDD and 2.40% on
+again. In run ``clock_vt`` the sign-off measured 2.30% on VDD and 2.42% on
 VSS (estimates). At the chip the drop above the bumps adds to the block's, so
 the 3% must be shared out between the package and bumps and the block. On
-the figures of run ``release`` the block leaves 0.72% on VDD and 0.60% on VSS
-of it (estimates).
+the figures of run ``clock_vt`` the block leaves 0.70% on VDD and 0.58% on
+VSS of it (estimates).
 
 Views
 -----
@@ -451,6 +459,15 @@ equalled the flow's ``6_final.v``. Timed in OpenROAD from the netlist, the SS
 SPEF and the ``func`` SDC alone, with the kit's SS libraries, that block met
 setup by +4.89 ps, against +4.894 ps at its sign-off. Neither comparison was
 repeated on run ``release``.
+
+The views in ``views/a0`` and ``views/b0`` are those of run ``clock_vt``,
+made with ``make handoff NUM_CORES=8`` (A0) and ``make handoff
+FLOW_VARIANT=b0 NUM_CORES=8`` (B0) from the final databases of that run,
+with their own extraction. In each the last session found the 914 signal
+pins of every Liberty view in the LEF view, with no message. ``make
+signoff`` kept both sets by their stamp, a hash of the database, the GDS,
+the scripts, the constraints and the flow's configuration, and both
+sign-offs' ``rebuilt`` checks found the committed views equal to them.
 
 The times below are those of run ``release``, on a machine shared with other
 jobs.
@@ -564,7 +581,8 @@ document (sections STATUS and Pick order). IDENT reads the same in both. B0
 is signed off with its own configuration (``signoff/dma_translator_b0.toml``)
 under the limits of A0.
 
-In run ``release`` B0 took 7 spare gates and 1 spare flop. The priority
+In runs ``release`` and ``clock_vt`` B0 took the same 7 spare gates and 1
+spare flop. The priority
 select is driven by an inverter of the ``pick`` cluster. The sticky bit is a
 flop, a NOR2 and an AOI22 of cluster ``r1c1``, and the unsupported-request
 event reaches them through four spare inverters. Besides the changed nets,
@@ -573,6 +591,6 @@ with their connections unchanged. The GDS XOR against A0 differs on metal
 and via layers only. The sign-off of B0 found no change to the placement,
 base layers, clock tree, pins or outline of A0, no cell added, removed,
 resized or moved, and no routing violation, and proved B0 equal to its
-changed RTL. B0 meets setup by 6.90 ps at SS and hold by 4.57 ps at FF,
-with a drop of 2.28% on VDD and 2.40% on VSS and 142.6 mW on the workload
-(estimates). Its verdict is SIGNOFF PASS.
+changed RTL. In run ``clock_vt`` B0 meets setup by 15.34 ps at SS and hold
+by 5.62 ps at FF, with a drop of 2.30% on VDD and 2.42% on VSS and 146.8 mW
+on the workload (estimates). Its verdict is SIGNOFF PASS.

@@ -842,7 +842,12 @@ further.
 The clock pin sits a third of the way along the south edge, near the centre of
 the sinks, and the tree's trunk is routed on M6 and M7. Insertion delay is
 planned under 400 ps and skew under 40 ps at SS, measured by the project's own
-script. The SRAM clock pins are hung on the register tree.
+script. The SRAM clock pins are hung on the register tree. The tree stage
+builds the tree from LVT buffers; after the ECO stage every clock buffer and
+clock gate goes to its SLVT twin of the same footprint, with no wire moved
+(``flow/clock_vt.tcl``). On the final database of run release that took
+the latest register from 432.8 to 379.9 ps at SS and the skew from 73.1 to
+64.6 ps, and it raised setup and hold slack at the sign-off's parasitics.
 
 Sizes and margins
 -----------------

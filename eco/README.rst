@@ -215,6 +215,15 @@ with the kit's cells and the project's macro models, in the tests
 each test. ``tests/b0_trial_simulation_fails.sh`` shows that an A0 netlist,
 which has neither change, fails it.
 
+Each session reads the functional SDC after the parasitics, and the SPEF
+again after the SDC. The port budgets count from the register nearest the
+mean clock arrival, which the SDC picks from the timing that the session
+has when it reads it. Until 08c74e3 the SDC came first, and on the final
+database of run release the trial read A0's path from ``iommu_req_ready``
+at -0.1 ps where the sign-off read +7.11 ps; read after the parasitics, it
+reads +7.1 ps at SS and +4.5 ps at FF, as the sign-off did
+(``runs/clock_vt.rst``).
+
 Results
 -------
 
@@ -433,7 +442,8 @@ alone. The final stage and GDS of variant ``b0`` ran on it, and the GDS XOR
 against A0 (``scripts/gds_xor.py``) found differences on metal and via
 layers only (M1 to M6 and V1 to V5).
 
-Not run: ``b0.tcl`` and the trial on a final A0 database with the hooks,
-the trial with the sign-off's SPEF of such a database, ``make b0`` itself
-(its two flow steps were run by hand, as the target runs them) and the B0
-sign-off.
+The results above were taken before the final A0 database with the hooks
+existed. ``make b0``, the trial with the sign-off's SPEF and the B0
+sign-off have since run on the final databases of runs hooks, release and
+clock_vt; their results are in ``runs/hooks.rst``, ``runs/release.rst`` and
+``runs/clock_vt.rst``.

@@ -319,6 +319,15 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 (routing and sign-off)
      - 14,057
+   * - clock_vt (`clock_vt.rst`_, `signoff_clock_vt.rst`_, `clock_vt_paths.rst`_)
+     - 58b9341, die 200.48 x 287.70 um, flow of 5eaa7b9 (A0 stages to the ECO stage kept from run release)
+     - make signoff at 5eaa7b9 on a copy of run release's build folder: 7,728 clock cells to SLVT after the ECO stage, A0 SIGNOFF PASS; B0 by make b0 from 7 spare gates and 1 flop, SIGNOFF PASS (+15.34 ps, +5.62 ps); clock insertion 379.9 ps, skew 64.6 ps misses the plan, the B0 trial passes
+     - +17.07
+     - 0
+     - +5.62
+     - 0
+     - 0 (routing and sign-off)
+     - 14,057
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -348,3 +357,6 @@ A dash means the stage did not produce the figure.
 .. _release.rst: release.rst
 .. _signoff_release.rst: signoff_release.rst
 .. _release_paths.rst: release_paths.rst
+.. _clock_vt.rst: clock_vt.rst
+.. _signoff_clock_vt.rst: signoff_clock_vt.rst
+.. _clock_vt_paths.rst: clock_vt_paths.rst

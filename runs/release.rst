@@ -227,6 +227,12 @@ after the stop.
 ``make b0_trial_simulation``: the trial netlist passes the priority,
 sticky and random tests of the B0 bench.
 
+The cause was found after this run: the trial read the SDC before the
+parasitics, so the port budgets' reference register was picked from
+timing without wires. With the SDC read after the SPEF (08c74e3), the
+trial reads A0 on this database at +7.1 ps at SS and +4.5 ps at FF, as the
+sign-off did, and passes (``runs/clock_vt.rst``).
+
 Not run
 -------
 

@@ -8,7 +8,7 @@ of 2,048 pages before the request leaves on AXI4 AR or AW. A miss goes to the
 IOMMU, and only the ring that missed waits. The block is flat, on ASAP7, at
 800 MHz at the SS corner, with 24 SRAM macros on an L-shaped outline.
 
-<img src="runs/final_release.png" width="260" alt="dma_translator final layout of run release, die 200.48 x 287.70 um">
+<img src="runs/final_release.png" width="260" alt="dma_translator final layout of run release, die 200.48 x 287.70 um; run clock_vt changed only the clock cells' threshold, so its layout is the same">
 
 The RTL was frozen at fdc67e6 (that of 6fe98af, with RINGS = 48 as its
 default). Two changes have come since, each with its reason from a report:
@@ -23,107 +23,115 @@ failing test.
 
 ## Targets and results
 
-Figures come from run `release` (`runs/release.rst`): the whole flow from
-an empty build folder in a new clone, on the die of 200.48 x 287.70 um. Its
-A0 stages were built from f72a9a3, whose flow and RTL are unchanged at the
-commit of this README. The steps of `make signoff` after A0's final stage
-ran as separate chains: A0's views, sign-off and own checks in that clone;
-B0's stage with the scripts of b716abb, its views, sign-off and own checks
-in a second clone on a copy of A0's results and stamps; and the synthesized
-B0 RTL (`make b0_synth`, 4d47ad3) in a third. Each sign-off ran with
-`--record`, with the hand-off views of its revision in `views/` as they are
-committed.
+Figures come from run `clock_vt` (`runs/clock_vt.rst`): `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record` at 5eaa7b9, from start to end, in a
+clone whose build folder was a copy of run `release`'s. A0's flow stages
+from synthesis to the ECO stage were kept by their content hash; they were
+built from an empty build folder in run `release` (`runs/release.rst`) at
+f72a9a3, and no file that they read has changed since. The clock-tree
+threshold swap, the final stage, B0, the hand-off views of both revisions
+and the synthesized B0 RTL were made in the same clone before that `make
+signoff`, from the same inputs, and it kept them by their stamps; it ran
+both sign-offs with `--record`, the own checks of both revisions, the B0
+trial and its simulation, the GDS XOR and the spare-cell map.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| hit throughput (`FIGURE hit_throughput`) | 1.0 request per cycle | 1.0 | testbench `+test=workload`, `release` A0 sign-off |
-| hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 8, one probe whose pick met a cycle withheld for a waiting fill (7 without) | testbench `+test=workload`, `release` A0 sign-off |
-| cell count | about 48,000 (estimate) | 70,654 in the synthesis netlist, 87,862 placed cells (sign-off counts); the corrected plan is about 72,600 synthesized cells (`doc/specification.rst`, Sizes and margins) | `release` |
-| setup at SS, hold at FF, extracted | 0 ps | +7.11 ps, +4.52 ps, after 443 threshold swaps and an ECO stage that resized 444 cells, put in 50 hold buffers and routed every net again (routed: -55.26 ps, -10.11 ps) | `release` A0 sign-off |
-| clock slew, signal slew | locked limits | no pin over (clock 27.5 ps, signal 0.2808 ns) | `release` A0 sign-off |
-| clock insertion and skew at SS | under 400 ps and 40 ps | 432.8 ps and 73.1 ps (both listed) | `release` own checks |
-| utilization of the L core | 52 +- 1% | 52.31% | `release` own checks |
-| SLVT share of cells | at most 28% | 11.76% | `release` own checks |
-| spare cells | at least 2% of cell area, 30 um reach | 2.02%, 26.6 um | `release` own checks |
-| scan shift through every chain | 8 chains | 8 of 8 passed | `release` own checks |
-| reset X-check (four-state) | no unknown control output | passed | `release` own checks |
-| coverage | 90% of lines and branches | 99.7% and 99.2% | `release` A0 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20, 3 survivors listed | `release` A0 sign-off |
-| detailed routing | no violation | 0 | `release` |
-| grid, LVS, routing, DRC, equivalence, crossings | locked limits | passed | `release` A0 sign-off |
-| IR drop | 3% | 2.28% (VDD), 2.40% (VSS) | `release` A0 sign-off |
-| power | | 142.4 mW, of which 119.4 mW in the macros (the locked macro figures added to the models' own, listed) | `release` A0 sign-off |
-| A0 sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 groups passed, none failed | `release` A0 sign-off |
-| hand-off views | LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF, SDC | built for A0 (914 signal pins in LEF and Liberty, 0 messages on read-back); LEF and Liberty committed in `views/a0`, equal to the rebuilt ones | `make handoff`, `release` A0 sign-off |
-| B0 from spares | at most 30 gates and 8 flops | 7 gates (4 of them repeating the event) and 1 flop; 16 rule markers after the first route, 0 after four repair rounds, which routed 25 held nets again with their connections unchanged | `make b0` on `release`, scripts of b716abb |
-| B0 sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups passed: setup +6.90 ps, hold +4.57 ps, drop 2.40% on VSS and 2.28% on VDD, frozen placement, base layers, clock tree, pins and outline unchanged, no cell added, moved or resized, equivalence to the B0 RTL proved | `release` B0 sign-off |
-| B0 own checks | as A0's | utilization 52.31%, SLVT 11.76%, spares 2.02% and 26.6 um, scan shift 8 of 8 chains with A0's chain order, X-check passed; clock insertion 432.9 ps and skew 73.1 ps (listed, as A0's) | `release` B0 own checks |
-| B0 GDS XOR against A0 | empty outside metal and via | passed: 47 layers compared, differences on M1 to M7 and V1 to V6 only | `make b0_xor` on `release` |
-| trial B0 on the final A0 | setup at SS and hold at FF met, 30 gates, 8 flops | stopped at the slow corner on -0.1 ps at an A0 path that no changed net touches (A0 reads -0.1 ps in the same session, +7.11 ps at the sign-off; listed); pick loop through the hooks +32.9 ps, priority select +222.8 ps, sticky flop +250.1 ps; 7 gates and 1 flop; the trial netlist passes the B0 bench's priority, sticky and random tests | `make b0_trial`, `make b0_trial_simulation` on `release` |
-| B0 hand-off views | as A0's | built (914 signal pins, 0 messages on read-back); LEF and Liberty committed in `views/b0`, equal to the rebuilt ones | `make handoff FLOW_VARIANT=b0`, `release` B0 sign-off |
-| spare-cell map | every spare cell, its use in B0, a picture | 2,409 cells in 52 clusters (1,570 gates, 316 flops, 523 ties), each with its type, place, cluster, clock leaf and scan position for flops, and use in B0: 8 used (`runs/spare_map_release.png`) | `make spare_map` on `release` |
+| hit throughput (`FIGURE hit_throughput`) | 1.0 request per cycle | 1.0 | testbench `+test=workload`, `clock_vt` A0 sign-off |
+| hit latency (`FIGURE hit_latency_cycles`) | at most 9 cycles | 8, one probe whose pick met a cycle withheld for a waiting fill (7 without) | testbench `+test=workload`, `clock_vt` A0 sign-off |
+| cell count | about 48,000 (estimate) | 70,654 in the synthesis netlist, 87,862 placed cells (sign-off counts); the corrected plan is about 72,600 synthesized cells (`doc/specification.rst`, Sizes and margins) | `clock_vt` |
+| setup at SS, hold at FF, extracted | 0 ps | +17.07 ps, +5.62 ps, after 443 threshold swaps, an ECO stage that resized 444 cells, put in 50 hold buffers and routed every net again, and 7,728 clock cells swapped to SLVT (routed: -55.26 ps, -10.11 ps) | `clock_vt` A0 sign-off |
+| clock slew, signal slew | locked limits | no pin over (clock 24.8 ps, signal 0.281 ns) | `clock_vt` A0 sign-off |
+| clock insertion and skew at SS | under 400 ps and 40 ps | 379.9 ps and 64.6 ps (skew listed) | `clock_vt` own checks |
+| utilization of the L core | 52 +- 1% | 52.31% | `clock_vt` own checks |
+| SLVT share of cells | at most 28% | 20.56% (11.76% before the clock cells) | `clock_vt` own checks |
+| spare cells | at least 2% of cell area, 30 um reach | 2.02%, 26.6 um | `clock_vt` own checks |
+| scan shift through every chain | 8 chains | 8 of 8 passed | `clock_vt` own checks |
+| reset X-check (four-state) | no unknown control output | passed | `clock_vt` own checks |
+| coverage | 90% of lines and branches | 99.7% and 99.2% | `clock_vt` A0 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20, 3 survivors listed | `clock_vt` A0 sign-off |
+| detailed routing | no violation | 0 | `release`, `clock_vt` A0 sign-off |
+| grid, LVS, routing, DRC, equivalence, crossings | locked limits | passed | `clock_vt` A0 sign-off |
+| IR drop | 3% | 2.30% (VDD), 2.42% (VSS) | `clock_vt` A0 sign-off |
+| power | | 146.7 mW, of which 119.4 mW in the macros (the locked macro figures added to the models' own, listed) and 19.4 mW in the clock network | `clock_vt` A0 sign-off |
+| A0 sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 groups passed, none failed | `clock_vt` A0 sign-off |
+| hand-off views | LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF, SDC | built for A0 (914 signal pins in LEF and Liberty, 0 messages on read-back); LEF and Liberty committed in `views/a0`, equal to the rebuilt ones | `make handoff`, `clock_vt` A0 sign-off |
+| B0 from spares | at most 30 gates and 8 flops | 7 gates (4 of them repeating the event) and 1 flop; 16 rule markers after the first route, 0 after four repair rounds, which routed 25 held nets again with their connections unchanged | `make b0` on `clock_vt` |
+| B0 sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups passed: setup +15.34 ps, hold +5.62 ps, drop 2.42% on VSS and 2.30% on VDD, frozen placement, base layers, clock tree, pins and outline unchanged, no cell added, removed, moved or resized, equivalence to the B0 RTL proved for 13,869 registers | `clock_vt` B0 sign-off |
+| B0 own checks | as A0's | utilization 52.31%, SLVT 20.56%, spares 2.02% and 26.6 um, clock insertion 379.9 ps, scan shift 8 of 8 chains with A0's chain order, X-check passed; clock skew 64.6 ps (listed, as A0's) | `clock_vt` B0 own checks |
+| B0 GDS XOR against A0 | empty outside metal and via | passed: 47 layers compared, differences on M1 to M7 and V1 to V6 only | `make b0_xor` on `clock_vt` |
+| trial B0 on the final A0 | setup at SS and hold at FF met, 30 gates, 8 flops | passed with 7 gates and 1 flop: worst setup +17.1 ps and hold +5.6 ps (A0's own paths, as at the sign-off); pick loop through the hooks +39.6 ps, priority select +226.9 ps, sticky flop +259.0 ps, hook paths' hold at least +25.0 ps; the trial netlist passes the B0 bench's priority, sticky and random tests | `make b0_trial`, `make b0_trial_simulation` on `clock_vt` |
+| B0 hand-off views | as A0's | built (914 signal pins, 0 messages on read-back); LEF and Liberty committed in `views/b0`, equal to the rebuilt ones | `make handoff FLOW_VARIANT=b0`, `clock_vt` B0 sign-off |
+| spare-cell map | every spare cell, its use in B0, a picture | 2,409 cells in 52 clusters (1,570 gates, 316 flops, 523 ties), each with its type, place, cluster, clock leaf and scan position for flops, and use in B0: 8 used (`runs/spare_map_release.png`, the same in run `clock_vt`) | `make spare_map` on `clock_vt` |
 
 ## What is closed and what is open
 
-Both revisions pass the sign-off in run `release`: A0 with SIGNOFF PASS
-(29 groups), and B0, built by `make b0` from 7 spare gates and 1 spare
-flop on A0's final database, with SIGNOFF PASS (30 groups). The design is still
-not signed off in the requirements' sense, for two reasons. The two
-verdicts come from the steps of `make signoff` run as separate chains in
-three clones of the same flow (A0's stages, the B0 stage with the scripts
-of b716abb on a copy of A0's results, and `make b0_synth`), not from one
-uninterrupted `make signoff` at one commit. And three of the project's own
-checks miss: clock insertion and skew, and the B0 trial.
+Both revisions pass the sign-off at the requirements' targets in one `make
+signoff` at 5eaa7b9 (run `clock_vt`): A0 with SIGNOFF PASS (29 groups),
+and B0, built by `make b0` from 7 spare gates and 1 spare flop on A0's
+final database, with SIGNOFF PASS (30 groups). Every own check passes but
+one: the clock skew, a target of the specification rather than of the
+requirements, reads 64.6 ps against 40 ps. That `make signoff` resumed
+from run `release`'s build folder, with A0's stages to the ECO stage kept
+by their content hash, so the design has not been built by one `make
+signoff` from an empty build folder, which takes about 9 h.
 
-Release 1.0 is commit 82ca226 (section Release 1.0).
+Release 1.1 is commit 5eaa7b9 (section Releases).
 
 Closed: the RTL with the ECO hooks passes the testbench, coverage and the
 mutant bars, and the B0 RTL (`eco/b0.patch`) passes the testbench with the
 directed tests of the priority pick and the sticky bit, each seen to fail
 on a planted fault. The release rule (H1) is asserted inside the scheduler
 on both revisions. The hooks survive synthesis and every flow step by name
-(H2). On the 287.70 um die the static drop is 2.40% on VSS, where run
-`hooks` failed at 3.20%. The ECO stage mended the routed database's hold
-misses and routed every net again with 0 violations. B0 changes only
-metal and via layers, keeps A0's placement, clock tree and pins, and its
-equivalence to the changed RTL holds. The hand-off views of both revisions
-are committed and compared by the sign-off's `rebuilt` check. The pick loop
+(H2). The static drop is 2.42% on VSS. The ECO stage mended the routed
+database's hold misses and routed every net again with 0 violations. The
+clock tree's buffers and clock gates go to SLVT after the ECO stage, which
+brought the insertion from 432.8 to 379.9 ps and setup from +7.11 to
++17.07 ps. B0 changes only metal and via layers, keeps A0's placement,
+clock tree and pins, and its equivalence to the changed RTL holds. The
+trial B0 meets setup and hold on the final A0 database; it now reads the
+constraints after the parasitics, as the sign-off does, which cleared run
+`release`'s 0.1 ps miss. The hand-off views of both revisions are
+committed and compared by the sign-off's `rebuilt` check. The pick loop
 closes with the hook muxes without a balanced clock group (H3).
 
 Open (each in `signoff/pending` with its figure):
-- Clock insertion 432.8 ps and skew 73.1 ps at SS against the plan's 400
-  and 40 ps. The tree builder's latest branch came out 44 ps later than in
-  run `hooks`; the spare flops do not set the balance target (a trial of
-  the tree stage showed the same target without them). Skew has missed in
-  five runs, insertion in this one.
-- The B0 trial stops on -0.1 ps at an A0 path that no changed net touches,
-  which the trial's own timing session reads 7.2 ps worse than the
-  sign-off; the cause was not traced.
+- Clock skew 64.6 ps at SS against the plan's 40 ps. It has missed in
+  every run (best 58.5 ps in run `full`); the balanced clock group of the
+  pick loop (H3) is not built, and taking the early branches back to LVT
+  read 49.2 ps at best in a study on this run's database.
+- No `make signoff` from an empty build folder (see above).
 - The locked macro power figures are added by the sign-off to the macro
   models' own power, so the drop and power checks charge the macros
   119.4 mW against the requirement's 56 mW; the grid is sized for the
   larger figure.
 - Three mutant survivors have no test that can catch them.
-- `make signoff` has not been run end to end at this commit. It now builds
-  the B0 netlist (`make b0_synth`) and gives B0's own checks A0's scan chain
-  order, both of which the chains of run `release` lacked at first.
 - The threshold-swap stage has no hold pass (OpenROAD stops reading a hold
   path's points after the setup swaps), so a hold miss on the routed
   database costs the ECO stage's full routing, and the ECO stage routes
   every net again, since routing only the touched nets with the others
   held stopped on gcd (DRT-0206).
+- The clock-tree threshold swap comes after the ECO stage's repair, so that
+  repair timed the tree in LVT; in run `clock_vt` the swap raised both
+  setup and hold slack, and the stage takes the swaps back if they leave a
+  new miss.
 - B0's repair rounds route held nets next to a changed net again (25 in
-  run `release`), since the router keeps no corner spacing to held wires.
+  runs `release` and `clock_vt`), since the router keeps no corner spacing
+  to held wires.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 82ca226. Its RTL, flow, ECO scripts and sign-off
-configurations built the results above, and its `views/a0` and `views/b0`
-hold the LEF and Liberty views that both sign-offs compared with the views
-rebuilt from the final databases. It is released with the open items listed
-above, so it is not signed off in the requirements' sense: a `make signoff`
-from a clean checkout of this commit has not been run in one piece, and
-clock insertion, clock skew and the B0 trial miss.
+Release 1.1 is commit 5eaa7b9. Its RTL, flow, ECO scripts and sign-off
+configurations built the results above in one `make signoff`, and its
+`views/a0` and `views/b0` hold the LEF and Liberty views that both
+sign-offs compared with the views rebuilt from the final databases. Both
+revisions are signed off (SIGNOFF PASS) at the requirements' targets; the
+specification's clock skew target misses, and the build resumed from an
+earlier run's stages, as said above.
+
+Release 1.0 was commit 82ca226, from run `release`, with clock insertion,
+clock skew and the B0 trial missing, and its sign-offs run as separate
+chains in three clones. Release 1.1 replaces it.
 
 ## Using it
 
@@ -142,7 +150,8 @@ design off. The block is flat, so its flat timing is the sign-off's own.
 | `make ci` | what continuous integration runs (`.ci/run`) |
 | `make place_report`, `make grt_report`, `make final_report` | timing, area and the layout picture of the placed, globally routed or final database |
 | `make vtswap` | threshold swaps on the routed database (`flow/vt_swap.tcl`): cells on paths that miss setup at the flow's extraction go to their SLVT twin of the same footprint, and drivers of pins over the slew limit too, so no wire moves; hold misses are left to the ECO stage; it writes `5_4_vt.odb` |
-| `make eco` | the ECO stage on the threshold swaps' database (`flow/eco.tcl`): passed on unchanged when it meets setup and hold, else resized at the flow's extraction and every net routed again from the guides; it writes `5_5_eco.odb`, from which the final stage is built |
+| `make eco` | the ECO stage on the threshold swaps' database (`flow/eco.tcl`): passed on unchanged when it meets setup and hold, else resized at the flow's extraction and every net routed again from the guides; it writes `5_5_eco.odb` |
+| `make clockvt` | the clock tree's buffers and clock gates to their SLVT twins on the ECO stage's database (`flow/clock_vt.tcl`), with no wire moved; taken back if it leaves a setup or hold miss that was not there before; it writes `5_6_clock_vt.odb`, from which the final stage is built |
 | `make signoff` | the release: the whole flow, A0's hand-off views, `signoff run signoff/dma_translator.toml` and the own checks (`scripts/own_checks.sh`), then B0 (`make b0`), its views, the synthesized B0 RTL (`make b0_synth`), `signoff run signoff/dma_translator_b0.toml` and its own checks, the B0 trial and its simulation, the GDS XOR and the spare-cell map |
 | `make own_checks`, `make layout_checks_fails` | the own checks alone, and each layout check seen to fail |
 | `make b0_rtl`, `make b0_synth`, `make function_b0` | revision B0's RTL (`eco/b0.patch` on a copy of `rtl/` in `build/b0/rtl`), its synthesis as variant b0 (the netlist that B0's sign-off proves the layout against), and its design and bench checks (`signoff/dma_translator_b0.toml`) |
