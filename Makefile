@@ -41,12 +41,11 @@ GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl flow/rail_jum
 ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk
 VT_INPUTS = $(STAMPS)/route flow/vt_swap.tcl flow/extract.tcl
 ECO_INPUTS = $(STAMPS)/vtswap flow/eco.tcl flow/extract.tcl
-CLOCK_VT_INPUTS = $(STAMPS)/eco flow/clock_vt.tcl flow/extract.tcl
-# ECO=0 builds the final stage from the routing stage's database, ECO=vt
-# from the threshold swaps' database without the ECO stage; ECO=1 from the
-# clock-tree threshold swap after the ECO stage
-ECO ?= 1
-FINAL_FROM = $(if $(filter 1,$(ECO)),clockvt,$(if $(filter vt,$(ECO)),vtswap,route))
+# the final stage is built from the threshold swaps (ECO=vt), from the ECO
+# stage after them (ECO=1, a fallback that routes every net again, about 80
+# minutes on this design) or from the routing stage (ECO=0)
+ECO ?= vt
+FINAL_FROM = $(or $(if $(filter vt,$(ECO)),vtswap),$(if $(filter 1,$(ECO)),eco),$(if $(filter 0,$(ECO)),route),$(error ECO must be vt or 1 or 0, not $(ECO)))
 FINAL_INPUTS = $(STAMPS)/$(FINAL_FROM) flow/pre_final_report.tcl
 
 define stage
@@ -63,7 +62,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco vtswap clockvt final final_report clean
+.PHONY: synth floorplan place cts grt route eco vtswap final final_report clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,DONT_USE_CELLS="$(DONT_USE_SYNTH)")
@@ -95,18 +94,13 @@ vtswap: route
 eco: vtswap
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_5_eco.odb,run,RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco)
 
-# the clock tree's buffers and gates to their SLVT twins on the repaired,
-# routed database (flow/clock_vt.tcl), with no wire moved
-clockvt: eco
-	$(call stage,clockvt,$(CLOCK_VT_INPUTS),$(RESULTS)/5_6_clock_vt.odb,run,RUN_SCRIPT=$(CURDIR)/flow/clock_vt.tcl RUN_LOG_NAME_STEM=5_6_clock_vt)
-
-# the final stage is built from the last database before it (the clock-tree
-# threshold swap's with ECO=1), which takes the place of the routing stage's
-# copy (5_route.odb) that the flow's final steps read
+# the database that the final stage is built from takes the place of the
+# routing stage's copy (5_route.odb), which the flow's final steps read
 final: $(FINAL_FROM)
+	@echo "final: built from the $(FINAL_FROM) stage (ECO=$(ECO))"
 ifeq ($(ECO),1)
-	cp $(RESULTS)/5_6_clock_vt.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_6_clock_vt.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/5_route.sdc
 else ifeq ($(ECO),vt)
 	cp $(RESULTS)/5_4_vt.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_vt.sdc $(RESULTS)/5_route.sdc
