@@ -1,8 +1,21 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
 RINGS ?= 48
 FLOW_VARIANT ?= base
 RTL_DIR ?= $(CURDIR)/rtl
+
+# threads of each step. Under make signoff the flow's stages run alone or
+# beside B0's synthesis, and the steps of each pair after the final stage
+# add up to at most the machine's 15 cores.
+NUM_CORES ?= 8
+B0_SYNTH_THREADS ?= 4
+B0_THREADS ?= 8
+VIEWS_THREADS ?= 4
+OWN_CHECKS_THREADS ?= 3
+SIGNOFF_THREADS ?= 8
+TRIAL_THREADS ?= 3
+SIMULATION_THREADS ?= 3
+XOR_THREADS ?= 2
+SPARE_MAP_THREADS ?= 2
 
 BUILD = $(CURDIR)/build/flow
 RESULTS = $(BUILD)/results/asap7/dma_translator/$(FLOW_VARIANT)
@@ -17,7 +30,10 @@ STAMPS = $(BUILD)/stamps/$(FLOW_VARIANT)
 DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs as a make of one job that does not keep going. Its own targets
+# (do-floorplan, do-finish) hand their steps to a sub-make, which would run
+# them side by side under the job server of make -j or make signoff.
+ORFS = $(MAKE) -j 1 -S --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(BUILD) \
@@ -27,9 +43,42 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_DIR=$(RTL_DIR) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
+# step table
+STEP_TABLE = $(CURDIR)/build/logs/steps.tsv
+STEP_LOGS = $(CURDIR)/build/logs/steps
+STEP_HEADER = step\tstart\tend\tseconds\tpeak_gib\tstatus\tthreads
+step_name = $(if $(filter base,$(FLOW_VARIANT)),$(1),$(FLOW_VARIANT)_$(1))
+
+define step_table_ready
+mkdir -p $(STEP_LOGS); \
+[ -f $(STEP_TABLE) ] || printf '$(STEP_HEADER)\n' > $(STEP_TABLE)
+endef
+
+# NAME THREADS COMMAND: the command runs with its output in its own log. The
+# table gets a line when it starts and one when it ends, with its peak
+# memory as GNU time gives it: the largest process of the step, not the sum
+# of those that ran side by side.
+define timed
+$(step_table_ready); \
+start=$$(date -Iseconds); \
+printf '%s\t%s\t-\t-\t-\t-\t%s\n' $(1) $$start $(2) >> $(STEP_TABLE); \
+echo "$(1): started with $(2) threads, log in $(STEP_LOGS)/$(1).log"; \
+/usr/bin/time -f '%e %M' -o $(STEP_LOGS)/$(1).time $(3) > $(STEP_LOGS)/$(1).log 2>&1; \
+status=$$?; \
+set -- $$(tail -n 1 $(STEP_LOGS)/$(1).time 2>/dev/null | awk 'NF == 2 { printf "%d %.2f", $$1 + 0.5, $$2 / 1048576 }'); \
+printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $(1) $$start $$(date -Iseconds) "$${1:-none}" "$${2:-none}" $$status $(2) >> $(STEP_TABLE); \
+if [ $$status -eq 0 ]; then \
+	echo "$(1): ended after $${1:-?} s, peak memory $${2:-?} GiB"; \
+else \
+	echo "$(1): failed with exit status $$status, end of its log:"; \
+	tail -n 20 $(STEP_LOGS)/$(1).log; \
+fi; \
+[ $$status -eq 0 ]
+endef
+
 # a stage runs again when the content of its inputs changes: its stamp holds
-# a hash of the input files, the settings and the previous stage's stamp;
-# the flow's steps run one after another, even under make -j
+# a hash of the input files, the settings and the previous stage's stamp.
+# The sixth argument gives a stage's threads where they are not NUM_CORES.
 SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(RINGS) $(FLOW_VARIANT) $(DONT_USE_SYNTH) $(DONT_USE)
 SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.v)) flow/config.mk constraints/func.sdc constraints/flow.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/hooks.tcl flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
@@ -49,15 +98,16 @@ FINAL_FROM = $(or $(if $(filter vt,$(ECO)),vtswap),$(if $(filter 1,$(ECO)),eco),
 FINAL_INPUTS = $(STAMPS)/$(FINAL_FROM) flow/pre_final_report.tcl
 
 define stage
-	@mkdir -p $(STAMPS) $(BUILD)/logs
-	@hash=$$( { cat $(2); echo "$(SETTINGS)"; } | sha256sum | cut -c1-64 ); \
+	@mkdir -p $(STAMPS)
+	@hash=$$( { cat $(2); echo "$(SETTINGS)$(if $(6), $(6))"; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ] && [ -f $(3) ]; then \
 		echo "$(1): inputs unchanged, $(3) kept"; \
+		$(step_table_ready); \
+		now=$$(date -Iseconds); \
+		printf '%s\t%s\t%s\t0\t-\tkept\t%s\n' $(call step_name,$(1)) $$now $$now $(or $(6),$(NUM_CORES)) >> $(STEP_TABLE); \
 	else \
 		rm -f $(STAMPS)/$(1); \
-		start=$$(date +%s); \
-		for step in $(4); do $(ORFS) $(5) $$step || exit 1; done; \
-		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/logs/stage_times_$(FLOW_VARIANT).txt; \
+		$(call timed,$(call step_name,$(1)),$(or $(6),$(NUM_CORES)),sh -c 'for step in $(4); do $(ORFS) $(5) $(if $(6),NUM_CORES=$(6)) $$step || exit 1; done') || exit 1; \
 		echo $$hash > $(STAMPS)/$(1); \
 	fi
 endef
@@ -140,7 +190,7 @@ SIGNOFF = signoff run signoff/dma_translator.toml -j $(NUM_CORES) $(SIGNOFF_FLAG
 PLACED_ODB = $(RESULTS)/3_place.odb
 GLOBAL_ODB = $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: model function early floorplan_check ci ci_early ci_floorplan_check signoff own_checks layout_checks_fails b0_trial
+.PHONY: model function early floorplan_check ci ci_early ci_floorplan_check own_checks b0_own_checks layout_checks_fails b0_trial
 model:
 	$(MAKE) -C model
 
@@ -161,26 +211,124 @@ ci_floorplan_check: global_place
 
 ci: function function_b0 release_rule ci_floorplan_check ci_early
 
-# the release: both revisions built with their hand-off views, both
+# the release: both revisions built, with their hand-off views, both
 # sign-offs (whose rebuilt check compares the committed views with those just
-# built), the own checks of each, the B0 trial, XOR and spare-cell map; every
-# step runs, and any failing fails the target
-signoff: final
-	@status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(SIGNOFF) --out build/signoff/dma_translator || status=1; \
-	THREADS=$(NUM_CORES) scripts/own_checks.sh $(RESULTS) || status=1; \
-	$(MAKE) --no-print-directory b0 || status=1; \
-	$(MAKE) --no-print-directory handoff FLOW_VARIANT=b0 || status=1; \
-	$(MAKE) --no-print-directory b0_synth || status=1; \
-	signoff run signoff/dma_translator_b0.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/dma_translator_b0 || status=1; \
-	OWN_CHECKS_DIR=$(CURDIR)/build/own_checks_b0 SCAN_CHAINS=$(RESULTS)/scan_chains.tsv THREADS=$(NUM_CORES) scripts/own_checks.sh $(B0_RESULTS) || status=1; \
-	for target in b0_trial b0_trial_simulation b0_xor spare_map; do $(MAKE) --no-print-directory $$target || status=1; done; \
-	exit $$status
+# built), the own checks of each, the B0 trial, XOR and spare-cell map.
+# Each step is made by a sub-make that leaves its exit status in
+# $(STEP_LOGS), so a failed step after the final stage stops none of the
+# others, and make signoff fails at the end with the list. The stage table
+# goes to build/logs/steps.rst.
+RELEASE_STEPS = grt b0_synth final b0 a0_views a0_own_checks a0_signoff b0_views b0_own_checks \
+	b0_signoff b0_trial b0_trial_simulation b0_xor spare_map
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# NAME, MAKE ARGUMENTS, and "stop" for a step whose failure ends the release.
+# The sub-make runs under make -n too, so that it lists the step's commands.
+define release_step
+	@+$(MAKE) --no-print-directory $(2); status=$$?; \
+	$(if $(DRY_RUN),,mkdir -p $(STEP_LOGS); echo $$status > $(STEP_LOGS)/$(1).status;) \
+	exit $(if $(3),$$status,0)
+endef
+
+.PHONY: signoff signoff_steps $(addprefix step_,$(RELEASE_STEPS))
+signoff:
+	@mkdir -p $(STEP_LOGS)
+	@rm -f $(STEP_LOGS)/*.status
+	@printf '$(STEP_HEADER)\n' > $(STEP_TABLE)
+	@$(MAKE) --no-print-directory -j 4 signoff_steps || true
+	@failed=0; \
+	for step in $(RELEASE_STEPS); do \
+		status=$$(cat $(STEP_LOGS)/$$step.status 2>/dev/null); \
+		if [ -z "$$status" ]; then \
+			echo "signoff: $$step did not run"; failed=$$((failed + 1)); \
+		elif [ "$$status" != 0 ]; then \
+			echo "signoff: $$step failed"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	if scripts/stage_table.py $(STEP_TABLE) > $(STEP_TABLE:.tsv=.rst); then \
+		echo "signoff: stage table in $(STEP_TABLE:.tsv=.rst)"; \
+	else \
+		failed=$$((failed + 1)); \
+	fi; \
+	[ $$failed -eq 0 ] || { echo "signoff: $$failed steps failed or did not run, logs in $(STEP_LOGS)" >&2; exit 1; }; \
+	echo "signoff: every step passed"
+
+# B0's synthesis runs beside A0's stages up to global routing and ends before
+# detailed routing, which peaks near 40 GB. After the final stage the steps
+# go in three pairs by their peak memory, and a pair starts only when the
+# one before it has ended, since B0's rule check was once killed for memory
+# beside A0's sign-off. Four steps at most run at once.
+signoff_steps: $(addprefix step_,$(RELEASE_STEPS))
+
+step_grt:
+	$(call release_step,grt,grt,stop)
+
+step_b0_synth:
+	$(call release_step,b0_synth,b0_synth)
+
+step_final: step_grt step_b0_synth
+	$(call release_step,final,-o grt final,stop)
+
+# make b0, A0's views and A0's own checks
+step_b0 step_a0_views step_a0_own_checks: step_final
+
+step_b0:
+	$(call release_step,b0,-o final b0)
+
+step_a0_views:
+	$(call release_step,a0_views,handoff)
+
+step_a0_own_checks:
+	$(call release_step,a0_own_checks,own_checks)
+
+# A0's sign-off, B0's views and B0's own checks
+step_a0_signoff step_b0_views step_b0_own_checks: step_b0 step_a0_views step_a0_own_checks
+
+step_a0_signoff:
+	$(call release_step,a0_signoff,a0_signoff)
+
+step_b0_views:
+	$(call release_step,b0_views,handoff FLOW_VARIANT=b0)
+
+step_b0_own_checks:
+	$(call release_step,b0_own_checks,b0_own_checks)
+
+# B0's sign-off, the trial and its simulation, the XOR and the spare-cell map
+step_b0_signoff step_b0_trial step_b0_xor step_spare_map: step_a0_signoff step_b0_views step_b0_own_checks
+
+step_b0_signoff:
+	$(call release_step,b0_signoff,b0_signoff)
+
+step_b0_trial:
+	$(call release_step,b0_trial,-o final b0_trial)
+
+step_b0_trial_simulation: step_b0_trial
+	$(call release_step,b0_trial_simulation,b0_trial_simulation)
+
+step_b0_xor:
+	$(call release_step,b0_xor,b0_xor)
+
+step_spare_map:
+	$(call release_step,spare_map,spare_map)
+
+# both sign-offs
+.PHONY: a0_signoff b0_signoff
+a0_signoff:
+	@$(call timed,a0_signoff,$(SIGNOFF_THREADS),signoff run signoff/dma_translator.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		--out build/signoff/dma_translator)
+
+b0_signoff:
+	@$(call timed,b0_signoff,$(SIGNOFF_THREADS),signoff run signoff/dma_translator_b0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		--out build/signoff/dma_translator_b0)
 
 # the project's own checks alone, and the proof that each layout check fails
 own_checks:
-	THREADS=$(NUM_CORES) scripts/own_checks.sh $(RESULTS)
+	@$(call timed,$(REVISION)_own_checks,$(OWN_CHECKS_THREADS),env THREADS=$(OWN_CHECKS_THREADS) scripts/own_checks.sh $(RESULTS))
+
+# B0 keeps A0's scan chains, whose order lies in A0's results
+b0_own_checks:
+	@$(call timed,b0_own_checks,$(OWN_CHECKS_THREADS),env OWN_CHECKS_DIR=$(CURDIR)/build/own_checks_b0 \
+		SCAN_CHAINS=$(A0_RESULTS)/scan_chains.tsv THREADS=$(OWN_CHECKS_THREADS) scripts/own_checks.sh $(B0_RESULTS))
 
 layout_checks_fails:
 	tests/layout_checks_fails.sh $(RESULTS)/6_final.odb $(RESULTS)
@@ -219,12 +367,12 @@ B0_INPUTS = $(STAMPS)/final eco/b0.tcl eco/b0_change.tcl eco/b0_hold.tcl
 # the synthesized B0 RTL, which B0's sign-off proves the layout against
 .PHONY: b0_synth
 b0_synth: b0_rtl
-	$(MAKE) --no-print-directory synth RTL_DIR=$(CURDIR)/$(B0_RTL) FLOW_VARIANT=b0
+	$(MAKE) --no-print-directory synth RTL_DIR=$(CURDIR)/$(B0_RTL) FLOW_VARIANT=b0 NUM_CORES=$(B0_SYNTH_THREADS)
 
 .PHONY: b0 b0_trial_simulation
 b0: final
-	$(call stage,b0,$(B0_INPUTS),$(B0_RESULTS)/5_route.odb,run,FLOW_VARIANT=b0 A0_RESULTS=$(RESULTS) RUN_SCRIPT=$(CURDIR)/eco/b0.tcl RUN_LOG_NAME_STEM=5_b0)
-	$(call stage,b0_final,$(STAMPS)/b0,$(B0_RESULTS)/6_final.gds,do-finish do-gds,FLOW_VARIANT=b0)
+	$(call stage,b0,$(B0_INPUTS),$(B0_RESULTS)/5_route.odb,run,FLOW_VARIANT=b0 A0_RESULTS=$(RESULTS) RUN_SCRIPT=$(CURDIR)/eco/b0.tcl RUN_LOG_NAME_STEM=5_b0,$(B0_THREADS))
+	$(call stage,b0_final,$(STAMPS)/b0,$(B0_RESULTS)/6_final.gds,do-finish do-gds,FLOW_VARIANT=b0,$(B0_THREADS))
 
 # the trial B0 netlist from spares, timed on the final A0 database with the
 # sign-off's parasitics of each corner when they are newer than that
@@ -232,14 +380,15 @@ b0: final
 B0_TRIAL_DIR = $(BUILD)/b0_trial
 B0_SPEF = $(CURDIR)/build/signoff/dma_translator/parasitics
 b0_trial: final
-	ODB=$(RESULTS)/6_final.odb RESULTS=$(RESULTS) OUT=$(B0_TRIAL_DIR) NUM_CORES=$(NUM_CORES) \
-	SPEF_SLOW=$$( [ $(B0_SPEF)/SS.spef -nt $(RESULTS)/6_final.odb ] && echo $(B0_SPEF)/SS.spef || echo $(RESULTS)/6_final.spef ) \
-	SPEF_FAST=$$( [ $(B0_SPEF)/FF.spef -nt $(RESULTS)/6_final.odb ] && echo $(B0_SPEF)/FF.spef || echo $(RESULTS)/6_final.spef ) \
-	eco/b0_trial.sh
+	@$(call timed,b0_trial,$(TRIAL_THREADS),env ODB=$(RESULTS)/6_final.odb RESULTS=$(RESULTS) OUT=$(B0_TRIAL_DIR) NUM_CORES=$(TRIAL_THREADS) \
+		SPEF_SLOW=$$( [ $(B0_SPEF)/SS.spef -nt $(RESULTS)/6_final.odb ] && echo $(B0_SPEF)/SS.spef || echo $(RESULTS)/6_final.spef ) \
+		SPEF_FAST=$$( [ $(B0_SPEF)/FF.spef -nt $(RESULTS)/6_final.odb ] && echo $(B0_SPEF)/FF.spef || echo $(RESULTS)/6_final.spef ) \
+		eco/b0_trial.sh)
 
 # the trial netlist against the B0 RTL: priority pick and sticky bit
 b0_trial_simulation: b0_rtl
-	eco/b0_trial_simulation.sh $(B0_RTL) $(B0_TRIAL_DIR)/b0_trial.v $(B0_TRIAL_DIR)/simulation
+	@$(call timed,b0_trial_simulation,$(SIMULATION_THREADS),env THREADS=$(SIMULATION_THREADS) \
+		eco/b0_trial_simulation.sh $(B0_RTL) $(B0_TRIAL_DIR)/b0_trial.v $(B0_TRIAL_DIR)/simulation)
 
 # the B0 scripts' own checks, each seen to stop on a bad input
 .PHONY: b0_checks_fails
@@ -261,7 +410,8 @@ HANDOFF_DIR ?= build/handoff/$(REVISION)
 
 .PHONY: handoff
 handoff:
-	FLOW_HOME=$(FLOW_HOME) THREADS=$(NUM_CORES) scripts/handoff.sh $(HANDOFF_RESULTS) $(HANDOFF_DIR) $(HANDOFF_SIGNOFF)
+	@$(call timed,$(REVISION)_views,$(VIEWS_THREADS),env FLOW_HOME=$(FLOW_HOME) THREADS=$(VIEWS_THREADS) \
+		scripts/handoff.sh $(HANDOFF_RESULTS) $(HANDOFF_DIR) $(HANDOFF_SIGNOFF))
 
 # revision B0 against A0: the GDS XOR and the spare-cell map read the final
 # databases as they are and build nothing; a missing A0 fails both
@@ -275,11 +425,12 @@ SPARE_MAP_DIR ?= $(CURDIR)/build/spare_map
 .PHONY: b0_xor spare_map
 b0_xor:
 	@mkdir -p $(BUILD)/reports/asap7/dma_translator/b0
-	$(PYTHON_EXE) scripts/gds_xor.py --kit $(FLOW_HOME)/platforms/asap7/KLayout --threads 4 \
-		--report $(BUILD)/reports/asap7/dma_translator/b0/gds_xor.txt $(A0_RESULTS)/6_final.gds $(B0_RESULTS)/6_final.gds
+	@$(call timed,b0_xor,$(XOR_THREADS),$(PYTHON_EXE) scripts/gds_xor.py --kit $(FLOW_HOME)/platforms/asap7/KLayout \
+		--threads $(XOR_THREADS) --report $(BUILD)/reports/asap7/dma_translator/b0/gds_xor.txt \
+		$(A0_RESULTS)/6_final.gds $(B0_RESULTS)/6_final.gds)
 
 spare_map:
-	A0_ODB=$(SPARE_MAP_A0) B0_ODB=$(SPARE_MAP_B0) RESULTS=$(A0_RESULTS) MAP=$(SPARE_MAP_DIR)/spare_map.tsv \
-		openroad -no_init -threads 2 -exit scripts/spare_map.tcl
-	$(PYTHON_EXE) scripts/spare_map_image.py $(SPARE_MAP_DIR)/spare_map.tsv $(SPARE_MAP_DIR)/spare_map_outline.tsv \
-		$(SPARE_MAP_DIR)/spare_map.png
+	@$(call timed,spare_map,$(SPARE_MAP_THREADS),sh -c 'A0_ODB=$(SPARE_MAP_A0) B0_ODB=$(SPARE_MAP_B0) RESULTS=$(A0_RESULTS) \
+		MAP=$(SPARE_MAP_DIR)/spare_map.tsv openroad -no_init -threads $(SPARE_MAP_THREADS) -exit scripts/spare_map.tcl && \
+		$(PYTHON_EXE) scripts/spare_map_image.py $(SPARE_MAP_DIR)/spare_map.tsv $(SPARE_MAP_DIR)/spare_map_outline.tsv \
+		$(SPARE_MAP_DIR)/spare_map.png')
