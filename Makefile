@@ -434,3 +434,8 @@ spare_map:
 		MAP=$(SPARE_MAP_DIR)/spare_map.tsv openroad -no_init -threads $(SPARE_MAP_THREADS) -exit scripts/spare_map.tcl && \
 		$(PYTHON_EXE) scripts/spare_map_image.py $(SPARE_MAP_DIR)/spare_map.tsv $(SPARE_MAP_DIR)/spare_map_outline.tsv \
 		$(SPARE_MAP_DIR)/spare_map.png')
+
+# the schedule of make signoff with every tool replaced by a stub
+.PHONY: signoff_schedule
+signoff_schedule:
+	tests/signoff_schedule.sh
