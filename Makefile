@@ -85,10 +85,11 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/hooks.tcl flow/floorplan.tcl flow/pins.t
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/post_detail_place.tcl \
 	$(wildcard flow/spares.tcl flow/scan_stitch.tcl)
-CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/clock_leaves.tcl flow/clock_balance.tcl constraints/func.sdc constraints/flow.sdc
-GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl flow/rail_jumpers.tcl
+CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/clock_spares.tcl flow/clock_gates.tcl flow/clock_leaves.tcl flow/clock_balance.tcl constraints/func.sdc constraints/flow.sdc
+GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl flow/rail_jumpers.tcl flow/post_global_route.tcl \
+	flow/hold_endpoints.tcl
 ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk
-VT_INPUTS = $(STAMPS)/route flow/vt_swap.tcl flow/extract.tcl
+VT_INPUTS = $(STAMPS)/route flow/vt_swap.tcl flow/extract.tcl flow/hold_endpoints.tcl
 ECO_INPUTS = $(STAMPS)/vtswap flow/eco.tcl flow/extract.tcl
 # the final stage is built from the threshold swaps (ECO=vt), from the ECO
 # stage after them (ECO=1, a fallback that routes every net again, about 80

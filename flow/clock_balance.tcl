@@ -7,7 +7,7 @@ global balance_master balance_window balance_rounds balance_added balance_arriva
 global balance_children balance_sinks balance_driver balance_parent balance_late balance_early
 set block [ord::get_db_block]
 set ::block $block
-set balance_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set balance_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set balance_window 20.0
 set balance_rounds 6
 set_propagated_clock [all_clocks]
@@ -235,8 +235,8 @@ for { set round 1 } { $round <= $balance_rounds } { incr round } {
 # swap drops the estimated parasitics of the buffer's nets until the next
 # estimate, so every size, the present one included, is timed after a swap
 # and only the differences are used.
-set balance_sizes {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L
-  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set balance_sizes {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+  BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set goal [expr { $target - $balance_window / 2.0 }]
 for { set pass 1 } { $pass <= 2 } { incr pass } {
   estimate_parasitics -placement

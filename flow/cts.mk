@@ -1,23 +1,25 @@
 # clock tree settings (included by config.mk; the Makefile reruns the flow
 # from the clock tree when this file changes)
 
-# LVT buffers (the flops' flavour), BUFx12 and up in the tree and BUFx24 at
-# its root; with BUFx4 to BUFx12 the tree was about 20 ps slower at SS
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# the tree is built in SLVT, its final threshold, from buffers sized by load
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+# repeaters every 60 um on the trunk: 17 ps off the median sink at placement
+# (30 um added a level)
+export CTS_BUF_DISTANCE = 60
 
-# leaves of at most ten sinks within 15 um; run base's leaves of 10 to 14
-# sinks over 20 to 100 um broke the 60 ps clock slew at TT on 167 pins
-export CTS_CLUSTER_SIZE = 10
-export CTS_CLUSTER_DIAMETER = 15
-
-# the builder gives the 668 clock gates a tree of their own, by default in
-# groups of four within 84 um; groups of ten within 30 um took 20 ps off the
-# insertion delay. The flow has no variable for that, so CTS_ARGS repeats
-# the settings above as flags.
+# the builder gives every clock net that it builds a root buffer of its own:
+# with the gated nets built too, 1,497 gated nets each got a BUFx24 root and
+# most a second level for as few as five registers. Only the port nets are
+# built, so each clock gate drives its registers directly (pre_cts.tcl
+# splits wide gates, clock_gates.tcl sizes them). The flow has no variable
+# for the clock gates' clustering, so CTS_ARGS repeats the settings above.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-  -macro_clustering_size 10 -macro_clustering_max_diameter 30 \
-  -root_buf BUFx24_ASAP7_75t_L -buf_list {$(CTS_BUF_LIST)}
+  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -macro_clustering_size 20 -macro_clustering_max_diameter 40 \
+  -root_buf BUFx16f_ASAP7_75t_SL -buf_list {$(CTS_BUF_LIST)} -clk_nets {clk cfg_clk}
 
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl

@@ -4,7 +4,7 @@
 # slowed that leaf to over 100 ps of slew and made the macros the latest
 # sinks of the tree.
 set block [ord::get_db_block]
-set macro_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set macro_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 proc macro_clocks_is_buffer { inst } {
   set master [[$inst getMaster] getName]
@@ -87,16 +87,13 @@ dict for {inst_name entries} $by_instance {
     set pin_x [expr { $pin_x + $x / [llength $entries] }]
     set pin_y [expr { $pin_y + $y / [llength $entries] }]
   }
-  # the feed whose driver is nearest, since the wire from that driver to
-  # the new buffer is what the macro adds to the feed's delay
+  # the feed of the nearest leaf buffer, whose wire already runs there. The
+  # feed whose driver was nearest left macros 50 to 100 um from it and made
+  # them the latest sinks of the tree
   set best ""
   set best_distance 0
   foreach leaf [dict get $leaf_buffers $net_name] {
-    set feed_driver [[[$leaf findITerm A] getNet] getFirstOutput]
-    if { $feed_driver == "NULL" } {
-      continue
-    }
-    lassign [[$feed_driver getInst] getLocation] x y
+    lassign [$leaf getLocation] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $best == "" || $distance < $best_distance } {
       set best $leaf
@@ -123,6 +120,6 @@ dict for {inst_name entries} $by_instance {
   set x [expr { $pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [$macro_buffer_master getWidth] : [$box xMax] }]
   $buffer setLocation $x [expr { int($pin_y) }]
   $buffer setPlacementStatus PLACED
-  puts [format "macro_clocks: %s driven by %s from %s, %.1f um from its driver" $inst_name \
+  puts [format "macro_clocks: %s driven by %s from %s, %.1f um from its leaf buffer" $inst_name \
     [$buffer getName] [$feed getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
 }

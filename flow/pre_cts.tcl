@@ -8,10 +8,10 @@
 #   of its own on the register tree
 set_wire_rc -clock -layer M5
 
-# the clock gate wrapper's ICGx1 (RVT) drives a whole subtree and cost 21 ps
-# of insertion delay against an LVT ICGx2. The gates take the tree's Vt and
-# the x2 size here, since the flow's don't-use list bars ICG cells.
-set clock_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+# the clock gate wrapper's ICGx1 (RVT) drives its registers directly. The
+# gates take the tree's threshold here, since the flow's don't-use list bars
+# ICG cells; clock_gates.tcl sizes them for their load after the tree
+set clock_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set clock_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]] } {
@@ -19,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr clock_gates
   }
 }
-puts "pre_cts: $clock_gates clock gates now ICGx2_ASAP7_75t_L"
+puts "pre_cts: $clock_gates clock gates now ICGx2_ASAP7_75t_SL"
 
 # wide gated groups: a gate whose registers number more than gate_sinks or
 # spread over more than gate_span um gets a copy beside each group of them.

@@ -13,8 +13,9 @@ set slvt_limit [limit SLVT_LIMIT 28.0]
 set spare_share_limit [limit SPARE_SHARE_LIMIT 2.0]
 set spare_reach_limit [limit SPARE_REACH_LIMIT 30.0]
 set sample_pitch 2.0
-set insertion_limit [limit INSERTION_LIMIT 400.0]
+set insertion_limit [limit INSERTION_LIMIT 300.0]
 set skew_limit [limit SKEW_LIMIT 40.0]
+set group_skew_limit [limit GROUP_SKEW_LIMIT 20.0]
 set flow_home [limit FLOW_HOME /opt/orfs/flow]
 set limits [dict create \
   utilization [format "%.1f+-%.1f%%" $utilization_target $utilization_tolerance] \
@@ -22,7 +23,8 @@ set limits [dict create \
   spares [format "%.1f%%" $spare_share_limit] \
   spare_reach [format "%.1fum" $spare_reach_limit] \
   clock_insertion [format "%.1fps" $insertion_limit] \
-  clock_skew [format "%.1fps" $skew_limit]]
+  clock_skew [format "%.1fps" $skew_limit] \
+  clock_group_skew [format "%.1fps" $group_skew_limit]]
 set failures 0
 
 proc report_check { name passed figure } {
@@ -174,6 +176,26 @@ if { $notch == {} } {
   detail utilization [format "%.1f%% outline: die %.2f x %.2f um, notch %.2f x %.2f um, L core %.0f um2" \
     $utilization_target $high [expr { $aspect * $high }] [expr { $notch_width_fraction * $high }] \
     [expr { $notch_height_fraction * $aspect * $high }] [l_core_area $high]]
+
+  # the same with the die's height kept, since its north edge holds a VSS
+  # bump row: only the width moves
+  set height [expr { $die_y1 - $die_y0 }]
+  set aspect_kept $aspect
+  set low [expr { 2.0 * ($margin_west + $margin_east) + 1.0 }]
+  set high [expr { 10.0 * ($die_x1 - $die_x0) }]
+  for { set step 0 } { $step < 60 } { incr step } {
+    set middle [expr { ($low + $high) / 2.0 }]
+    set aspect [expr { $height / $middle }]
+    if { [l_core_area $middle] < $wanted_area } {
+      set low $middle
+    } else {
+      set high $middle
+    }
+  }
+  set aspect [expr { $height / $high }]
+  detail utilization [format "%.1f%% outline at a height of %.2f um: die %.2f x %.2f um, L core %.0f um2" \
+    $utilization_target $height $high $height [l_core_area $high]]
+  set aspect $aspect_kept
 }
 
 # slvt share of the standard cells
@@ -398,7 +420,7 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) != "" && ![file exists $::env(SPE
   lappend missing $::env(SPEF)
 }
 if { [llength $missing] } {
-  foreach name {clock_insertion clock_skew} {
+  foreach name {clock_insertion clock_skew clock_group_skew} {
     report_check $name 0 none
     detail $name "not found: [join [lrange $missing 0 2] ", "]"
   }
@@ -507,5 +529,103 @@ foreach clock {clk cfg_clk} {
   report_check clock_skew [expr { $valid && $skew <= $skew_limit }] [format_ps $skew]
   detail clock_skew $text
 }
+
+# the pick loop's group: the slices' ready and pick flops and the
+# scheduler's registers, by late arrival, measured below the deepest clock
+# net that their paths share
+proc clock_path_nets { iterm } {
+  set nets {}
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      break
+    }
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set iterm ""
+    foreach input [[$driver getInst] getITerms] {
+      if { [$input isInputSignal] && [$input getNet] != "NULL" && [[$input getNet] getSigType] == "CLOCK" } {
+        set iterm $input
+      }
+    }
+    if { $iterm == "" } {
+      break
+    }
+  }
+  return [lreverse $nets]
+}
+
+set group {}
+set paths {}
+foreach pin [all_registers -clock_pins -clock clk] {
+  set name [get_full_name $pin]
+  if { ![regexp {^slices\[[0-9]+\]\.slice\.(ready_q|picked_q)} $name] && ![string match scheduler_unit.* $name] } {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $late] || abs($late) > 1e6 } {
+    continue
+  }
+  lappend group [list $late $name]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  lappend paths [clock_path_nets [$inst findITerm [get_property $pin lib_pin_name]]]
+}
+if { [llength $group] < 2 } {
+  report_check clock_group_skew 0 none
+  detail clock_group_skew "[llength $group] registers of the pick loop's group found"
+} else {
+  set common {}
+  set shortest [tcl::mathfunc::min {*}[lmap path $paths { llength $path }]]
+  for { set level 0 } { $level < $shortest } { incr level } {
+    set net [lindex $paths 0 $level]
+    set shared 1
+    foreach path $paths {
+      if { [lindex $path $level] != $net } {
+        set shared 0
+        break
+      }
+    }
+    if { !$shared } {
+      break
+    }
+    set common $net
+  }
+  set group [lsort -real -index 0 $group]
+  set group_skew [expr { [lindex $group end 0] - [lindex $group 0 0] }]
+  report_check clock_group_skew [expr { $group_skew <= $group_skew_limit }] [format_ps $group_skew]
+  set common_text [expr { $common == {} ? "no shared clock net" : "common point [$common getName]" }]
+  detail clock_group_skew [format "%d registers, late arrivals %.1f ps at %s to %.1f ps at %s, %s" \
+    [llength $group] [lindex $group 0 0] [lindex $group 0 1] [lindex $group end 0] [lindex $group end 1] $common_text]
+}
+
+# the clock network's cells by master, and the hold buffers
+set clock_cells {}
+set dummy_loads 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" } {
+    dict incr clock_cells [[[$driver getInst] getMaster] getName]
+  }
+}
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if { [string match clkload* [$inst getName]] } {
+    incr dummy_loads
+  } elseif { [regexp {^hold[0-9]+$} [$inst getName]] } {
+    incr hold_buffers
+  }
+}
+set total 0
+foreach count [dict values $clock_cells] {
+  incr total $count
+}
+detail clock_cells "$total drivers of clock nets ([join [lmap {master count} [lsort -stride 2 -index 0 $clock_cells] { list $master $count }] {, }]), $dummy_loads dummy loads"
+detail hold_buffers "$hold_buffers hold buffers"
 
 finish

@@ -24,7 +24,7 @@ printf 'check\tverdict\tfigure\tlimit\n' >"$summary"
 # layout checks
 ODB=$odb RESULTS=$results SPEF=$spef openroad -no_init -threads "$threads" -exit "$root/scripts/layout_checks.tcl" \
   >"$out/layout_checks.log" 2>&1
-for key in utilization slvt_share spares spare_reach clock_insertion clock_skew; do
+for key in utilization slvt_share spares spare_reach clock_insertion clock_skew clock_group_skew; do
   line=$(grep -m 1 "^CHECK $key " "$out/layout_checks.log")
   if [ -z "$line" ]; then
     printf '%s\tFAIL\tno result, see %s\t\n' "$key" "$out/layout_checks.log" >>"$summary"

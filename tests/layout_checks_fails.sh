@@ -25,8 +25,9 @@ run_checks "$odb" "$results" "$work/measured.log"
 relaxed=(
   UTILIZATION_TARGET="$(figure "$work/measured.log" utilization)"
   SLVT_LIMIT="$(awk -v share="$(figure "$work/measured.log" slvt_share)" 'BEGIN { print (share > 28 ? share + 1 : 28) }')"
-  INSERTION_LIMIT="$(awk -v ps="$(figure "$work/measured.log" clock_insertion)" 'BEGIN { print (ps > 400 ? ps + 1 : 400) }')"
+  INSERTION_LIMIT="$(awk -v ps="$(figure "$work/measured.log" clock_insertion)" 'BEGIN { print (ps > 300 ? ps + 1 : 300) }')"
   SKEW_LIMIT="$(awk -v ps="$(figure "$work/measured.log" clock_skew)" 'BEGIN { print (ps > 40 ? ps + 1 : 40) }')"
+  GROUP_SKEW_LIMIT="$(awk -v ps="$(figure "$work/measured.log" clock_group_skew)" 'BEGIN { print (ps > 20 ? ps + 1 : 20) }')"
 )
 run_checks "$odb" "$results" "$work/relaxed.log" "${relaxed[@]}"
 if ! grep -q '^layout checks: PASS' "$work/relaxed.log"; then
@@ -39,7 +40,7 @@ source tests/edit_database.sh
 
 status=0
 for case in utilization_target slvt_limit spare_removed spare_flop_swapped spare_flop_gated spare_cluster_unlisted spare_map_missing \
-  insertion_limit macro_clock_open skew_limit; do
+  insertion_limit macro_clock_open skew_limit group_skew_limit; do
   case_odb=$odb
   case_results=$results
   limits=("${relaxed[@]}")
@@ -112,6 +113,9 @@ for case in utilization_target slvt_limit spare_removed spare_flop_swapped spare
     skew_limit)
       item=clock_skew
       limits+=(SKEW_LIMIT="$(awk -v value="$(figure "$work/relaxed.log" clock_skew)" 'BEGIN { print value * 0.5 }')") ;;
+    group_skew_limit)
+      item=clock_group_skew
+      limits+=(GROUP_SKEW_LIMIT="$(awk -v value="$(figure "$work/relaxed.log" clock_group_skew)" 'BEGIN { print value * 0.5 }')") ;;
   esac
   run_checks "$case_odb" "$case_results" "$work/$case.log" "${limits[@]}"
   rc=$?
