@@ -191,6 +191,12 @@ own_checks:
 layout_checks_fails:
 	tests/layout_checks_fails.sh $(RESULTS)/6_final.odb $(RESULTS)
 
+# the threshold swaps' hold pass on a hold miss planted in a copy of the
+# final database, and the same check failing with the pass off
+.PHONY: vt_swap_hold_test
+vt_swap_hold_test:
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) tests/vt_swap_hold.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc
+
 # revision B0's RTL: a copy of rtl/ with eco/b0.patch applied, made again
 # when the content of either changes; rtl/ itself stays A0's
 B0_RTL = build/b0/rtl
