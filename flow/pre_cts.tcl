@@ -114,6 +114,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: $split_gates clock gates split, $gate_copies copies"
 
+# the copies share their gate's enable net, which placement repaired before
+# it reached them: one enable drove 15 copies at a 489 ps slew, 275 ps from
+# its inverter to the gates, and held the repair after the tree at -268 ps
+estimate_parasitics -placement
+repair_design_helper
+
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {

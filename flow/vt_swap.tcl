@@ -11,6 +11,8 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_4_vt_before.spef
 source $::env(PROJECT_DIR)/flow/extract.tcl
+source $::env(PROJECT_DIR)/flow/hold_endpoints.tcl
+hold_endpoints_write $::env(REPORTS_DIR)/5_4_vt_hold.tsv
 set margin 2
 
 proc base_name { master } { regsub {_ASAP7_75t_(L|R|SL)$} $master {} }
