@@ -46,11 +46,15 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # floorplan
-# the die is one row taller than the 287.43 um that 52% utilization gives,
-# so that the north row of VSS bumps (y = 287.5 um on the 50 um bump grid)
-# lies over the block: without it the northeast cache macros sat 36 um from
-# the nearest VSS bump and read 3.20% of static drop in run hooks
-DIE_WIDTH ?= 200.48
+# the die is one row taller than the 287.43 um that 52% utilization gave
+# at RTL freeze, so that the north row of VSS bumps (y = 287.5 um on the
+# 50 um bump grid) lies over the block: without it the northeast cache
+# macros sat 36 um from the nearest VSS bump and read 3.20% of static drop
+# in run hooks. The width gives 52% of the L core at that height for the
+# cell area of the tree stage with the rebuilt clock tree (11,800 um2 of
+# cells and 2,617 hold buffers, plus 100 um2 for the repair at global
+# routing), down from 200.48 um with the old tree
+DIE_WIDTH ?= 184.72
 DIE_HEIGHT ?= 287.70
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(DIE_WIDTH) - 1.08" | bc) $(shell echo "$(DIE_HEIGHT) - 1.08" | bc)
