@@ -149,11 +149,11 @@ design off. The block is flat, so its flat timing is the sign-off's own.
 | `make model` | the Murphi protocol models |
 | `make ci` | what continuous integration runs (`.ci/run`) |
 | `make place_report`, `make grt_report`, `make final_report` | timing, area and the layout picture of the placed, globally routed or final database |
-| `make vtswap` | threshold swaps on the routed database (`flow/vt_swap.tcl`): cells on paths that miss setup at the flow's extraction go to their SLVT twin of the same footprint, and drivers of pins over the slew limit too, so no wire moves; hold misses are left to the ECO stage; it writes `5_4_vt.odb` |
-| `make eco` | the ECO stage on the threshold swaps' database (`flow/eco.tcl`): passed on unchanged when it meets setup and hold, else resized at the flow's extraction and every net routed again from the guides; it writes `5_5_eco.odb` |
-| `make clockvt` | the clock tree's buffers and clock gates to their SLVT twins on the ECO stage's database (`flow/clock_vt.tcl`), with no wire moved; taken back if it leaves a setup or hold miss that was not there before; it writes `5_6_clock_vt.odb`, from which the final stage is built |
-| `make signoff` | the release: the whole flow, A0's hand-off views, `signoff run signoff/dma_translator.toml` and the own checks (`scripts/own_checks.sh`), then B0 (`make b0`), its views, the synthesized B0 RTL (`make b0_synth`), `signoff run signoff/dma_translator_b0.toml` and its own checks, the B0 trial and its simulation, the GDS XOR and the spare-cell map |
+| `make vtswap` | threshold swaps on the routed database (`flow/vt_swap.tcl`): cells on paths that miss setup at the flow's extraction go to their SLVT twin of the same footprint, drivers of pins over the slew limit too, and cells on paths that miss hold to a slower twin, a swap being taken back when it costs setup or slew; no wire moves; it writes `5_4_vt.odb`, from which the final stage is built, and the routed hold and clock-arrival table for `scripts/hold_drift.py` |
+| `make eco` | the fallback ECO stage on the threshold swaps' database (`flow/eco.tcl`), built only with `ECO=1`: passed on unchanged when it meets setup and hold, else resized at the flow's extraction and every net routed again from the guides (about 80 minutes); it writes `5_5_eco.odb` |
+| `make signoff` | the release as make dependencies: the whole flow with B0's synthesis beside its stages up to global routing, then three pairs by peak memory, each after the one before: `make b0` with A0's hand-off views and own checks, A0's sign-off (`signoff run signoff/dma_translator.toml`) with B0's views and own checks, and B0's sign-off with the B0 trial and its simulation, the GDS XOR and the spare-cell map; every step's threads are pinned in the Makefile, every step runs when another fails, and the wall time and peak memory of each go to `build/logs/steps.tsv` and the table `build/logs/steps.rst` (`scripts/stage_table.py`) |
 | `make own_checks`, `make layout_checks_fails` | the own checks alone, and each layout check seen to fail |
+| `make vt_swap_hold_test`, `make signoff_schedule` | the threshold swaps' hold pass mending a hold miss planted in a copy of the final database, and seen to fail with the pass off; `make signoff`'s order, pairs and failure handling, run with stubs in seconds |
 | `make b0_rtl`, `make b0_synth`, `make function_b0` | revision B0's RTL (`eco/b0.patch` on a copy of `rtl/` in `build/b0/rtl`), its synthesis as variant b0 (the netlist that B0's sign-off proves the layout against), and its design and bench checks (`signoff/dma_translator_b0.toml`) |
 | `make release_rule` | the release rule of design review item H1 asserted inside the scheduler, on both revisions (`tests/release_rule.sh`) |
 | `make b0_trial`, `make b0_trial_simulation` | the trial B0 netlist from spares, timed on the final A0 database, and simulated against the B0 RTL |
@@ -162,7 +162,7 @@ design off. The block is flat, so its flat timing is the sign-off's own.
 | `make handoff` | the hand-off views of a revision (`FLOW_VARIANT=b0` for B0): GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode, in `build/handoff/` |
 
 The test command, which `.ci/run` calls, is `make -j 2 ci NUM_CORES=7`.
-`make signoff ECO=vt` builds the final stage from the threshold swaps without the ECO stage, `ECO=0` from the routing stage.
+`make signoff ECO=1` builds the final stage from the fallback ECO stage after the threshold swaps, `ECO=0` from the routing stage; the default, `ECO=vt`, from the threshold swaps.
 
 Documents: `doc/specification.rst` (the design as a reference manual),
 `doc/interface.rst` (ports, formats, registers and collision outcomes) and
