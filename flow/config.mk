@@ -50,11 +50,13 @@ export CAP_MARGIN = 10
 # at RTL freeze, so that the north row of VSS bumps (y = 287.5 um on the
 # 50 um bump grid) lies over the block: without it the northeast cache
 # macros sat 36 um from the nearest VSS bump and read 3.20% of static drop
-# in run hooks. The width gives 52% of the L core at that height for the
-# cell area of the tree stage with the rebuilt clock tree (11,800 um2 of
-# cells and 2,617 hold buffers, plus 100 um2 for the repair at global
-# routing), down from 200.48 um with the old tree
-DIE_WIDTH ?= 184.72
+# in run hooks. The width is the narrowest that keeps the VSS bump column
+# at x = 187.5 um on the die and the VDD column at x = 112.5 um west of the
+# notch. The 184.72 um that gives 52% with the rebuilt clock tree lost
+# both, and the north cache macros read 4.04% of drop on VDD in the
+# floorplan trial (runs/outline_tree.rst); 187.60 um read 2.75%, with the
+# L core at about 51.2%
+DIE_WIDTH ?= 187.60
 DIE_HEIGHT ?= 287.70
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(DIE_WIDTH) - 1.08" | bc) $(shell echo "$(DIE_HEIGHT) - 1.08" | bc)
