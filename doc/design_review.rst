@@ -7,7 +7,8 @@ plan as given. Items R1 to R15 came
 from the first review and S1 to S6 from a second one. H1 to H4 came from a
 review of the B0 hooks, the outline set at RTL freeze and the corrected size,
 made after the first full pass. H4 was found wrong in part and changed
-nothing. No requirement was eased.
+nothing. C1 to C5 came from a review of the clock tree and the run budget
+after release 1.1. No requirement was eased.
 
 The status says what exists and what has been run. A model run is one of the
 Murphi runs described in the specification (``make -C model`` and ``make -C
@@ -331,3 +332,74 @@ record in ``runs/``.
        (``scripts/layout_checks.tcl``)
      - run: 52.17% in the final layout of run hooks on the 200.48 x
        287.43 um die (``runs/hooks.rst``)
+   * - C1
+     - high
+     - About 1,850 um2 of BUFx24 cells in the old tree are 3.8 points of the
+       L core. A tree sized by load takes utilization from 52.31% to 48 or
+       49%, and shrinking the die in proportion would take its north edge
+       off the VSS bump row that the 287.70 um height was set for.
+     - The outline is derived again from a trial build with the new tree,
+       with the height kept and only the width narrowed, and channels,
+       spare reach, the floorplan check and static drop are read on the
+       trial.
+     - own utilization check, floorplan check and the floorplan drop trial
+       (``scripts/ir_trial.tcl``); sign-off ``ir`` on the release build
+     - run: the tree stage of the trial on run release's placement read
+       11,800 um2 of cells, so 52% needs a width of 184.72 um; at that
+       width the rehearsal's tree stage read 51.94%, the floorplan check
+       passed and spare reach was 26.9 um, but the VDD bump column at
+       x = 112.5 um fell inside the notch and the VSS column at 187.5 um
+       off the die, and the floorplan drop trial read 4.04% on VDD at the
+       north cache macros. The outline is 187.60 x 287.70 um, the narrowest
+       that keeps both columns: the trial read 2.75% on VDD and 1.86% on
+       VSS, the floorplan check passed (channels 10.08 um) and the L core
+       stands at about 51.1% after the tree stage (``runs/outline_tree.rst``).
+       Not yet built to the final stage or signed off (open)
+   * - C2
+     - high
+     - B0's rule check was killed for memory beside A0's sign-off, and other
+       runs were killed beside a 35 GB detailed route, so the steps after
+       the final stage cannot simply run side by side on 48 GiB.
+     - ``make signoff`` runs its steps as make dependencies: B0's synthesis
+       beside A0's stages up to global routing, then three pairs by peak
+       memory, each after the one before, with every step's threads pinned
+       and its wall time and peak memory recorded.
+     - ``tests/signoff_schedule.sh`` (stubs); the stage table of a full
+       run (``scripts/stage_table.py``)
+     - run: the stub test passes and fails on planted faults; the
+       rehearsal's table covers A0's stages (``runs/rehearsal.rst``); no
+       full ``make signoff`` has run with the pairs (open)
+   * - C3
+     - high
+     - A flat 15 ps hold margin over the drift between global routing and
+       the routed extraction doubled the hold buffers and stalled detailed
+       routing, and the drift is mostly error in the clock arrivals.
+     - Measure the drift per endpoint on the new tree and cure it at its
+       cause before adding margin; record the hold-buffer count.
+     - hold and clock-arrival tables at global routing and after routing
+       (``flow/hold_endpoints.tcl``), compared by ``scripts/hold_drift.py``
+     - run: see ``runs/rehearsal.rst``
+   * - C4
+     - high
+     - Routing only the touched nets after an ECO that resizes and inserts
+       cells leaves held wires off their pins, so a hold miss after routing
+       costs a full re-route.
+     - After routing, setup and hold are mended by threshold swaps of the
+       same footprint only, a slower twin for hold; the full re-route stays
+       a fallback (``ECO=1``).
+     - ``make vt_swap_hold_test``: a hold miss planted in a copy of the
+       final database is mended, and the test fails with the pass off
+     - test passed on run clock_vt's final database (hold -1.10 ps planted,
+       +2.27 ps after 14 swaps, setup unchanged at +19.12 ps); on run
+       release's routed database the pass took hold from -10.11 to
+       -4.67 ps, the rest on paths without a slower twin
+       (``runs/rehearsal.rst``)
+   * - C5
+     - medium
+     - The sign-off compares the committed views with the rebuilt ones, and
+       a new tree moves every clock arc, so the first build on it fails
+       that check.
+     - A first full build on the new tree commits both revisions' views and
+       rehearses time and memory; the release build follows at that commit.
+     - rehearsal run record; the release run's ``rebuilt`` check
+     - open: no full build on the new tree yet
