@@ -20,7 +20,7 @@ tests=("+test=priority" "+test=sticky" "+test=random +seed=1")
 status=0
 for design in rtl netlist; do
   # the RTL holds kit cells too (clock gates and the ECO hooks)
-  sources=("$work/cells.v" "$root/tests/scan_shift/icg_model.v" "$root/tests/scan_shift/icg_x2_model.v" "$root"/models/*.v)
+  sources=("$work/cells.v" "$root/tests/scan_shift/icg_model.v" "$root/tests/scan_shift/icg_sizes_model.v" "$root"/models/*.v)
   if [ $design = rtl ]; then
     sources+=("$rtl"/*.v)
   else

@@ -34,7 +34,7 @@ done
 # the run is a few thousand cycles, so the C++ is built unoptimized
 verilator --binary --timing -j "$threads" --top-module scan_shift_tb --Mdir "$work/obj" -o scan_shift \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -Wno-MULTIDRIVEN \
-  "$work/cells.v" "$root/tests/scan_shift/icg_model.v" "$root/tests/scan_shift/icg_x2_model.v" "${models[@]}" "$netlist" \
+  "$work/cells.v" "$root/tests/scan_shift/icg_model.v" "$root/tests/scan_shift/icg_sizes_model.v" "${models[@]}" "$netlist" \
   "$root/tests/scan_shift/scan_shift_tb.sv" >"$work/verilator.log" 2>&1 \
   || { tail -20 "$work/verilator.log"; echo "scan shift: netlist did not compile"; exit 1; }
 "$work/obj/scan_shift" "${plusargs[@]}"
