@@ -175,7 +175,7 @@ record in ``runs/``.
        has built yet.
      - ``runs/`` clock tree record, own skew check of the pick loop's
        group
-     - failed: 561 ps of insertion and 160 ps of skew after the tree (``runs/cts_base.rst``), and 510.1 ps and 205.7 ps in the final layout of run freeze (``runs/freeze.rst``); the tree of the later commits reads 487.6 ps and 96.5 ps on that run's placed database (``runs/cts_tree.rst``); in run freeze the clock nets are routed on M4 to M7, and holding the trunk to M6 and M7 needs a layer range for single nets, which this OpenROAD does not have; 444.5 ps and 80.4 ps in the final layout of run outline (``runs/signoff_outline.rst``); 393.3 ps and 59.5 ps in the final layout of run chain, insertion now under 400 ps and skew still over 40 ps (``runs/chain.rst``); 389.6 ps and 58.5 ps in the final layout of run full, where the worst setup path, in the pick loop, launches 68.5 ps after it captures (``runs/full.rst``); 382.2 ps and 67.0 ps in run hooks; 432.8 ps and 73.1 ps in the final layout of run release, whose tree builder put its latest branch 44 ps later than in run hooks (``runs/release.rst``, ``runs/signoff_release.rst``); 379.9 ps and 64.6 ps in the final layout of run clock_vt, after the tree's 7,728 buffers and clock gates were swapped to SLVT behind the ECO stage (``flow/clock_vt.tcl``), so insertion meets 400 ps and skew still misses 40 ps (``runs/clock_vt.rst``, ``runs/signoff_clock_vt.rst``); the balanced group of the pick loop is not built and its skew is not measured (open)
+     - failed: 561 ps of insertion and 160 ps of skew after the tree (``runs/cts_base.rst``), and 510.1 ps and 205.7 ps in the final layout of run freeze (``runs/freeze.rst``); the tree of the later commits reads 487.6 ps and 96.5 ps on that run's placed database (``runs/cts_tree.rst``); in run freeze the clock nets are routed on M4 to M7, and holding the trunk to M6 and M7 needs a layer range for single nets, which this OpenROAD does not have; 444.5 ps and 80.4 ps in the final layout of run outline (``runs/signoff_outline.rst``); 393.3 ps and 59.5 ps in the final layout of run chain, insertion now under 400 ps and skew still over 40 ps (``runs/chain.rst``); 389.6 ps and 58.5 ps in the final layout of run full, where the worst setup path, in the pick loop, launches 68.5 ps after it captures (``runs/full.rst``); 382.2 ps and 67.0 ps in run hooks; 432.8 ps and 73.1 ps in the final layout of run release, whose tree builder put its latest branch 44 ps later than in run hooks (``runs/release.rst``, ``runs/signoff_release.rst``); 379.9 ps and 64.6 ps in the final layout of run clock_vt, after the tree's 7,728 buffers and clock gates were swapped to SLVT behind the ECO stage (``flow/clock_vt.tcl``), so insertion meets 400 ps and skew still misses 40 ps (``runs/clock_vt.rst``, ``runs/signoff_clock_vt.rst``); the balanced group of the pick loop is not built and its skew is not measured; with the tree rebuilt for its load (port nets alone, clock gates driving their registers, SLVT from the tree stage), the rehearsal read 281.5 ps and 54.4 ps at the flow's extraction, so insertion meets the 300 ps of the changed plan and skew still misses 40 ps (``runs/tree.rst``, ``runs/rehearsal.rst``; open)
    * - S1
      - high
      - Two rings hit in every cycle, so no fill or sweep step ever finds a
@@ -317,7 +317,11 @@ record in ``runs/``.
        release and 64.6 ps in run clock_vt, stays open. In run clock_vt,
        with the clock tree in SLVT, A0 passed the sign-off at +17.07 ps
        (``runs/hooks.rst``, ``runs/clock_paths.rst``, ``runs/release.rst``,
-       ``runs/clock_vt.rst``)
+       ``runs/clock_vt.rst``). The own layout check now measures the group
+       by late arrival below its common point: 30.0 ps on run clock_vt's
+       old tree at placement parasitics, and 21.2 ps in the rehearsal on the
+       rebuilt tree at the flow's extraction, whose group shares only the
+       root (``runs/rehearsal.rst``; open)
    * - H4
      - low
      - 52% of a 48,700 um2 core leaves 14,180 um2 beside the macros, and
@@ -366,9 +370,11 @@ record in ``runs/``.
        and its wall time and peak memory recorded.
      - ``tests/signoff_schedule.sh`` (stubs); the stage table of a full
        run (``scripts/stage_table.py``)
-     - run: the stub test passes and fails on planted faults; the
-       rehearsal's table covers A0's stages (``runs/rehearsal.rst``); no
-       full ``make signoff`` has run with the pairs (open)
+     - run: the stub test passes and fails on planted faults. In the
+       rehearsal, B0's synthesis ended beside A0's synthesis, and A0's flow
+       took 2 h 05 min from an empty build folder against the plan's 3 h,
+       with detailed routing at 33.6 GiB (``runs/rehearsal.rst``); no full
+       ``make signoff`` has run to its end with the pairs (open)
    * - C3
      - high
      - A flat 15 ps hold margin over the drift between global routing and
@@ -378,7 +384,14 @@ record in ``runs/``.
        cause before adding margin; record the hold-buffer count.
      - hold and clock-arrival tables at global routing and after routing
        (``flow/hold_endpoints.tcl``), compared by ``scripts/hold_drift.py``
-     - run: see ``runs/rehearsal.rst``
+     - run: in the rehearsal the global route's estimate put every clock
+       arrival late by a median of 20 ps at FF and 41 ps at SS, but
+       launch and capture moved together, so hold slack moved by a median
+       of -0.6 ps and the worst routed endpoint lost 11.5 ps; with the
+       flow's 10 ps margin the routed database met hold at +2.59 ps with
+       2,682 hold buffers (4,319 in run release) and the threshold swaps'
+       hold pass had nothing to do (``runs/rehearsal.rst``). The clock
+       nets' parasitics at global routing are not yet corrected (open)
    * - C4
      - high
      - Routing only the touched nets after an ECO that resizes and inserts
@@ -392,7 +405,11 @@ record in ``runs/``.
      - test passed on run clock_vt's final database (hold -1.10 ps planted,
        +2.27 ps after 14 swaps, setup unchanged at +19.12 ps); on run
        release's routed database the pass took hold from -10.11 to
-       -4.67 ps, the rest on paths without a slower twin
+       -4.67 ps, the rest on paths without a slower twin. The crash of run
+       release came from path objects read after a timing query that
+       rebuilt them; the pass takes each round's cells by name first. In
+       the rehearsal the stage took setup from -61.85 to +2.06 ps with 468
+       swaps and no wire moved, and the ECO stage was not used
        (``runs/rehearsal.rst``)
    * - C5
      - medium

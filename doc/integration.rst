@@ -14,7 +14,12 @@ the interface document. The reasons behind the clocking, resets, floorplan
 and power grid are given in the specification. This document gives what chip
 integration needs to place, connect, time and test the block.
 
-Figures are marked with the run they come from. Run ``release`` is the
+Figures are marked with the run they come from, and with the views in
+``views/`` they describe release 1.1. The flow after it builds the clock
+tree again for its load, in SLVT at the tree stage, and narrows the outline
+to 187.60 x 287.70 um; every clock arc of the views will move with it, and
+this document takes its figures when a release is built on that flow
+(``runs/rehearsal.rst`` has the first figures of the new tree). Run ``release`` is the
 first complete run on the current outline with the ECO hooks of B0; its A0
 flow stages were built from commit f72a9a3. Run ``clock_vt`` continues it:
 the same database to the ECO stage, then the clock tree's buffers and clock
@@ -204,7 +209,8 @@ out the driver and the derates.
      - 32.4 to 49.2 ps
 
 The sign-off measured a port skew of 21.1 ps in run ``clock_vt``. In that
-run the tree's buffers and clock gates are SLVT (``flow/clock_vt.tcl``),
+run the tree's buffers and clock gates are SLVT (the threshold swap of
+release 1.1's flow),
 and the ``clk`` tree meets the specification's insertion target at SS, with
 379.9 ps against 400 ps, but misses its skew target, with 64.6 ps against
 40 ps, as measured by the project's own check. The skew miss is open.

@@ -841,13 +841,20 @@ further.
 
 The clock pin sits a third of the way along the south edge, near the centre of
 the sinks, and the tree's trunk is routed on M6 and M7. Insertion delay is
-planned under 400 ps and skew under 40 ps at SS, measured by the project's own
-script. The SRAM clock pins are hung on the register tree. The tree stage
-builds the tree from LVT buffers; after the ECO stage every clock buffer and
-clock gate goes to its SLVT twin of the same footprint, with no wire moved
-(``flow/clock_vt.tcl``). On the final database of run release that took
-the latest register from 432.8 to 379.9 ps at SS and the skew from 73.1 to
-64.6 ps, and it raised setup and hold slack at the sign-off's parasitics.
+planned under 300 ps and skew under 40 ps at SS, with the pick loop's group
+(the slices' ready and pick flops and the scheduler's registers) within
+20 ps below its common point, measured by the project's own script. The
+tree builder builds the port nets alone, so each clock gate drives its
+registers directly; wide gates are split into copies of at most 16
+registers within 30 um, and each gate is sized from x2 to x5 by its load.
+Leaves take at most 20 registers within 30 um, the trunk has a repeater
+every 60 um, and every tree cell, clock gate and delay buffer is SLVT from
+the tree stage on. The spare flops join functional leaves within 20 um, and
+each SRAM's clock pins take a buffer of their own fed beside the nearest
+leaf. In the rehearsal on a 184.72 um outline (``runs/rehearsal.rst``) this
+gave 3,163 clock cells, 281.5 ps of insertion and 54.4 ps of skew at the
+flow's extraction, against 7,728 cells, 379.9 ps and 64.6 ps in release
+1.1.
 
 Sizes and margins
 -----------------
@@ -1065,6 +1072,16 @@ taller (287.70 um) so that a row of VSS bumps lies over the block, which moves
 utilization by less than 0.1%. Utilization is measured on the final layout and must lie within
 52 +- 1%. The notch's inner corner then lies 100.6 um below the north edge, so
 the strip north of it stays above the 86 um that the north cache group needs.
+
+The rebuilt clock tree has far fewer cells, so the width was derived again
+with the height kept (``runs/outline_tree.rst``). The tree stage of a trial
+held 11,800 um2 of cells, for which 52% needs a width of 184.72 um, and the
+rehearsal at that width ended at 52.00%. At that width the notch covers the
+VDD bump column at x = 112.5 um and the die ends before the VSS column at
+x = 187.5 um, and the north cache macros read 4.04% of drop on VDD in the
+floorplan trial, so the die is 187.60 um wide, the narrowest that keeps
+both columns. It reads 2.75% on VDD in the same trial, and its L core of
+45,551 um2 stands at about 51.1% with the rehearsal's cells.
 
 Protocol models
 ---------------

@@ -328,6 +328,33 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 (routing and sign-off)
      - 14,057
+   * - tree (`tree.rst`_)
+     - run release's placement (f72a9a3), die 200.48 x 287.70 um
+     - tree stage without repair, one variant at a time: port nets alone, clock gates driving their registers, spare flops and macro buffers on nearby leaves, trunk repeaters; 1,885 to 3,079 clock cells against 7,448 with the gated nets built
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,406 to 12,162
+   * - outline_tree (`outline_tree.rst`_)
+     - 4535df3 on run release's placement; then dies of 184.72 and 187.60 x 287.70 um
+     - tree stage with repair on the old placement (52% at a width of 184.72 um); floorplan drop trials of 200.48, 184.72 and 187.60 um (VDD 2.16%, 4.04%, 2.75%); placement and a tree stage at 187.60 um, stopped with its repair at -54.6 ps in the pick loop
+     - -0.76
+     - -
+     - +7.54
+     - -
+     - -
+     - 11,800
+   * - rehearsal (`rehearsal.rst`_)
+     - 0ba9cbd, die 184.72 x 287.70 um
+     - make signoff from an empty build folder: A0 to the final stage in 2 h 05 min, 468 threshold swaps after routing and no ECO stage; insertion 281.5 ps, skew 54.4 ps, group 21.2 ps, 3,163 clock cells, 2,682 hold buffers, utilization 52.00% (flow's extraction); not signed off
+     - +2.06
+     - 0
+     - +2.59
+     - 0
+     - 0 (routing)
+     - 11,896
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -360,3 +387,6 @@ A dash means the stage did not produce the figure.
 .. _clock_vt.rst: clock_vt.rst
 .. _signoff_clock_vt.rst: signoff_clock_vt.rst
 .. _clock_vt_paths.rst: clock_vt_paths.rst
+.. _tree.rst: tree.rst
+.. _outline_tree.rst: outline_tree.rst
+.. _rehearsal.rst: rehearsal.rst

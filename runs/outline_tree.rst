@@ -84,7 +84,11 @@ the 12 hook cells. The L core is 45,551 um2; with the rehearsal's cell
 area at the tree stage it stands at 51.1%, inside 52 +- 1% with about
 0.1 point to spare, and the final figure is open until a full build.
 
-The tree stage at 187.60 um (6 threads) did not converge: its setup repair
-stood at -53.7 to -58.6 ps on ``slices[7].slice.next[4]`` in the pick loop
-from about pass 490 to 760, where the same stage at 184.72 um ended at
-+0.135 ps after 1,182 s.
+The tree stage at 187.60 um (6 threads, beside the rehearsal's routing)
+did not converge: its setup repair started at -228.1 ps on a clock gate
+copy's enable, reached -17.4 ps by pass 450, and then stood at -53.7 to
+-58.6 ps on ``slices[7].slice.next[4]`` in the pick loop from about pass
+490 until it was stopped at pass 960, where the same stage at 184.72 um
+ended at +0.149 ps after 1,182 s. Its area after the hold repair was
+therefore not read, and the tree stage's convergence at this outline is
+open.

@@ -1,0 +1,185 @@
+Run rehearsal: A0 on the rebuilt clock tree from an empty build folder
+======================================================================
+
+``make signoff NUM_CORES=8`` in a new clone of 0ba9cbd (the rebuilt tree,
+the outline of 184.72 x 287.70 um) on an empty build folder, started at
+03:01. The clone took the regenerated power source lines of 8ed48f4 before
+its floorplan was read by anything. The run was meant to rehearse time and
+memory and to give the first routed figures of the new tree. The outline
+moved to 187.60 um while it ran (``runs/outline_tree.rst``), so this run
+is not the release's layout and commits no views.
+
+Stages
+------
+
+From ``build/logs/steps.tsv`` (``scripts/stage_table.py``), with peak
+memory as GNU time gives it for the largest process of a step. B0's
+synthesis ran beside A0's synthesis and ended before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Wall time
+     - Peak memory
+     - Plan's budget
+   * - synthesis, floorplan, placement
+     - 8
+     - 3 + 4 + 10 min
+     - 0.8, 6.3, 2.1 GiB
+     - 30 min
+   * - B0 synthesis (beside)
+     - 4
+     - 3 min
+     - 0.8 GiB
+     - 
+   * - tree stage with its repair
+     - 8
+     - 29 min
+     - 2.7 GiB
+     - 40 min
+   * - global routing with its repair
+     - 8
+     - 22 min
+     - 4.1 GiB
+     - 30 min
+   * - detailed routing
+     - 8
+     - 50 min
+     - 33.6 GiB
+     - 60 min
+   * - threshold swaps and final stage
+     - 8
+     - 2 + 5 min
+     - 3.4, 4.1 GiB
+     - 20 min
+   * - A0's views (beside make b0)
+     - 4
+     - 7 min
+     - 4.0 GiB
+     - 
+
+A0's flow took 2 h 05 min, from 03:01 to 05:07, against the plan's 3 h
+for those stages.
+
+Tree and repair
+---------------
+
+- Tree stage: the enable repair of the clock gate copies put 299 buffers
+  in. The builder's balanced tree read sinks from 242.2 to 348.3 ps at the
+  stage's estimate, 316.7 to 351.1 ps after the balance script. The repair
+  started at -186.4 ps on a clock gate copy's enable with 1,001 endpoints
+  short (-268.3 ps without the enable repair, on run release's placement),
+  ended at +0.149 ps after 1,182 s (-1.34 ps after the stage's detailed
+  placement), and put in 2,498 hold buffers.
+- Global routing: the repair started at -38.7 ps in the pick loop
+  (``slices[32].slice.next_dir``) and stood at -20.7 ps on the enable of
+  ``intake_unit.link[198].gate.gate`` for some passes before ending at
+  +0.28 ps after 918 s, with 184 more hold buffers (hold +10.0 ps).
+- Detailed routing: 30,201 violations after the first round, then 5,231,
+  3,984, 116, 6 and 0.
+- Threshold swaps: the flow's extraction read setup -61.85 ps and hold
+  +2.59 ps; five setup rounds took setup to +2.06 ps with 468 cells moved
+  to SLVT, and the hold pass had nothing to do. The ECO stage was not
+  used.
+
+Hold drift between global routing and routing
+----------------------------------------------
+
+``scripts/hold_drift.py`` on the tables that the global routing stage and
+the threshold-swap stage wrote (``5_1_grt_hold.tsv``, ``5_4_vt_hold.tsv``):
+
+::
+
+   clock pins in both: 14186
+   early arrival drift (routed - estimate): 14186 values, min -35.7, p10 -28.1, median -20.3, p90 -16.0, max -2.5 ps
+   late arrival drift (routed - estimate): 14186 values, min -61.4, p10 -53.0, median -40.9, p90 -34.3, max -5.9 ps
+   hold endpoints under 100 ps: 23726 at the estimate, 23587 routed, 23450 in both
+   hold slack drift (routed - estimate): 23450 values, min -23.8, p10 -3.2, median -0.6, p90 1.7, max 20.1 ps
+   capture clock early drift at those endpoints: 22070 values, min -35.7, p10 -27.0, median -19.9, p90 -15.8, max -2.5 ps; correlation with the slack drift -0.19
+     tracker_unit.completion[33]$_DFFE_PP_/SI: 2.6 ps routed, 14.1 ps at the estimate
+
+The global route's estimate puts every clock arrival late, by 20 ps at the
+fast corner and 41 ps at the slow one, but launch and capture move
+together, so the hold slack of an endpoint moves by a median of -0.6 ps,
+and the worst routed endpoint lost 11.5 ps. With the flow's 10 ps hold
+margin the routed database met hold at +2.59 ps with 2,682 hold buffers
+in all, against 4,319 in run release. The estimate's error in the clock
+arrivals, the cause named in the plan, is measured but not yet cured: the
+clock nets' layer resistance and capacitance at global routing were not
+changed in this run.
+
+Own checks
+----------
+
+``scripts/own_checks.sh`` on the final database with the flow's
+extraction, run by ``make signoff``:
+
+::
+
+   utilization	PASS	52.00%	52.0+-1.0%
+   slvt_share	PASS	15.91%	28.0%
+   spares	PASS	2.67%	2.0%
+   spare_reach	PASS	26.9um	30.0um
+   clock_insertion	PASS	281.5ps	300.0ps
+   clock_skew	FAIL	54.4ps	40.0ps
+   clock_group_skew	FAIL	21.2ps	20.0ps
+   scan_shift	FAIL	0 of 8 chains	8 chains
+   xcheck_reset	PASS	800 samples, controller 0 ready in 542	no unknown control output
+
+Scan shift failed because the simulation had no model of the SLVT clock
+gates of x3 to x5 that the tree stage now places. With those models
+(``tests/scan_shift/icg_sizes_model.v``) the same netlist shifted through
+all 8 chains. The skew runs from 227.1 ps at
+``lookup_unit.plru[121].bits[3]`` to 281.5 ps at
+``slices[0].slice.replay_q``; the pick loop's group spans 260.2 to
+281.4 ps below the root, its common point.
+
+.. list-table:: Clock network, final layout
+   :header-rows: 1
+
+   * - Figure
+     - Run clock_vt
+     - Rehearsal
+   * - insertion at SS
+     - 379.9 ps
+     - 281.5 ps
+   * - skew at SS
+     - 64.6 ps
+     - 54.4 ps
+   * - clock cells
+     - 7,728 (4,222 BUFx24)
+     - 3,163 (53 BUFx16f, none larger), 144 dummy loads
+   * - clock gates
+     - 1,497 ICGx2
+     - 503 ICGx2, 560 ICGx3, 252 ICGx4, 136 ICGx5
+   * - hold buffers
+     - 4,369
+     - 2,682
+   * - clock network power, TT, input activity 0.1
+     - 20.5 mW
+     - 12.6 mW
+   * - standard cell area
+     - 14,057 um2
+     - 11,896 um2
+
+The power figures come from one OpenROAD script run on both final
+databases with their own extraction and the same activity, so they compare
+the two trees; the sign-off charged the clock network of run clock_vt with
+19.4 mW at its own activity, and the same ratio would put the new tree
+near 12 mW. The sign-off has not read the new tree.
+
+The clock cells by master: BUFx4 623, BUFx8 459, BUFx12f 138, BUFx10 112,
+BUFx12 97, BUFx3 68, BUFx2 54, BUFx16f 53, BUFx4f 43, BUFx6f 33, BUFx5 32,
+and the clock gates above, all SLVT.
+
+What is open
+------------
+
+- Clock skew 54.4 ps and the group's 21.2 ps, over 40 and 20 ps.
+- The drift's cause at global routing, as above.
+- At this outline the floorplan drop trial read 4.04% on VDD, which moved
+  the outline to 187.60 um; the rehearsal's layout is therefore not the
+  release's, and its views were not committed.
+- The sign-offs and B0's steps of this run are not recorded here.
