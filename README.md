@@ -33,7 +33,10 @@ threshold swap, the final stage, B0, the hand-off views of both revisions
 and the synthesized B0 RTL were made in the same clone before that `make
 signoff`, from the same inputs, and it kept them by their stamps; it ran
 both sign-offs with `--record`, the own checks of both revisions, the B0
-trial and its simulation, the GDS XOR and the spare-cell map.
+trial and its simulation, the GDS XOR and the spare-cell map. These are the
+figures of release 1.1. The flow at the current commit builds a different
+clock tree on a narrower outline, and its first figures, which no sign-off
+has read yet, are in the next section.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -64,6 +67,40 @@ trial and its simulation, the GDS XOR and the spare-cell map.
 | B0 hand-off views | as A0's | built (914 signal pins, 0 messages on read-back); LEF and Liberty committed in `views/b0`, equal to the rebuilt ones | `make handoff FLOW_VARIANT=b0`, `clock_vt` B0 sign-off |
 | spare-cell map | every spare cell, its use in B0, a picture | 2,409 cells in 52 clusters (1,570 gates, 316 flops, 523 ties), each with its type, place, cluster, clock leaf and scan position for flops, and use in B0: 8 used (`runs/spare_map_release.png`, the same in run `clock_vt`) | `make spare_map` on `clock_vt` |
 
+## After release 1.1: the clock tree rebuilt for its load
+
+The tree builder now builds the two port nets alone, so each clock gate
+drives its registers directly, sized from x2 to x5 for its load, instead of
+heading a tree with a BUFx24 root; the tree is SLVT from the tree stage on,
+and the clock-tree threshold swap after routing is gone (`runs/tree.rst`).
+Hold and setup after routing are mended by threshold swaps alone, with a
+hold pass, and the ECO stage that routes every net again is a fallback
+(`ECO=1`). `make signoff` runs its steps as make dependencies with their
+threads pinned and a table of wall time and peak memory.
+
+Run `rehearsal` (`runs/rehearsal.rst`) built A0 from an empty build folder
+at 0ba9cbd on a 184.72 x 287.70 um outline, with the flow's extraction:
+
+| Figure | Release 1.1 (run `clock_vt`) | Run `rehearsal` |
+|---|---|---|
+| A0 flow, synthesis to final stage | 5 h 40 min with the ECO stage (run `release`) | 2 h 05 min, 8 threads |
+| clock insertion at SS (limit 300 ps) | 379.9 ps | 281.5 ps |
+| clock skew at SS (limit 40 ps) | 64.6 ps | 54.4 ps |
+| pick loop group skew (limit 20 ps) | not measured | 21.2 ps |
+| clock cells | 7,728 | 3,163 and 144 dummy loads |
+| hold buffers | 4,369 | 2,682 |
+| clock network power, TT, input activity 0.1 | 20.5 mW (sign-off: 19.4 mW) | 12.6 mW |
+| setup, hold after the threshold swaps | +3.18 ps, -10.11 ps, then the ECO stage | +2.06 ps, +2.59 ps, no ECO stage |
+| utilization of the L core | 52.31% | 52.00% |
+
+At 184.72 um the north cache macros lose the VDD bump column at
+x = 112.5 um to the notch and read 4.04% of drop in the floorplan trial, so
+the outline is now 187.60 x 287.70 um (`runs/outline_tree.rst`), which read
+2.75% there and whose L core stands at about 51.1%. No full build has run
+at that outline yet.
+
+<img src="runs/final_rehearsal.png" width="260" alt="final layout of run rehearsal, die 184.72 x 287.70 um">
+
 ## What is closed and what is open
 
 Both revisions pass the sign-off at the requirements' targets in one `make
@@ -83,11 +120,14 @@ mutant bars, and the B0 RTL (`eco/b0.patch`) passes the testbench with the
 directed tests of the priority pick and the sticky bit, each seen to fail
 on a planted fault. The release rule (H1) is asserted inside the scheduler
 on both revisions. The hooks survive synthesis and every flow step by name
-(H2). The static drop is 2.42% on VSS. The ECO stage mended the routed
-database's hold misses and routed every net again with 0 violations. The
-clock tree's buffers and clock gates go to SLVT after the ECO stage, which
-brought the insertion from 432.8 to 379.9 ps and setup from +7.11 to
-+17.07 ps. B0 changes only metal and via layers, keeps A0's placement,
+(H2). The static drop is 2.42% on VSS. In release 1.1 the ECO stage
+mended the routed database's hold misses and routed every net again with 0
+violations, and the clock tree's buffers and clock gates went to SLVT
+after it, which brought the insertion from 432.8 to 379.9 ps and setup
+from +7.11 to +17.07 ps. On the rebuilt tree the insertion meets the
+changed plan's 300 ps at the flow's extraction (281.5 ps), and the
+threshold swaps mend a planted hold miss with no wire moved
+(`make vt_swap_hold_test`). B0 changes only metal and via layers, keeps A0's placement,
 clock tree and pins, and its equivalence to the changed RTL holds. The
 trial B0 meets setup and hold on the final A0 database; it now reads the
 constraints after the parasitics, as the sign-off does, which cleared run
@@ -96,25 +136,24 @@ committed and compared by the sign-off's `rebuilt` check. The pick loop
 closes with the hook muxes without a balanced clock group (H3).
 
 Open (each in `signoff/pending` with its figure):
-- Clock skew 64.6 ps at SS against the plan's 40 ps. It has missed in
-  every run (best 58.5 ps in run `full`); the balanced clock group of the
-  pick loop (H3) is not built, and taking the early branches back to LVT
-  read 49.2 ps at best in a study on this run's database.
-- No `make signoff` from an empty build folder (see above).
+- Clock skew at SS against the plan's 40 ps: 64.6 ps in release 1.1 and
+  54.4 ps with the rebuilt tree (run `rehearsal`, the flow's extraction);
+  the pick loop's group reads 21.2 ps against 20 ps.
+- No `make signoff` from an empty build folder, and none at all on the
+  rebuilt tree and the 187.60 um outline, so its views are not committed
+  and release 1.2 does not exist. A0's flow on the rebuilt tree took
+  2 h 05 min from an empty build folder.
 - The locked macro power figures are added by the sign-off to the macro
   models' own power, so the drop and power checks charge the macros
   119.4 mW against the requirement's 56 mW; the grid is sized for the
   larger figure.
 - Three mutant survivors have no test that can catch them.
-- The threshold-swap stage has no hold pass (OpenROAD stops reading a hold
-  path's points after the setup swaps), so a hold miss on the routed
-  database costs the ECO stage's full routing, and the ECO stage routes
-  every net again, since routing only the touched nets with the others
-  held stopped on gcd (DRT-0206).
-- The clock-tree threshold swap comes after the ECO stage's repair, so that
-  repair timed the tree in LVT; in run `clock_vt` the swap raised both
-  setup and hold slack, and the stage takes the swaps back if they leave a
-  new miss.
+- Open without a pending row: the tree stage at 187.60 um stalled at
+  -54.6 ps in the pick loop where the same stage at 184.72 um converged;
+  the global route's estimate puts every clock arrival 20 to 41 ps late
+  against the routed extraction, which is measured but not yet corrected;
+  and the drop at 187.60 um (2.75% on VDD in the floorplan trial) leaves
+  little room under 3%.
 - B0's repair rounds route held nets next to a changed net again (25 in
   runs `release` and `clock_vt`), since the router keeps no corner spacing
   to held wires.
