@@ -90,5 +90,11 @@ copy's enable, reached -17.4 ps by pass 450, and then stood at -53.7 to
 -58.6 ps on ``slices[7].slice.next[4]`` in the pick loop from about pass
 490 until it was stopped at pass 960, where the same stage at 184.72 um
 ended at +0.149 ps after 1,182 s. Its area after the hold repair was
-therefore not read, and the tree stage's convergence at this outline is
-open.
+therefore not read. Built again without the repair from the same two
+placements (4 threads each), the trees read the pick loop's worst path at
+-30.9 ps at 187.60 um (269 of the slices' 432 ``next`` endpoints short)
+and -33.9 ps at 184.72 um (362 short), and the worst path overall, a
+clock gate copy's enable in the tracker, at -172.1 and -187.3 ps. The
+187.60 um placement was no harder, so the stall came from the repair's own
+moves, which took the loop from -17.4 to -53.7 ps at one pass; whether the
+tree stage converges at 187.60 um is open.

@@ -54,10 +54,20 @@ synthesis ran beside A0's synthesis and ended before detailed routing.
      - 2 + 5 min
      - 3.4, 4.1 GiB
      - 20 min
+   * - ``make b0`` (beside A0's views and own checks)
+     - 8
+     - 35 min
+     - 8.7 GiB
+     - 
    * - A0's views (beside make b0)
      - 4
      - 7 min
      - 4.0 GiB
+     - 
+   * - A0's own checks (beside make b0)
+     - 3
+     - 1 min
+     - 1.5 GiB
      - 
 
 A0's flow took 2 h 05 min, from 03:01 to 05:07, against the plan's 3 h
@@ -174,6 +184,18 @@ The clock cells by master: BUFx4 623, BUFx8 459, BUFx12f 138, BUFx10 112,
 BUFx12 97, BUFx3 68, BUFx2 54, BUFx16f 53, BUFx4f 43, BUFx6f 33, BUFx5 32,
 and the clock gates above, all SLVT.
 
+B0
+--
+
+``make b0`` on this A0 (2,085 s) found every hook by name, passed its logic
+check and used 7 spare gates (4 of them repeating the unsupported-request
+event) and 1 spare flop, as in run ``clock_vt``. It routed 22 changed nets
+with 80,690 nets held as special nets. The rule markers near the changed
+nets went 8, 4, 4, 5, 2 and 3 over six repair rounds and 4 were left, all
+corner spacing on M2 and M3 against held or repaired nets, where run
+``clock_vt`` ended with none; so B0's rule check would fail on this
+layout.
+
 What is open
 ------------
 
@@ -182,4 +204,4 @@ What is open
 - At this outline the floorplan drop trial read 4.04% on VDD, which moved
   the outline to 187.60 um; the rehearsal's layout is therefore not the
   release's, and its views were not committed.
-- The sign-offs and B0's steps of this run are not recorded here.
+- B0's four corner-spacing markers.

@@ -152,8 +152,9 @@ Open (each in `signoff/pending` with its figure):
   -54.6 ps in the pick loop where the same stage at 184.72 um converged;
   the global route's estimate puts every clock arrival 20 to 41 ps late
   against the routed extraction, which is measured but not yet corrected;
-  and the drop at 187.60 um (2.75% on VDD in the floorplan trial) leaves
-  little room under 3%.
+  the drop at 187.60 um (2.75% on VDD in the floorplan trial) leaves
+  little room under 3%; and `make b0` on the rehearsal's A0 left 4
+  corner-spacing markers beside its changed nets.
 - B0's repair rounds route held nets next to a changed net again (25 in
   runs `release` and `clock_vt`), since the router keeps no corner spacing
   to held wires.
