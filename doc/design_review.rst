@@ -390,8 +390,13 @@ record in ``runs/``.
        of -0.6 ps and the worst routed endpoint lost 11.5 ps; with the
        flow's 10 ps margin the routed database met hold at +2.59 ps with
        2,682 hold buffers (4,319 in run release) and the threshold swaps'
-       hold pass had nothing to do (``runs/rehearsal.rst``). The clock
-       nets' parasitics at global routing are not yet corrected (open)
+       hold pass had nothing to do. Changing the estimate's layer
+       resistance and capacitance showed the clock error in the upper
+       layers (M4 to M7 resistance halved: median early error -2.9 ps),
+       but correcting it left the spread of the hold drift between
+       endpoints nearly as it was, so the flow keeps its 10 ps margin and
+       adds none (``runs/rehearsal.rst``). The calibration is not in the
+       flow, and no release has been built with this finding (open)
    * - C4
      - high
      - Routing only the touched nets after an ECO that resizes and inserts

@@ -115,10 +115,53 @@ fast corner and 41 ps at the slow one, but launch and capture move
 together, so the hold slack of an endpoint moves by a median of -0.6 ps,
 and the worst routed endpoint lost 11.5 ps. With the flow's 10 ps hold
 margin the routed database met hold at +2.59 ps with 2,682 hold buffers
-in all, against 4,319 in run release. The estimate's error in the clock
-arrivals, the cause named in the plan, is measured but not yet cured: the
-clock nets' layer resistance and capacitance at global routing were not
-changed in this run.
+in all, against 4,319 in run release.
+
+To find the cause, one OpenROAD session (3 threads) loaded the global
+routing stage's database, routed it globally again with the flow's
+arguments (its estimate matched the stage's table to a median of 0.4 ps)
+and wrote the table again after changing the layer resistance and
+capacitance that the estimate uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Early arrival error, median (ps)
+     - Late arrival error, median (ps)
+     - Hold slack drift, p10, median, min (ps)
+   * - as in the flow
+     - -21.5
+     - -42.1
+     - -2.7, -0.5, -33.4
+   * - M4 to M7 resistance halved
+     - -2.9
+     - -22.8
+     - -4.3, -0.6, -25.9
+   * - M4 to M7 capacitance x 0.8
+     - -7.9
+     - -17.1
+     - -2.3, -0.4, -26.1
+   * - M2 to M7 capacitance x 0.8
+     - -7.1
+     - -15.5
+     - -0.9, +0.2, -24.8
+   * - via resistance halved
+     - -17.2
+     - -37.9
+     - -2.7, -0.6, -32.7
+   * - M2 and M3 resistance halved
+     - -19.9
+     - -40.6
+     - -2.4, -0.6, -32.9
+
+The clock arrival error lies in the estimate of the upper layers, where
+the trunk and the clock nets run, not in the vias or the lower layers.
+Correcting it moves the arrivals but leaves the spread of the hold drift
+between endpoints nearly as it was, so that spread is not a clock-arrival
+error and a calibrated estimate would not have saved hold buffers. The
+flow keeps its 10 ps margin for every endpoint and adds none; the layer
+calibration is not in the flow.
 
 Own checks
 ----------

@@ -98,3 +98,20 @@ The tree of the flow is v12: ``flow/cts.mk``, ``flow/pre_cts.tcl``,
 ``flow/clock_leaves.tcl`` and ``flow/clock_balance.tcl``, every cell in
 SLVT. Balancing still adds about 1,200 delay buffers, since the median
 sink sits 30 ps before the latest.
+
+Clock gate enables
+------------------
+
+In run ``release`` the repair after the tree stood at -53.4 ps on an egress
+queue clock gate's enable for about 600 passes. The first trial of the new
+tree showed why: its worst path before the repair, -268.3 ps, ended at the
+enable of a clock gate copy (``tracker_unit.entry[10].request_gate.gate_split7``),
+driven by an INVx1 that fed 15 copies over 41.8 fF at a 489 ps slew, 275 ps
+from the inverter to the gates, with a library setup time of 113.9 ps at
+that slew. ``flow/pre_cts.tcl`` makes the copies after placement, whose
+repair had sized the enable for the one gate, and nothing repaired the net
+again before the repair after the tree. ``repair_design`` right after the
+split (299 buffers in the rehearsal) took that path to -129.2 ps on the
+same placement, and the rehearsal's repair after the tree started at
+-186.4 ps and ended at +0.149 ps in 1,182 s, against 5,243 s in run hooks
+and about 6,000 s in run release.
