@@ -151,7 +151,9 @@ Open (each in `signoff/pending` with its figure):
 - Open without a pending row: the tree stage at 187.60 um stalled at
   -54.6 ps in the pick loop where the same stage at 184.72 um converged;
   the global route's estimate puts every clock arrival 20 to 41 ps late
-  against the routed extraction, which is measured but not yet corrected;
+  against the routed extraction, an error of the upper layers' estimate
+  whose correction would not narrow the hold drift between endpoints, so
+  the flow keeps its 10 ps hold margin and has no calibration;
   the drop at 187.60 um (2.75% on VDD in the floorplan trial) leaves
   little room under 3%; and `make b0` on the rehearsal's A0 left 4
   corner-spacing markers beside its changed nets.
