@@ -358,7 +358,9 @@ record in ``runs/``.
        that keeps both columns: the trial read 2.75% on VDD and 1.86% on
        VSS, the floorplan check passed (channels 10.08 um) and the L core
        stands at about 51.1% after the tree stage (``runs/outline_tree.rst``).
-       Not yet built to the final stage or signed off (open)
+       The rehearsal's sign-off at 184.72 um read 4.14% on VDD at the same
+       macro, as the trial foresaw (``runs/rehearsal.rst``). The 187.60 um
+       outline is not yet built to the final stage or signed off (open)
    * - C2
      - high
      - B0's rule check was killed for memory beside A0's sign-off, and other
@@ -424,4 +426,7 @@ record in ``runs/``.
      - A first full build on the new tree commits both revisions' views and
        rehearses time and memory; the release build follows at that commit.
      - rehearsal run record; the release run's ``rebuilt`` check
-     - open: no full build on the new tree yet
+     - run: the rehearsal's A0 sign-off failed ``rebuilt`` against release
+       1.1's views, as expected; its outline was then ruled out by the
+       drop, so its views were not committed, and no build at the 187.60 um
+       outline exists (open)

@@ -69,9 +69,34 @@ synthesis ran beside A0's synthesis and ended before detailed routing.
      - 1 min
      - 1.5 GiB
      - 
+   * - B0's final stage
+     - 8
+     - 5 min
+     - 4.1 GiB
+     - 
+   * - A0's sign-off (beside B0's views and own checks)
+     - 8
+     - 25 min
+     - 12.9 GiB
+     - 
+   * - B0's views, B0's own checks
+     - 4, 3
+     - 7, 1 min
+     - 4.0, 1.6 GiB
+     - 
+   * - B0 trial, its simulation, XOR, spare map (beside B0's sign-off)
+     - 3, 3, 2, 2
+     - 3, 1, 5, 0 min
+     - 2.1, 0.7, 1.3, 0.9 GiB
+     - 
 
 A0's flow took 2 h 05 min, from 03:01 to 05:07, against the plan's 3 h
-for those stages.
+for those stages, and the steps after it reached B0's sign-off at 06:11,
+3 h 10 min after the start. Pair by pair, ``make b0`` set the first
+(35 min), A0's sign-off the second (25 min). B0's sign-off was still
+running when this record was written. From 05:20 to 05:40 a CI run and
+two 4-thread studies ran beside the run, so the later steps' times are on
+the high side.
 
 Tree and repair
 ---------------
@@ -226,6 +251,39 @@ near 12 mW. The sign-off has not read the new tree.
 The clock cells by master: BUFx4 623, BUFx8 459, BUFx12f 138, BUFx10 112,
 BUFx12 97, BUFx3 68, BUFx2 54, BUFx16f 53, BUFx4f 43, BUFx6f 33, BUFx5 32,
 and the clock gates above, all SLVT.
+
+A0's sign-off
+-------------
+
+``signoff run signoff/dma_translator.toml -j 8`` (25 min): 27 groups
+passed, among them slack, corners, electrical, clocks, routing, drc, lvs,
+equiv, grid and power; three failed:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 865 s
+           fail drop/VDD: 4.1404 % (at most 3), 29 mV at lookup_unit.ways[1].data.macro (101.402, 265.536)
+   FAIL  record       15 of 20 items passed, 0 s
+   SIGNOFF FAIL dma_translator (not signed off): 27 passed; failed: ir, rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+The drop at the north cache macro is the one that the floorplan trial
+found at this outline (4.04% there), and the reason the outline is now
+187.60 um wide. ``rebuilt`` fails because the committed views are release
+1.1's and every clock arc moved (design review C5), and ``record`` because
+the area, power and wire figures moved. The sign-off's figures: setup
++2.06 ps at SS, hold +2.59 ps at FF, clock latency 279.2 ps at SS, clock
+skew at the ports' registers 16.8 ps (21.1 ps in run clock_vt), worst
+clock slew 43.5 ps, clock network power 12.14 mW (19.4 mW in run
+clock_vt), total power 139.4 mW (146.7 mW).
+
+The trial B0 on this A0 with the sign-off's parasitics passed: A0's own
+paths at +2.1 ps at SS and +2.6 ps at FF as at the sign-off, the pick loop
+through the hook muxes at +23.1 ps, the priority select at +208.8 ps and
+the sticky flop at +206.3 ps, from 7 spare gates and 1 flop. Its
+simulation failed in the run for the missing clock gate models, and with
+them (``tests/scan_shift/icg_sizes_model.v``, 2f68898) the trial
+netlist passed the priority, sticky and random tests. The GDS XOR and the
+spare map passed.
 
 B0
 --

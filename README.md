@@ -35,8 +35,8 @@ signoff`, from the same inputs, and it kept them by their stamps; it ran
 both sign-offs with `--record`, the own checks of both revisions, the B0
 trial and its simulation, the GDS XOR and the spare-cell map. These are the
 figures of release 1.1. The flow at the current commit builds a different
-clock tree on a narrower outline, and its first figures, which no sign-off
-has read yet, are in the next section.
+clock tree on a narrower outline, and its first figures are in the next
+section.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -78,8 +78,11 @@ hold pass, and the ECO stage that routes every net again is a fallback
 (`ECO=1`). `make signoff` runs its steps as make dependencies with their
 threads pinned and a table of wall time and peak memory.
 
-Run `rehearsal` (`runs/rehearsal.rst`) built A0 from an empty build folder
-at 0ba9cbd on a 184.72 x 287.70 um outline, with the flow's extraction:
+Run `rehearsal` (`runs/rehearsal.rst`) ran `make signoff NUM_CORES=8` from
+an empty build folder at 0ba9cbd on a 184.72 x 287.70 um outline. A0's
+sign-off passed 27 groups and failed three: `ir` (4.14% on VDD at a north
+cache macro), `rebuilt` (the committed views are release 1.1's) and
+`record`. Own checks are at the flow's extraction:
 
 | Figure | Release 1.1 (run `clock_vt`) | Run `rehearsal` |
 |---|---|---|
@@ -89,8 +92,9 @@ at 0ba9cbd on a 184.72 x 287.70 um outline, with the flow's extraction:
 | pick loop group skew (limit 20 ps) | not measured | 21.2 ps |
 | clock cells | 7,728 | 3,163 and 144 dummy loads |
 | hold buffers | 4,369 | 2,682 |
-| clock network power, TT, input activity 0.1 | 20.5 mW (sign-off: 19.4 mW) | 12.6 mW |
-| setup, hold after the threshold swaps | +3.18 ps, -10.11 ps, then the ECO stage | +2.06 ps, +2.59 ps, no ECO stage |
+| clock network power (sign-off) | 19.4 mW | 12.14 mW |
+| setup, hold after the threshold swaps | +3.18 ps, -10.11 ps, then the ECO stage | +2.06 ps, +2.59 ps, no ECO stage (sign-off: the same) |
+| trial B0 | passed | passed: pick loop +23.1 ps, priority select +208.8 ps, sticky flop +206.3 ps |
 | utilization of the L core | 52.31% | 52.00% |
 
 At 184.72 um the north cache macros lose the VDD bump column at
