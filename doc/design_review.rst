@@ -372,11 +372,13 @@ record in ``runs/``.
        and its wall time and peak memory recorded.
      - ``tests/signoff_schedule.sh`` (stubs); the stage table of a full
        run (``scripts/stage_table.py``)
-     - run: the stub test passes and fails on planted faults. In the
-       rehearsal, B0's synthesis ended beside A0's synthesis, and A0's flow
-       took 2 h 05 min from an empty build folder against the plan's 3 h,
-       with detailed routing at 33.6 GiB (``runs/rehearsal.rst``); no full
-       ``make signoff`` has run to its end with the pairs (open)
+     - run: the stub test passes and fails on planted faults. The
+       rehearsal's ``make signoff`` from an empty build folder ran to its
+       end in 3 h 36 min at 8 threads, A0's flow in 2 h 05 min, with B0's
+       synthesis beside A0's and the three pairs in turn; detailed routing
+       peaked at 33.6 GiB, B0's sign-off at 14.7 GiB and A0's at 12.9 GiB,
+       largest process each (``runs/rehearsal.rst``). Not yet run at the
+       release outline (open)
    * - C3
      - high
      - A flat 15 ps hold margin over the drift between global routing and

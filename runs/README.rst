@@ -346,9 +346,9 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - 11,800
-   * - rehearsal (`rehearsal.rst`_)
+   * - rehearsal (`rehearsal.rst`_, `rehearsal_steps.rst`_)
      - 0ba9cbd, die 184.72 x 287.70 um
-     - make signoff from an empty build folder: A0 to the final stage in 2 h 05 min, 468 threshold swaps after routing and no ECO stage; insertion 281.5 ps, skew 54.4 ps, group 21.2 ps, 3,163 clock cells, 2,682 hold buffers, utilization 52.00% (flow's extraction); not signed off
+     - make signoff from an empty build folder in 3 h 36 min (A0 sign-off 27 groups passed, failed ir 4.14%, rebuilt, record): A0 to the final stage in 2 h 05 min, 468 threshold swaps after routing and no ECO stage; insertion 281.5 ps, skew 54.4 ps, group 21.2 ps, 3,163 clock cells, 2,682 hold buffers, utilization 52.00% (flow's extraction)
      - +2.06
      - 0
      - +2.59
@@ -390,3 +390,4 @@ A dash means the stage did not produce the figure.
 .. _tree.rst: tree.rst
 .. _outline_tree.rst: outline_tree.rst
 .. _rehearsal.rst: rehearsal.rst
+.. _rehearsal_steps.rst: rehearsal_steps.rst

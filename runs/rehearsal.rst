@@ -12,8 +12,9 @@ is not the release's layout and commits no views.
 Stages
 ------
 
-From ``build/logs/steps.tsv`` (``scripts/stage_table.py``), with peak
-memory as GNU time gives it for the largest process of a step. B0's
+From ``build/logs/steps.tsv`` (``scripts/stage_table.py``, the whole table
+in ``runs/rehearsal_steps.rst``), with peak memory as GNU time gives it for
+the largest process of a step. B0's
 synthesis ran beside A0's synthesis and ended before detailed routing.
 
 .. list-table::
@@ -91,12 +92,14 @@ synthesis ran beside A0's synthesis and ended before detailed routing.
      - 
 
 A0's flow took 2 h 05 min, from 03:01 to 05:07, against the plan's 3 h
-for those stages, and the steps after it reached B0's sign-off at 06:11,
-3 h 10 min after the start. Pair by pair, ``make b0`` set the first
-(35 min), A0's sign-off the second (25 min). B0's sign-off was still
-running when this record was written. From 05:20 to 05:40 a CI run and
-two 4-thread studies ran beside the run, so the later steps' times are on
-the high side.
+for those stages. The whole ``make signoff`` ended at 06:37:38, 3 h 36 min
+after the start, against the plan's 5 h; ``make b0`` set the first pair
+(35 min with B0's final stage 40 min), A0's sign-off the second (25 min)
+and B0's sign-off the third (26 min, 14.7 GiB). From 05:20 to 06:30 a CI
+run and several 2- to 4-thread studies ran beside it, so the later steps'
+times are on the high side. ``make signoff`` ended with five failed steps:
+both own checks (skew, group skew and the scan shift's missing models),
+both sign-offs and the trial simulation (the same models).
 
 Tree and repair
 ---------------
@@ -294,8 +297,10 @@ event) and 1 spare flop, as in run ``clock_vt``. It routed 22 changed nets
 with 80,690 nets held as special nets. The rule markers near the changed
 nets went 8, 4, 4, 5, 2 and 3 over six repair rounds and 4 were left, all
 corner spacing on M2 and M3 against held or repaired nets, where run
-``clock_vt`` ended with none; so B0's rule check would fail on this
-layout.
+``clock_vt`` ended with none. B0's sign-off (26 groups passed, among
+them frozen, equiv and slack) failed ``routing`` and ``drc`` on those
+markers (M2.S.6 and M3.S.6, corner-to-corner spacing), ``ir`` as A0's, and
+``rebuilt`` and ``record`` as A0's.
 
 What is open
 ------------

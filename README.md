@@ -79,10 +79,12 @@ hold pass, and the ECO stage that routes every net again is a fallback
 threads pinned and a table of wall time and peak memory.
 
 Run `rehearsal` (`runs/rehearsal.rst`) ran `make signoff NUM_CORES=8` from
-an empty build folder at 0ba9cbd on a 184.72 x 287.70 um outline. A0's
+an empty build folder at 0ba9cbd on a 184.72 x 287.70 um outline, to its
+end in 3 h 36 min. A0's
 sign-off passed 27 groups and failed three: `ir` (4.14% on VDD at a north
 cache macro), `rebuilt` (the committed views are release 1.1's) and
-`record`. Own checks are at the flow's extraction:
+`record`; B0's failed the same and `routing` and `drc` on 4 corner-spacing
+markers. Own checks are at the flow's extraction:
 
 | Figure | Release 1.1 (run `clock_vt`) | Run `rehearsal` |
 |---|---|---|
@@ -143,10 +145,10 @@ Open (each in `signoff/pending` with its figure):
 - Clock skew at SS against the plan's 40 ps: 64.6 ps in release 1.1 and
   54.4 ps with the rebuilt tree (run `rehearsal`, the flow's extraction);
   the pick loop's group reads 21.2 ps against 20 ps.
-- No `make signoff` from an empty build folder, and none at all on the
-  rebuilt tree and the 187.60 um outline, so its views are not committed
-  and release 1.2 does not exist. A0's flow on the rebuilt tree took
-  2 h 05 min from an empty build folder.
+- No release on the rebuilt tree: its `make signoff` from an empty build
+  folder took 3 h 36 min in run `rehearsal`, but at the 184.72 um outline
+  that the drop ruled out, so no views of the new tree are committed and
+  release 1.2 does not exist.
 - The locked macro power figures are added by the sign-off to the macro
   models' own power, so the drop and power checks charge the macros
   119.4 mW against the requirement's 56 mW; the grid is sized for the
