@@ -77,12 +77,14 @@ module csr (
         .q     (request)
     );
 
-    // access decode
-    wire waiting = request && !ack && !context_request;
+    // access decode; an access waits for the end of the clearing sweep, and
+    // a slot-context access that loses its request is dropped, so that an
+    // acknowledgement only ever answers the access that was performed
+    wire waiting = request && !ack && !context_request && !ctx_ack && !sweep_busy;
     wire slot_context = access_address[15:10] == 6'b000100;
     wire context_start = waiting && slot_context;
-    wire context_done = context_request && ctx_ack;
-    wire register_access = waiting && !slot_context && !sweep_busy;
+    wire context_done = context_request && ctx_ack && request;
+    wire register_access = waiting && !slot_context;
     wire register_write = register_access && access_write;
     wire write_scratch = register_write && access_address == ADDRESS_SCRATCH;
     wire write_status = register_write && access_address == ADDRESS_STATUS;
@@ -125,8 +127,8 @@ module csr (
         end else if (ack) begin
             ack <= request;
         end else if (context_request) begin
-            ack <= ctx_ack & request;
-            context_request <= !ctx_ack;
+            ack <= context_done;
+            context_request <= request && !ctx_ack;
         end else if (context_start) begin
             context_request <= 1'b1;
         end else if (register_access) begin

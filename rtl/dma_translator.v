@@ -71,7 +71,7 @@ module dma_translator #(
     wire core_rst_n;
     wire node_rst_n;
 
-    reset_sync core_reset (
+    reset_sync #(.SYNC_ASSERT(1)) core_reset (
         .clk(clk),
         .rst_n_in(rst_n),
         .test_mode(test_mode),
@@ -173,8 +173,8 @@ module dma_translator #(
     wire [3:0]          head_valid;
     wire [4 * 109 - 1:0] head_data;
     wire [3:0]          pop;
+    wire [4 * 25 - 1:0] head_context;
     wire [4 * 32 - 1:0] context_data;
-    wire [3:0]          access_busy;
     wire [3:0]          port_ack;
 
     genvar c;
@@ -192,21 +192,21 @@ module dma_translator #(
                 .head_valid(head_valid[c]),
                 .head_data(head_data[c * 109 +: 109]),
                 .pop(pop[c]),
+                .head_context(head_context[c * 25 +: 25]),
                 .context_data(context_data[c * 32 +: 32]),
                 .access_select(ctx_req & (ctx_controller == c)),
                 .access_write(ctx_write),
                 .access_slot(ctx_slot),
                 .access_wdata(ctx_wdata),
-                .access_busy(access_busy[c]),
                 .access_ack(port_ack[c])
             );
         end
     endgenerate
 
-    assign xhc0_req_ready = port_ready[0] & core_rst_n;
-    assign xhc1_req_ready = port_ready[1] & core_rst_n;
-    assign xhc2_req_ready = port_ready[2] & core_rst_n;
-    assign xhc3_req_ready = port_ready[3] & core_rst_n;
+    assign xhc0_req_ready = port_ready[0];
+    assign xhc1_req_ready = port_ready[1];
+    assign xhc2_req_ready = port_ready[2];
+    assign xhc3_req_ready = port_ready[3];
     assign ctx_ack = |port_ack;
     assign ctx_rdata = context_data[ctx_controller * 32 +: 32];
 
@@ -275,8 +275,7 @@ module dma_translator #(
         .scan_en(scan_en),
         .head_valid(head_valid),
         .head_data(head_data),
-        .access_busy(access_busy),
-        .context_data(context_data),
+        .head_context(head_context),
         .pop(pop),
         .arb_valid(arb_valid),
         .arb_key(arb_key),
@@ -522,10 +521,6 @@ module dma_translator #(
     wire [35:0] clear_page;
     wire        clear_taken;
 
-    // ready outputs fall with the reset itself, not at the next edge
-    wire cpl_ready;
-    assign iommu_cpl_ready = cpl_ready & core_rst_n;
-
     miss_tracker #(.RINGS(RINGS), .RING_BITS(RING_BITS)) tracker_unit (
         .clk(clk),
         .rst_n(core_rst_n),
@@ -533,7 +528,7 @@ module dma_translator #(
         .clearing(clearing),
         .inval_busy(inval_busy),
         .iommu_cpl_valid(iommu_cpl_valid),
-        .iommu_cpl_ready(cpl_ready),
+        .iommu_cpl_ready(iommu_cpl_ready),
         .iommu_cpl_data(iommu_cpl_data),
         .iommu_req_valid(iommu_req_valid),
         .iommu_req_ready(iommu_req_ready),

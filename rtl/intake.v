@@ -8,8 +8,7 @@ module intake #(
 
     input  [3:0]               head_valid,
     input  [4 * 109 - 1:0]     head_data,
-    input  [3:0]               access_busy,
-    input  [4 * 32 - 1:0]      context_data,
+    input  [4 * 25 - 1:0]      head_context,
     output [3:0]               pop,
 
     output                     arb_valid,
@@ -56,6 +55,7 @@ module intake #(
     reg [63:0]            s1_address;
     reg [31:0]            s1_fields;
     reg [12:0]            s1_slot_endpoint;
+    reg [24:0]            s1_context;
     reg                   s1_matched;
     reg [RING_BITS - 1:0] s1_target;
 
@@ -77,7 +77,7 @@ module intake #(
     endgenerate
 
     // round robin among the ports
-    wire [3:0] eligible = head_valid & ~access_busy & entry_ok;
+    wire [3:0] eligible = head_valid & entry_ok;
     wire [1:0] base = last + 2'd1;
     wire [2:0] rotated;
     genvar turn;
@@ -135,6 +135,7 @@ module intake #(
         s1_address <= winner_data[63:0];
         s1_fields <= winner_data[108:77];
         s1_slot_endpoint <= winner_data[76:64];
+        s1_context <= head_context[winner * 25 +: 25];
         s1_matched <= matched;
         s1_target <= target;
     end
@@ -183,7 +184,6 @@ module intake #(
     end
 
     // enqueue
-    wire [24:0] s1_context = context_data[s1_controller * 32 +: 25];
     wire [RING_BITS - 1:0] s1_ring = s1_matched ? s1_target : slice_candidate;
     wire [127:0] entry_word = {7'd0, s1_context, s1_fields, s1_address};
 

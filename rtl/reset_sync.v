@@ -1,4 +1,6 @@
-module reset_sync (
+module reset_sync #(
+    parameter SYNC_ASSERT = 0
+) (
     input  clk,
     input  rst_n_in,
     input  test_mode,
@@ -19,6 +21,18 @@ module reset_sync (
         end
     end
 
-    assign rst_n_out = test_mode ? rst_n_in : reset_sync_hold;
+    // the assertion passes two more flops, so that the registers and the
+    // ports it resets see it on clock edges alone, never between them
+    reg reset_sync_assert;
+    reg reset_sync_out;
+
+    always @(posedge clk) begin
+        reset_sync_assert <= reset_sync_hold;
+        reset_sync_out <= reset_sync_assert;
+    end
+
+    wire synchronized = SYNC_ASSERT ? reset_sync_out : reset_sync_hold;
+
+    assign rst_n_out = test_mode ? rst_n_in : synchronized;
 
 endmodule
