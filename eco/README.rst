@@ -68,7 +68,7 @@ The next value is built as follows.
    * - flop
      - D = next low, QN = bit 12
 
-The core reset is found from the hold flop of ``core_reset``. Every gate
+The core reset is found from the last flop of ``core_reset``. Every gate
 that joins the flop's output with ``test_mode`` is judged by its function
 with ``test_mode`` low, and the nearest buffered copy of the right polarity
 is used. Synthesis left the reset in both polarities, so no inverter is needed.

@@ -13,7 +13,7 @@ diff -ru a/rtl/csr.v b/rtl/csr.v
      wire        status_bit12;
      wire [19:0] status_spare = {19'd0, status_bit12};
  
-@@ -93,6 +92,8 @@
+@@ -95,6 +94,8 @@
      wire clear_inval = register_write && access_address == ADDRESS_INVAL_COUNT;
      wire clear_issue = register_write && access_address == ADDRESS_ISSUE_COUNT;
      eco_hook_status hook_status (
@@ -25,7 +25,7 @@ diff -ru a/rtl/csr.v b/rtl/csr.v
 diff -ru a/rtl/dma_translator.v b/rtl/dma_translator.v
 --- a/rtl/dma_translator.v
 +++ b/rtl/dma_translator.v
-@@ -379,6 +379,7 @@
+@@ -378,6 +378,7 @@
          .slice_replay(slice_replay),
          .slice_wait(slice_wait),
          .slot_wanted(slot_wanted),

@@ -333,11 +333,11 @@ proc b0_bit { net } {
 
 # the core reset as the registers see it: the reset synchronizer's output
 # (rst_n_out of core_reset), high while the reset is inactive, or its
-# complement. Synthesis builds it from the hold flop, rst_n and test_mode in
-# gates of both polarities, so each gate after the hold flop is judged by its
-# function in the functional mode (test_mode low), and its copies through
-# buffers and inverters carry a polarity.
-set hold_register [b0_register core_reset.reset_sync_hold]
+# complement. Synthesis builds it from the last flop of the synchronizer,
+# rst_n and test_mode in gates of both polarities, so each gate after that
+# flop is judged by its function in the functional mode (test_mode low), and
+# its copies through buffers and inverters carry a polarity.
+set hold_register [b0_register core_reset.reset_sync_out]
 set hold_low [b0_net $hold_register QN]
 set ports {}
 foreach name {test_mode rst_n} {
@@ -399,7 +399,7 @@ dict for {hold hold_inverted} [b0_copies $hold_low] {
   }
 }
 if { [dict size $reset_copies] == 0 } {
-  error "b0: no gate after the core reset's hold flop gives the synchronized reset"
+  error "b0: no gate after the core reset's last flop gives the synchronized reset"
 }
 
 # the copy of the core reset nearest a point, high while the reset is
