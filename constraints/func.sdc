@@ -71,9 +71,10 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 
-# asynchronous resets: assertion is asynchronous and release passes the
-# two-flop reset synchronizer, so the ports only need a bound of one period
-# of their clock
+# asynchronous resets: each synchronizer takes the assertion asynchronously
+# and passes the release through two flops, so the ports only need a bound of
+# one period of their clock. The core's assertion then passes two more flops
+# and reaches the registers as a timed synchronous reset.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
