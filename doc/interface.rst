@@ -50,7 +50,8 @@ Ports
      - out
      - 1
      - clk
-     - request accepted when high with valid, driven from a register
+     - request accepted when high with valid, driven from a register. Each
+       slot-context access of that controller holds it low for one cycle.
    * - ``xhcN_req_data``
      - in
      - 112
@@ -376,9 +377,11 @@ later. A request for this node is taken off the ring and answered by one
 response packet with the same node ID and tag, address unchanged, and for a
 read the register's value (zero in a write response). An address with no
 register gives an error response with zero data; a write to it changes
-nothing. A request for this node that arrives while the node is still
-answering the previous one is dropped, as is a packet that arrives while the
-node is sending a response. Both break the one-outstanding rule.
+nothing. A packet with a command other than 1, 2, 9, 10 or 11 is passed on
+unchanged, whatever its node ID. A request for this node that arrives while
+the node is still answering the previous one is dropped, as is a packet that
+arrives while the node is sending a response. Both break the one-outstanding
+rule.
 
 Registers
 ---------
@@ -397,7 +400,7 @@ Register addresses are word addresses on the ring. Registers are in the
    * - 0x0000
      - IDENT
      - RO
-     - 0x4454_A000
+     - 0x4454_A000. A write changes nothing and gets a write response.
    * - 0x0001
      - SCRATCH
      - RW
@@ -417,11 +420,12 @@ Register addresses are word addresses on the ring. Registers are in the
    * - 0x0012
      - XLATE_REQ_COUNT
      - RO, write clears
-     - translation requests sent to the IOMMU
+     - translation requests accepted on the IOMMU request port
    * - 0x0013
      - XLATE_FAIL_COUNT
      - RO, write clears
-     - completions with a status other than success
+     - completions with a status other than success for an entry with a
+       request outstanding (a completion that is dropped is not counted)
    * - 0x0014
      - INVAL_COUNT
      - RO, write clears
@@ -435,7 +439,9 @@ Register addresses are word addresses on the ring. Registers are in the
      - RW
      - controller in address bits 9:8, slot in bits 7:0, see `Slot context`_
 
-Counters are 32 bits, wrap, and reset to 0.
+Counters are 32 bits, wrap, and reset to 0. A request that cannot be
+translated because of its slot word or its address bits 63:48 counts in
+neither HIT_COUNT nor MISS_COUNT.
 
 STATUS
 ~~~~~~
@@ -492,18 +498,19 @@ the rings picked before and after it follow the A0 order as if it had not been
 made. The rules below hold in both revisions and give the B0 timing.
 
 - A completion's waiting rings are released one a cycle, lowest ring number
-  first, and each release sets STATUS bit 8.
-- A ring is released only when its head request's direction has room for two
-  picks. Otherwise it stays blocked until the room is there. In B0 it is then
-  picked next.
+  first among those whose head request's direction has room for two picks,
+  and each release sets STATUS bit 8.
+- A ring without that room is passed over and stays blocked until the room
+  is there. It is then released, and in B0 picked next.
 - While a fill or an invalidation's sweep step waits for a cache slot, one
   pick in four is withheld. A release that would be followed by a withheld
   cycle waits one cycle.
 - With the port ready, a completion accepted on a ``clk`` edge that releases
   one ring has that ring's head request accepted on AR or AW on the eighth
   edge after it, or on the ninth when the release waited for a withheld cycle
-  (B0). Rings released by one completion have their head requests picked one
-  after the other, with no request of another ring between them (B0).
+  (B0). Rings released by one completion in consecutive cycles have their
+  head requests picked one after the other, with no request of another ring
+  between them (B0).
 - A ring released from the free-entry queue, for a tracker entry freed by
   another ring, is not released by a completion and gets no priority pick.
 
@@ -548,11 +555,12 @@ Order on AR or AW means the order of acceptance on that port.
      - The completion without a request is accepted and dropped, and sets
        the protocol error bit.
    * - a ring write of a slot-context word and requests of that controller
-     - The write takes effect between two requests of that controller in
-       port order. Requests before it use the old word and requests after it
-       the new one. Every request accepted on the port after the write's
-       response has left the node uses the new word. Requests of other
-       controllers are unaffected.
+     - The port reads a request's word on the edge that accepts it, and the
+       write takes effect on an edge on which the port accepts no request.
+       Requests accepted before it use the old word and requests after it
+       the new one, however long they wait in the port. Every request
+       accepted on the port after the write's response has left the node
+       uses the new word. Requests of other controllers are unaffected.
    * - a ring read of a slot-context word and requests of that controller
      - No effect on the requests.
    * - an invalidation and a hit or replay in flight
@@ -571,7 +579,7 @@ Order on AR or AW means the order of acceptance on that port.
        up again.
    * - two invalidations
      - One at a time. ``iommu_cpl_ready`` is low from the acceptance of one
-       until its strobe.
+       until its strobe, and high again in the cycle after the strobe.
    * - a translation completion and an invalidation on the completion port
      - Taken in the order of the port.
    * - a register write to a counter and an event it counts, in one cycle
@@ -582,7 +590,7 @@ Order on AR or AW means the order of acceptance on that port.
    * - two register accesses
      - One at a time. A request for this node while it answers, and any
        packet that arrives while it sends a response, are dropped.
-   * - a register access and the clearing sweep
+   * - a register or slot-context access and the clearing sweep
      - The access waits for the end of the sweep.
    * - packets of other nodes
      - Passed on unchanged, one ``cfg_clk`` cycle later, in order.
@@ -609,16 +617,19 @@ Resets at the ports
    * - Reset
      - Seen at the ports
    * - ``rst_n``
-     - A transfer whose valid and ready were both high on the first ``clk``
-       edge after the assertion still takes place, and the receiver's reset
-       then discards it. From the second edge until the end of the 256-cycle
-       clearing sweep after the release, every ``xhcN_req_ready`` and
-       ``iommu_cpl_ready`` is low, ``axi_arvalid``, ``axi_awvalid`` and
-       ``iommu_req_valid`` are low, and ``iommu_invalidate_done`` is not
-       asserted. Every request that the engine had accepted and not issued
-       is discarded. Nothing outstanding survives on either side of the
-       IOMMU interface, because the IOMMU interface logic takes ``rst_n`` as
-       well. That logic resets within two ``clk`` cycles and sends no
+     - Every ready and valid output changes only on ``clk`` edges. A
+       transfer whose valid and ready were both high on one of the first
+       three ``clk`` edges after the assertion still takes place, and the
+       receiver's reset then discards it. From the fourth edge until the
+       end of the 256-cycle clearing sweep, 260 edges after the release,
+       every ``xhcN_req_ready`` and ``iommu_cpl_ready`` is low,
+       ``axi_arvalid``, ``axi_awvalid`` and ``iommu_req_valid`` are low,
+       and ``iommu_invalidate_done`` is not asserted. Every request that the
+       engine had accepted and not issued is discarded. Nothing outstanding
+       survives on either side of the IOMMU interface, because the IOMMU
+       interface logic takes ``rst_n`` as well. That logic is in reset on
+       the first three edges after the assertion, as a two-flop reset
+       synchronizer with asynchronous assertion keeps it, and it sends no
        completion or acknowledgement for a request or invalidation from
        before the reset.
        Registers read their reset values after the sweep, and the slot
@@ -626,9 +637,12 @@ Resets at the ports
        after the sweep and answered.
    * - ``cfg_rst_n``
      - While it is asserted, ``cfg_out_valid`` is low and ring input is
-       ignored. A packet being received, passed on or sent is cut off, and a
-       register access in flight is lost without a response. The core and the
-       registers keep running and keep their values.
+       ignored. Ring input is also ignored on the first two ``cfg_clk``
+       edges after the release, so a packet that starts on one of them is
+       lost, whatever its node ID. A packet being received, passed on or
+       sent is cut off, and a register access in flight is lost without a
+       response. The core and the registers keep running and keep their
+       values.
 
 The minimum assertion is two cycles of the reset's own clock, with both clocks
 running. The two resets are independent.

@@ -27,7 +27,8 @@ document gives the implementation.
      - Contents
      - Estimate (cells)
    * - ``xhc_port`` x4
-     - two-entry skid register with registered ready, slot-context read
+     - two-entry skid register with registered ready, slot-context read on
+       acceptance and the word held with each request
      - 2,400
    * - ``intake``
      - round-robin among the four ports, ring table, free list of 256
@@ -91,10 +92,13 @@ Clocks and resets
      - 10 ns, asynchronous to ``clk``
      - configuration ring node
 
-Each domain has its own reset input. ``reset_sync`` asserts its output
-asynchronously and releases it after two edges of its clock. Every other
-register resets synchronously, because the ASAP7 scan flops have no
-asynchronous reset.
+Each domain has its own reset input and a ``reset_sync`` synchronizer, whose
+two flops take the assertion asynchronously and pass the release after two
+edges of the domain's clock. The ring node takes that output. The core reset
+then passes two more ``clk`` flops, so the core's registers and ports see the
+assertion on ``clk`` edges alone, as a timed synchronous reset. Every register
+other than the synchronizers' first two flops resets synchronously, because
+the ASAP7 scan flops have no asynchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -112,11 +116,13 @@ asynchronous reset.
        release the clearing sweep runs for 256 cycles. The ring node keeps
        running and forwards packets.
      - 2 ``clk`` cycles with the clock running
-     - The synchronized reset is low from the assertion until two edges
-       after the release, so every synchronous register sees at least
-       four reset edges, and the notch logic resets within the same cycles.
-       Nothing in the ``cfg_clk`` domain needs to see the reset (see
-       `Configuration ring and crossing`_).
+     - The core reset is low from the second ``clk`` edge after the
+       assertion until the fourth after the release, so every synchronous
+       register sees at least four reset edges. The notch logic is in reset
+       on the first three edges after the assertion, so the transfers on
+       those edges are discarded on both sides. Nothing in the ``cfg_clk``
+       domain needs to see the reset (see `Configuration ring and
+       crossing`_).
    * - ``cfg_rst_n``
      - Clears the ring node only. The ring output goes idle, and a register
        access in flight is lost without a response. The core, its registers
@@ -130,11 +136,13 @@ asynchronous reset.
 
 The resets are independent and may overlap in any way. No port accepts a
 transfer while the logic behind it is in reset or in the clearing sweep. The
-ready and valid outputs are registers with a synchronous reset, so a transfer
-on the first ``clk`` edge after the assertion of ``rst_n`` still takes place
-and the reset discards it. From that edge to the end of the clearing sweep,
-every ``xhcN_req_ready`` and ``iommu_cpl_ready`` is low, no AXI or IOMMU
-request is presented, and register accesses wait. While ``cfg_rst_n`` is
+ready and valid outputs are registers with a synchronous reset, and they change
+only on ``clk`` edges. The core reset acts on the third ``clk`` edge after the
+assertion of ``rst_n``, so a transfer on any of the first three edges still
+takes place and the reset discards it. From the fourth edge to the end of the
+clearing sweep, 260 edges after the release, every ``xhcN_req_ready`` and
+``iommu_cpl_ready`` is low, no AXI or IOMMU request is presented, and register
+accesses wait. While ``cfg_rst_n`` is
 asserted the node ignores ``cfg_in_valid`` and keeps ``cfg_out_valid`` low.
 With ``test_mode`` high both synchronizers are bypassed.
 
@@ -154,12 +162,13 @@ handshake completes.
      - Work
    * - E0
      - port
-     - The port's skid register takes the request.
+     - The port's skid register takes the request, and the port's
+       slot-context macro reads the request's slot.
    * - E1
      - arbitrate
      - Round-robin among the four ports, ring-table match on controller,
-       slot and endpoint, slot-context macro read of each port's head
-       request.
+       slot and endpoint. The winner's slot-context word, held in the port
+       since E0, is registered with it.
    * - E2
      - enqueue
      - Ring slice allocated on a first request, entry taken from the free
@@ -290,8 +299,9 @@ Memories
 The word formats are in the interface document. The cache holds 8 ways of 256
 sets, 2,048 pages, indexed by guest page number bits 7:0. The kit ships no
 usable model for the 128x64 macros, so the project models all four kinds behind
-their wrappers. The slot-context, tag and data macros are single port, so every
-macro write takes the slot of the stage that reads that macro. The link table
+their wrappers. The slot-context, tag and data macros are single port. A tag or
+data write takes the slot of the stage that reads that macro, and a ring access
+to a slot-context macro takes a cycle in which its port accepts no request. The link table
 (256 x 9), the PLRU state (256 x 7) and the free list are flops.
 
 Misses and the tracker
@@ -337,19 +347,20 @@ offered to the next queued ring (design review item S4).
 
 A successful completion leaves a fill pending in its entry, which writes the
 PLRU victim way of the set (see `Fill and sweep slots`_). The rings waiting on
-a completed entry are released one at a time, at most one per cycle, lowest
-ring number first. A release sets the tracker's release strobe
-(``released_strobe``) for the next cycle, with the ring in ``strobe_ring`` and
-its head request's direction, and the strobe loads STATUS bits 8:0. A ring is
-released only in a cycle that meets both conditions:
+a completed entry are released one at a time, at most one per cycle. A release
+sets the tracker's release strobe (``released_strobe``) for the next cycle,
+with the ring in ``strobe_ring`` and its head request's direction, and the
+strobe loads STATUS bits 8:0. A release is made only in a cycle that meets both
+conditions:
 
 - The next cycle is not withheld (see `Fill and sweep slots`_), so the strobe
   always falls in a cycle in which a pick is made.
-- Its head's direction has credit for two picks, the pick of the release cycle
-  and one more, so the released ring is ready in the strobe cycle.
+- The ring's head direction has credit for two picks, the pick of the release
+  cycle and one more, so the released ring is ready in the strobe cycle.
 
-Otherwise the release waits, one cycle before a withheld one and as long as
-the credit is missing. A ring released from the free-entry queue to its
+The ring released is the lowest-numbered waiting ring whose head direction has
+that credit. A ring without it is passed over and released once the credit is
+there, and no release is made in a cycle before a withheld one. A ring released from the free-entry queue to its
 reserved entry takes the release slot of its cycle ahead of a completion's
 release and sets no strobe. The revision B0 priority select is the strobe
 alone, which this rule makes safe (design review item H1).
@@ -367,8 +378,9 @@ Fill and sweep slots
 The tag and data macros are read at E5 by the request picked two cycles before.
 A fill or a sweep step uses the E5 slot of a cycle in which no request reaches
 E5, either because no pick was made two cycles before or because the pick was
-squashed. A fill writes the victim way's tag and data. A sweep step reads a set
-or writes its matching ways.
+squashed. A fill takes two steps, the tag probe of its set and the write of the
+victim way's tag and data. A sweep step reads a set or writes its matching
+ways.
 
 While a fill or sweep step waits, the scheduler counts the cycles and withholds
 the pick in every fourth one, which frees the E5 slot two cycles later. A
@@ -402,12 +414,20 @@ the invalidation has been written before its sweep.
    * - Scope
      - Steps
      - E5 slots
+     - Cycles without traffic
    * - page
-     - read the set, then write the matching ways invalid
-     - 2
-   * - guest function, all
-     - for each of the 256 sets, read, then write the matching ways invalid
-     - 512
+     - read the set, then write the matching way invalid if a way matches
+     - 1 or 2
+     - a few
+   * - guest function
+     - read each of the 256 sets, then write the matching ways invalid in
+       each set that holds one
+     - 256 to 512
+     - 265 to 521
+   * - all
+     - write every way of each of the 256 sets invalid, without a read
+     - 256
+     - 263
 
 At the last write the tracker's completed entries that match the scope are
 cleared. Rings still waiting on a cleared entry are unblocked at once, and
@@ -431,20 +451,30 @@ in the engine. Acceptance on AR or AW does not complete a transfer, so the
 IOMMU interface logic must itself wait for the transfers outstanding in the
 fabric before it reports the invalidation complete (design review item S3).
 
+Under full hit traffic a waiting fill or sweep step gets an E5 slot within six
+cycles, and each step that waits behind it within four cycles of the one before
+(see `Fill and sweep slots`_). With 16 fills pending, the fills and the sweep of
+a page found in the cache need 34 slots, 138 cycles. From the last write the marker is placed three edges later,
+it finds at most ten entries ahead of it in each queue, which drain at one a
+cycle, and the strobe takes one more edge. The bounds below add these 14
+cycles to six cycles for the first slot and four for each later one. A page
+that no way holds needs no write, and its strobe comes four cycles sooner.
+
 .. list-table:: Cycles from acceptance to the strobe, at most, with AR and AW always ready
    :header-rows: 1
 
    * - Scope
+     - E5 slots with 16 fills pending
      - Full hit traffic and 16 fills pending
    * - page
-     - 130
-   * - guest function, all
-     - 3,200
-
-Under full hit traffic each fill and sweep step waits at most six cycles and
-the marker finds at most ten entries ahead of it in each queue. Without
-traffic a page invalidation takes a few cycles and a guest-function or all
-invalidation about 520.
+     - 34
+     - 152
+   * - guest function
+     - 544
+     - 2,192
+   * - all
+     - 288
+     - 1,168
 
 Clearing sweep
 --------------
@@ -478,18 +508,27 @@ progress (``cfg_rst_n``) is finished without an acknowledgement. Otherwise a
 new request raised after a ring-node reset could receive the response of the
 access that was in flight.
 
-A slot-context access takes one arbitration slot of its controller's port, so
-requests accepted from that controller before the slot use the old word and
-later ones the new (design review item R3). An access waits during the clearing
-sweep. A register access in flight across a core reset is served again after
-the sweep, so a write may be applied twice, which is harmless, and a read
-returns the value before or after the reset. Its response is never lost.
+Each request's slot-context word is read on the edge that accepts it and is
+held with the request in the port. A slot-context access takes its macro in a
+cycle in which the port accepts no request, and the port drops
+``xhcN_req_ready`` for one cycle to make room for it. Requests accepted from
+that controller before the access therefore use the old word and later ones
+the new (design review item R3), however long they wait in the port.
 
-A register read is answered about five ``cfg_clk`` cycles after the last flit
-of its request, and a slot-context access takes up to one more. Every path
-between the two domains is bounded by a maximum delay of one ``clk`` period, so
-the held data settle before the synchronized request or acknowledgement is
-seen.
+Register and slot-context accesses start only after the clearing sweep. A
+slot-context access whose request falls before the port has served it is
+dropped, so an acknowledgement answers only the access that was performed,
+and the held read data do not change until the next access starts. An access
+in flight across a core reset is served again after the sweep, so a write may
+be applied twice, which is harmless, and a read returns the value before or
+after the reset. Its response is never lost.
+
+The first flit of a response is driven on the seventh ``cfg_clk`` edge after
+the edge that takes the request's last flit, for a register and a slot-context
+access alike, because the node starts the response only once it sees the
+acknowledgement low and its input idle. Every path between the two domains is
+bounded by a maximum delay of one ``clk`` period, so the held data settle
+before the synchronized request or acknowledgement is seen.
 
 Modes and test
 --------------
