@@ -136,12 +136,15 @@ notch, so the notch logic needs a supply grid of its own from the chip.
 
 The notch logic must meet these rules of the interface document:
 
-- It takes ``rst_n`` together with the block and is in reset on the first
-  three ``clk`` edges after the assertion, on which the block still makes
-  transfers, so that no translation request, completion or invalidation is
+- It takes ``rst_n`` together with the block, through a synchronizer like
+  the block's own (two flops that take the assertion asynchronously and
+  release it after two ``clk`` edges, then two plain flops), so that its
+  ready and valid outputs change only on ``clk`` edges and its reset acts on
+  the third edge after the assertion, as the block's does. The transfers of
+  the first three edges then take place on both sides and both resets
+  discard them, and no translation request, completion or invalidation is
   outstanding on either side after a core reset (section Resets at the
-  ports). A two-flop reset synchronizer with asynchronous assertion, like
-  the block's own, does this for any assertion of two cycles or more.
+  ports).
 - It accepts ``iommu_invalidate_done`` in every cycle, with no ready signal
   (section Invalidation acknowledgement).
 - It reports an invalidation complete only after the transfers outstanding

@@ -621,15 +621,15 @@ Resets at the ports
        transfer whose valid and ready were both high on one of the first
        three ``clk`` edges after the assertion still takes place, and the
        receiver's reset then discards it. From the fourth edge until the
-       end of the 256-cycle clearing sweep, 260 edges after the release,
-       every ``xhcN_req_ready`` and ``iommu_cpl_ready`` is low,
+       end of the 256-cycle clearing sweep, whose end the readies show by
+       rising on the 261st ``clk`` edge after the release, every
+       ``xhcN_req_ready`` and ``iommu_cpl_ready`` is low,
        ``axi_arvalid``, ``axi_awvalid`` and ``iommu_req_valid`` are low,
        and ``iommu_invalidate_done`` is not asserted. Every request that the
        engine had accepted and not issued is discarded. Nothing outstanding
        survives on either side of the IOMMU interface, because the IOMMU
-       interface logic takes ``rst_n`` as well. That logic is in reset on
-       the first three edges after the assertion, as a two-flop reset
-       synchronizer with asynchronous assertion keeps it, and it sends no
+       interface logic takes ``rst_n`` as well, through a synchronizer like
+       the engine's, so that its reset acts on the same edge and it sends no
        completion or acknowledgement for a request or invalidation from
        before the reset.
        Registers read their reset values after the sweep, and the slot

@@ -118,9 +118,9 @@ the ASAP7 scan flops have no asynchronous reset.
      - 2 ``clk`` cycles with the clock running
      - The core reset is low from the second ``clk`` edge after the
        assertion until the fourth after the release, so every synchronous
-       register sees at least four reset edges. The notch logic is in reset
-       on the first three edges after the assertion, so the transfers on
-       those edges are discarded on both sides. Nothing in the ``cfg_clk``
+       register sees at least four reset edges. The notch logic's reset
+       acts on the same edges, so the transfers of the first three edges
+       are discarded on both sides. Nothing in the ``cfg_clk``
        domain needs to see the reset (see `Configuration ring and
        crossing`_).
    * - ``cfg_rst_n``
@@ -139,10 +139,10 @@ transfer while the logic behind it is in reset or in the clearing sweep. The
 ready and valid outputs are registers with a synchronous reset, and they change
 only on ``clk`` edges. The core reset acts on the third ``clk`` edge after the
 assertion of ``rst_n``, so a transfer on any of the first three edges still
-takes place and the reset discards it. From the fourth edge to the end of the
-clearing sweep, 260 edges after the release, every ``xhcN_req_ready`` and
-``iommu_cpl_ready`` is low, no AXI or IOMMU request is presented, and register
-accesses wait. While ``cfg_rst_n`` is
+takes place and the reset discards it. From the fourth edge until the end of
+the clearing sweep every ``xhcN_req_ready`` and ``iommu_cpl_ready`` is low, no
+AXI or IOMMU request is presented, and register accesses wait. The readies rise
+on the 261st ``clk`` edge after the release. While ``cfg_rst_n`` is
 asserted the node ignores ``cfg_in_valid`` and keeps ``cfg_out_valid`` low.
 With ``test_mode`` high both synchronizers are bypassed.
 
