@@ -20,7 +20,7 @@
   always @(posedge clk)
     edge_time = $realtime;
 
-  // the first change between edges of each output, reported once a trial
+  // changes between edges, reported once a trial
   string between_edges;
   int    between_count;
 
@@ -103,6 +103,10 @@
     string      taken;
     string      early;
 
+    between_edges = "";
+    between_count = 0;
+    edge_watch = 1;
+
     // hits and misses held on AR, AW and the request port
     u_ar.pattern(2, 0);
     u_aw.pattern(2, 0);
@@ -149,9 +153,6 @@
       fail($sformatf("reset edge: setup before E not met (valid %b ready %b, cpl ready %b, AR %b AW %b IOMMU request %b valid)", before_valid,
                      before_ready, before_cpl_ready, before_arvalid, before_awvalid, before_req_valid));
     #(period_ns * phase - EDGE_WINDOW_NS);
-    between_edges = "";
-    between_count = 0;
-    edge_watch = 1;
     edge_count = 0;
     edge_recording = 1;
     assert_time = $realtime;
@@ -169,7 +170,7 @@
     u_iommu.ready_low_until = 0;
 
     if (between_count != 0)
-      fail($sformatf("reset edge: %0d output changes between clk edges with rst_n asserted at phase %0.3f (%0.3f ns):%s", between_count, phase,
+      fail($sformatf("reset edge: %0d output changes between clk edges in the trial with rst_n asserted at phase %0.3f (%0.3f ns):%s", between_count, phase,
                      assert_time, between_edges));
 
     // transfers on E up to the last edge before the reset acts
