@@ -85,7 +85,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/hooks.tcl flow/floorplan.tcl flow/pins.t
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS = $(STAMPS)/floorplan flow/post_global_place.tcl flow/post_detail_place.tcl \
 	$(wildcard flow/spares.tcl flow/scan_stitch.tcl)
-CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/clock_spares.tcl flow/clock_gates.tcl flow/clock_leaves.tcl flow/clock_balance.tcl constraints/func.sdc constraints/flow.sdc
+CTS_INPUTS = $(STAMPS)/place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_orphans.tcl flow/macro_clocks.tcl flow/clock_spares.tcl flow/clock_gates.tcl flow/clock_leaves.tcl flow/clock_balance.tcl constraints/func.sdc constraints/flow.sdc
 GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl flow/rail_jumpers.tcl flow/post_global_route.tcl \
 	flow/hold_endpoints.tcl
 ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk

@@ -44,9 +44,9 @@
       "+test=blocked",
       "+test=invalidate",
       "+test=failed +verilator+rand+reset+2",
-      "+test=ring",
+      "+test=ring,sweep_access +sweep_every_cycle",
       "+test=backpressure",
-      "+test=reset_core",
+      "+test=reset_core,reset_edge",
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=random +seed=1",

@@ -1,8 +1,10 @@
-# clock tree plan, second half (the flow's POST_CTS_TCL hook): the spare
-# flops and the macros go onto the register tree, the clock gates are sized,
+# clock tree plan, second half (the flow's POST_CTS_TCL hook): sinks that
+# the builder left off are connected, the spare flops and the macros go onto
+# the register tree, the clock gates are sized,
 # wide leaves are split and early branches are delayed, then the port budgets are read again against the built tree
 # (the flow skips its own repair after the tree), the scan chains are
 # reordered along the tree, and setup and hold are repaired at both corners
+source $::env(PROJECT_DIR)/flow/clock_orphans.tcl
 source $::env(PROJECT_DIR)/flow/clock_spares.tcl
 source $::env(PROJECT_DIR)/flow/macro_clocks.tcl
 source $::env(PROJECT_DIR)/flow/clock_gates.tcl

@@ -120,6 +120,17 @@ puts "pre_cts: $split_gates clock gates split, $gate_copies copies"
 estimate_parasitics -placement
 repair_design_helper
 
+# every sink of the port clock nets, for clock_orphans.tcl after the tree
+set ::clock_sink_pins {}
+foreach name {clk cfg_clk} {
+  set net [[ord::get_db_block] findNet $name]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+      lappend ::clock_sink_pins [list $iterm $name]
+    }
+  }
+}
+
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {
