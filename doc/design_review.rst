@@ -54,10 +54,11 @@ record in ``runs/``.
        macro, so a request is tagged with a stale or foreign word. A fill in
        a cycle without a pick collides with an earlier pick's lookup, and a
        guest sweep needs a read and a write for each set.
-     - Each macro write takes the slot of the stage that reads the macro. A
-       slot-context write holds its port out of arbitration for a cycle, and
-       fill and sweep steps use free E5 slots, two for each swept set.
-     - ``+test=ring``, ``+test=invalidate``
+     - Each request's slot-context word is read on the edge that accepts it
+       and held with it in the port, and a ring access takes the macro in a
+       cycle in which the port accepts no request. Fill and sweep steps use
+       free E5 slots, two for each swept set.
+     - ``+test=ring``, ``+test=held_context``, ``+test=invalidate``
      - tests passed
    * - R4
      - medium
@@ -98,9 +99,10 @@ record in ``runs/``.
        misses reuse the same entries, and a late completion from before the
        reset fills a new page with an old physical page. Invalidations from
        before the reset are never acknowledged.
-     - The IOMMU interface logic takes ``rst_n`` with the engine, so
-       nothing outstanding survives on either side.
-     - ``+test=reset_core``, message model
+     - The IOMMU interface logic takes ``rst_n`` with the engine, through a
+       synchronizer like the engine's, so both resets act on the same edge
+       and nothing outstanding survives on either side.
+     - ``+test=reset_core``, ``+test=reset_edge``, message model
      - model run passed and planted fault found, test passed
    * - R9
      - high
