@@ -136,8 +136,13 @@ notch, so the notch logic needs a supply grid of its own from the chip.
 
 The notch logic must meet these rules of the interface document:
 
-- It takes ``rst_n`` together with the block and resets within two ``clk``
-  cycles, so that no translation request, completion or invalidation is
+- It takes ``rst_n`` together with the block, through a synchronizer like
+  the block's own (two flops that take the assertion asynchronously and
+  release it after two ``clk`` edges, then two plain flops), so that its
+  ready and valid outputs change only on ``clk`` edges and its reset acts on
+  the third edge after the assertion, as the block's does. The transfers of
+  the first three edges then take place on both sides and both resets
+  discard them, and no translation request, completion or invalidation is
   outstanding on either side after a core reset (section Resets at the
   ports).
 - It accepts ``iommu_invalidate_done`` in every cycle, with no ready signal
