@@ -228,6 +228,7 @@
     logic [31:0] first;
     logic [31:0] second;
     longint ticket;
+    longint start;
     longint last;
     int quiet;
     int full;
@@ -247,7 +248,8 @@
     for (int t = 0; t < sent; t++)
       send(HELD_CTRL, HELD_SLOT, 1, draw() % 2, held_page_address(page[t % 4], t), 0);
     quiet = 0;
-    while (quiet < 40 && cycle - held_last_accept < 4000) begin
+    start = cycle;
+    while (quiet < 40 && cycle - (held_last_accept > start ? held_last_accept : start) < 4000) begin
       @(posedge clk);
       quiet = xhc_valid[HELD_CTRL] && !xhc_ready[HELD_CTRL] ? quiet + 1 : 0;
     end
@@ -344,6 +346,7 @@
           for (int ep = 1; ep <= 2; ep++)
             void'(add_ring(c, s, ep, 2, rings * 2));
     warm(first, rings - 1);
+    feed_rings.delete();
     /*verilator unroll_disable*/
     for (int r = first; r < rings; r++)
       feed_rings.push_back(r);
