@@ -164,6 +164,8 @@
     logic [80:0] want;
     string kind;
     string when;
+    if (held_answers != held_arrivals)
+      fail($sformatf("%s: %0d slot writes seen reaching the node and %0d responses", what, held_arrivals, held_answers));
     if (held_accepts != expected)
       fail($sformatf("%s: %0d requests of slot %0d accepted, %0d sent", what, held_accepts, HELD_SLOT, expected));
     for (int t = 0; t < 512; t++)
@@ -264,7 +266,7 @@
       return;
     end
 
-    // the write reaches the node about 36 cycles after it is handed to the ring master
+    // the write reaches the node 28 to 36 cycles after it is handed to the ring master
     while (cycle < last + 104)
       @(posedge clk);
     ticket = u_cfg.submit(1, HELD_REGISTER, second, 64'd0);
@@ -290,7 +292,8 @@
 
   // Case b: the four ports stream after a core reset. Half the other controllers' requests and all of the watched
   // slot's take pages not yet cached, as after the reset, so the intake slows and requests wait in the skid register
-  // for their arbitration turn. The watched stream starts one cycle later at each step against the slot write.
+  // for their arbitration turn. The watched stream starts 0 to 7 cycles after the slot write is handed over, one more
+  // at each step.
   task automatic held_turn(input int step, input logic [31:0] old_word, input logic [31:0] new_word, input logic [35:0] page [4],
                            inout int covered [32]);
     longint ticket;
