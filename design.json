@@ -44,11 +44,11 @@
       "+test=blocked",
       "+test=invalidate",
       "+test=failed +verilator+rand+reset+2",
-      "+test=ring,sweep_access +sweep_every_cycle",
+      "+test=ring,held_context",
       "+test=backpressure",
       "+test=reset_core,reset_edge",
-      "+test=reset_cfg",
-      "+test=reset_both",
+      "+test=reset_cfg,reset_both",
+      "+test=sweep_access +sweep_every_cycle",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
