@@ -890,7 +890,8 @@ Leaves take at most 20 registers within 30 um, the trunk has a repeater
 every 60 um, and every tree cell, clock gate and delay buffer is SLVT from
 the tree stage on. The spare flops join functional leaves within 20 um, and
 each SRAM's clock pins take a buffer of their own fed beside the nearest
-leaf. In the rehearsal on a 184.72 um outline (``runs/rehearsal.rst``) this
+leaf. A sink that the builder leaves off its tree, as it left one gate copy
+of 1,469 at the 187.60 um outline, joins the nearest leaf of its clock. In the rehearsal on a 184.72 um outline (``runs/rehearsal.rst``) this
 gave 3,163 clock cells, 281.5 ps of insertion and 54.4 ps of skew at the
 flow's extraction, against 7,728 cells, 379.9 ps and 64.6 ps in release
 1.1.
