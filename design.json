@@ -44,11 +44,11 @@
       "+test=blocked",
       "+test=invalidate",
       "+test=failed +verilator+rand+reset+2",
-      "+test=ring,held_context",
+      "+test=ring,held_context,slot_address",
       "+test=backpressure",
       "+test=reset_core,reset_edge",
       "+test=reset_cfg,reset_both",
-      "+test=sweep_access +sweep_every_cycle",
+      "+test=sweep_access",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -399,3 +399,34 @@
     held_busy_ports(page);
   endtask
 
+
+  // slots that differ in one address bit hold words of their own on every port
+  task automatic test_slot_address();
+    logic [7:0] slots [9];
+    logic [15:0] rid;
+    logic [63:0] address;
+    longint first;
+
+    boot();
+    slots[0] = 8'ha5;
+    for (int k = 0; k < 8; k++)
+      slots[k + 1] = 8'ha5 ^ 8'(1 << k);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 9; i++) begin
+        rid = {4'h5, 2'(c), 2'd0, 8'(i)};
+        program_slot(c, slots[i], context_word(5'd0, rid, 1, 0, 1, 1));
+      end
+
+    // untranslated requests carry each slot's requester ID, which the reference model checks
+    first = u_ref.count_issued;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 9; i++) begin
+        address = page_address(fresh_page(i)) | 64'(c * 64);
+        send(c, slots[i], 1 + i % 4, i % 2, address, 0);
+      end
+    wait_idle(5000, "slot address");
+    if (u_ref.count_issued - first != 36)
+      fail($sformatf("slot address: %0d of 36 requests issued", u_ref.count_issued - first));
+  endtask
