@@ -123,7 +123,10 @@ for { set round 0 } { $round < 4 } { incr round } {
 }
 
 # hold: cells on data paths under the margin go one threshold slower (SL
-# to L, L to R), a step each round. A swap is taken back when the setup
+# to L, L to R), a step each round, the launching flop among them, since a
+# path whose gates are already RVT is mended only by a slower clock-to-output
+# (run repair left -7.16 ps at intake_unit.s1_address[39] with its gates at
+# RVT). A swap is taken back when the setup
 # slack through the cell falls under the margin or a pin of its net goes
 # over the slew limit, and that cell is not tried again. VT_SWAP_HOLD=0
 # leaves hold misses to the ECO stage
@@ -159,7 +162,7 @@ for { set round 0 } { $hold_pass && $round < 10 } { incr round } {
     set master [$inst getMaster]
     if { [dict exists $kept $name] || [$inst isDoNotTouch] } { continue }
     if { ![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> stem vt] } { continue }
-    if { [regexp {^(ICG|SDF|DFF|ASYNC)|x1p|xp} $stem] } { continue }
+    if { [regexp {^(ICG|ASYNC)|x1p|xp} $stem] } { continue }
     set output [$inst getFirstOutput]
     if { $output == "NULL" || [$output getNet] == "NULL" || [[$output getNet] getSigType] eq "CLOCK" } { continue }
     set twin [$db findMaster ${stem}_ASAP7_75t_[dict get $slower $vt]]
