@@ -90,12 +90,10 @@ GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_global_route.tcl flow/rail_jum
 	flow/hold_endpoints.tcl
 ROUTE_INPUTS = $(STAMPS)/grt flow/droute.mk
 VT_INPUTS = $(STAMPS)/route flow/vt_swap.tcl flow/extract.tcl flow/hold_endpoints.tcl
-ECO_INPUTS = $(STAMPS)/vtswap flow/eco.tcl flow/extract.tcl
-# the final stage is built from the threshold swaps (ECO=vt), from the ECO
-# stage after them (ECO=1, a fallback that routes every net again, about 80
-# minutes on this design) or from the routing stage (ECO=0)
+# the final stage is built from the threshold swaps (ECO=vt) or from the
+# routing stage (ECO=0)
 ECO ?= vt
-FINAL_FROM = $(or $(if $(filter vt,$(ECO)),vtswap),$(if $(filter 1,$(ECO)),eco),$(if $(filter 0,$(ECO)),route),$(error ECO must be vt or 1 or 0, not $(ECO)))
+FINAL_FROM = $(or $(if $(filter vt,$(ECO)),vtswap),$(if $(filter 0,$(ECO)),route),$(error ECO must be vt or 0, not $(ECO)))
 FINAL_INPUTS = $(STAMPS)/$(FINAL_FROM) flow/pre_final_report.tcl
 
 define stage
@@ -113,7 +111,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco vtswap final final_report clean
+.PHONY: synth floorplan place cts grt route vtswap final final_report clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,DONT_USE_CELLS="$(DONT_USE_SYNTH)")
@@ -139,20 +137,11 @@ route: grt
 vtswap: route
 	$(call stage,vtswap,$(VT_INPUTS),$(RESULTS)/5_4_vt.odb,run,RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt)
 
-# the ECO stage (flow/eco.tcl) reads the threshold swaps' database and
-# passes it on unchanged when it meets setup and hold; else it resizes at
-# the flow's extraction, routes every net again and writes 5_5_eco.odb
-eco: vtswap
-	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_5_eco.odb,run,RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco)
-
 # the database that the final stage is built from takes the place of the
 # routing stage's copy (5_route.odb), which the flow's final steps read
 final: $(FINAL_FROM)
 	@echo "final: built from the $(FINAL_FROM) stage (ECO=$(ECO))"
-ifeq ($(ECO),1)
-	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/5_route.sdc
-else ifeq ($(ECO),vt)
+ifeq ($(ECO),vt)
 	cp $(RESULTS)/5_4_vt.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_vt.sdc $(RESULTS)/5_route.sdc
 else

@@ -409,8 +409,8 @@ record in ``runs/``.
        cells leaves held wires off their pins, so a hold miss after routing
        costs a full re-route.
      - After routing, setup and hold are mended by threshold swaps of the
-       same footprint only, a slower twin for hold; the full re-route stays
-       a fallback (``ECO=1``).
+       same footprint only, a slower twin for hold, the launching flop
+       included. The full re-route (``flow/eco.tcl``) is outside the build.
      - ``make vt_swap_hold_test``: a hold miss planted in a copy of the
        final database is mended, and the test fails with the pass off
      - test passed on run clock_vt's final database (hold -1.10 ps planted,
@@ -421,7 +421,9 @@ record in ``runs/``.
        rebuilt them; the pass takes each round's cells by name first. In
        the rehearsal the stage took setup from -61.85 to +2.06 ps with 468
        swaps and no wire moved, and the ECO stage was not used
-       (``runs/rehearsal.rst``)
+       (``runs/rehearsal.rst``). In run repair the pass took hold from
+       -7.16 to +2.96 ps with 11 swaps, a launching flop among them, on a
+       path whose one gate was already RVT (``runs/repair.rst``)
    * - C5
      - medium
      - The sign-off compares the committed views with the rebuilt ones, and

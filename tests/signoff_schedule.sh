@@ -216,9 +216,9 @@ done
 check_order "$STUB_EVENTS" "" failing
 grep -q $'^synth\t.*\tkept\t' "$project/build/logs/steps.tsv" || fault "the kept stages are not in the step table"
 
-# the ECO stage and the routing stage as the final stage's source
+# the routing stage as the final stage's source
 export STUB_EVENTS=$work/eco.events STUB_FAIL=
-for path in "1 eco base/5_5_eco" "0 route base/do-5_3_fillcell"; do
+for path in "0 route base/do-5_3_fillcell"; do
   set -- $path
   run_make final ECO="$1" >"$work/eco_$1.log" 2>&1 || fault "make final ECO=$1 failed"
   grep -q "^final: built from the $2 stage (ECO=$1)$" "$work/eco_$1.log" || fault "ECO=$1: the log does not name the $2 stage"
