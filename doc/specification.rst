@@ -891,10 +891,12 @@ every 60 um, and every tree cell, clock gate and delay buffer is SLVT from
 the tree stage on. The spare flops join functional leaves within 20 um, and
 each SRAM's clock pins take a buffer of their own fed beside the nearest
 leaf. A sink that the builder leaves off its tree, as it left one gate copy
-of 1,469 at the 187.60 um outline, joins the nearest leaf of its clock. In the rehearsal on a 184.72 um outline (``runs/rehearsal.rst``) this
-gave 3,163 clock cells, 281.5 ps of insertion and 54.4 ps of skew at the
-flow's extraction, against 7,728 cells, 379.9 ps and 64.6 ps in release
-1.1.
+of 1,469 at the 187.60 um outline, joins the nearest leaf of its clock. In
+run repair at 187.60 um (``runs/repair.rst``) this gave 3,161 clock cells,
+338.3 ps of insertion, 85.9 ps of skew and 21.4 ps in the pick loop's group
+at the flow's extraction, so none of the three targets is met; the
+rehearsal on a 184.72 um outline read 281.5 ps, 54.4 ps and 21.2 ps, and
+release 1.1 had 7,728 cells, 379.9 ps and 64.6 ps.
 
 Sizes and margins
 -----------------
@@ -1120,8 +1122,9 @@ rehearsal at that width ended at 52.00%. At that width the notch covers the
 VDD bump column at x = 112.5 um and the die ends before the VSS column at
 x = 187.5 um, and the north cache macros read 4.04% of drop on VDD in the
 floorplan trial, so the die is 187.60 um wide, the narrowest that keeps
-both columns. It reads 2.75% on VDD in the same trial, and its L core of
-45,551 um2 stands at about 51.1% with the rehearsal's cells.
+both columns. It reads 2.75% on VDD in the same trial. Its L core of
+45,551 um2 stands at 51.54% in the final layout of run repair (12,332 um2
+of cells and taps, 11,146 um2 of macros).
 
 Protocol models
 ---------------

@@ -355,6 +355,15 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 (routing)
      - 11,896
+   * - repair (`repair.rst`_, `repair_steps.rst`_)
+     - b9331a3 (mended RTL) laid out at 93469a4, b516d91 and cd068ca, die 187.60 x 287.70 um
+     - A0 and B0 from the mended RTL: the tree builder left one gate copy off (connected after the tree since b516d91), 370 threshold swaps after routing, 11 of them for hold with a launching flop among them, no ECO stage; A0 sign-off 28 groups passed before its views were committed (rebuilt failed), then SIGNOFF PASS (30 groups) with its views committed; insertion 338.3 ps, skew 85.9 ps, group 21.4 ps, 3,161 clock cells, 2,984 hold buffers, utilization 51.54%, drop 2.85% on VDD
+     - +3.53
+     - 0
+     - +2.96
+     - 0
+     - 0 (routing)
+     - 12,060
 
 .. _synth_first.rst: synth_first.rst
 .. _place_r48.rst: place_r48.rst
@@ -391,3 +400,5 @@ A dash means the stage did not produce the figure.
 .. _outline_tree.rst: outline_tree.rst
 .. _rehearsal.rst: rehearsal.rst
 .. _rehearsal_steps.rst: rehearsal_steps.rst
+.. _repair.rst: repair.rst
+.. _repair_steps.rst: repair_steps.rst
