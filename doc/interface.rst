@@ -633,8 +633,10 @@ Resets at the ports
        completion or acknowledgement for a request or invalidation from
        before the reset.
        Registers read their reset values after the sweep, and the slot
-       contexts read as zero (not valid). A ring access in flight is served
-       after the sweep and answered.
+       contexts read as zero (not valid). A ring access in flight is
+       answered once. It takes effect before the reset, after the sweep or
+       both, so a write may be cleared by the reset, and its response may
+       come during the sweep.
    * - ``cfg_rst_n``
      - While it is asserted, ``cfg_out_valid`` is low and ring input is
        ignored. Ring input is also ignored on the first two ``cfg_clk``

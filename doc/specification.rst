@@ -519,16 +519,18 @@ Register and slot-context accesses start only after the clearing sweep. A
 slot-context access whose request falls before the port has served it is
 dropped, so an acknowledgement answers only the access that was performed,
 and the held read data do not change until the next access starts. An access
-in flight across a core reset is served again after the sweep, so a write may
-be applied twice, which is harmless, and a read returns the value before or
-after the reset. Its response is never lost.
+in flight across a core reset is answered once and is served before the reset,
+after the sweep or both. A read returns the value before or after the reset,
+and a write served only before the reset is cleared by it; its response may
+then come during the sweep.
 
-The first flit of a response is driven on the seventh ``cfg_clk`` edge after
-the edge that takes the request's last flit, for a register and a slot-context
-access alike, because the node starts the response only once it sees the
-acknowledgement low and its input idle. Every path between the two domains is
-bounded by a maximum delay of one ``clk`` period, so the held data settle
-before the synchronized request or acknowledgement is seen.
+For an access that no core reset meets, the first flit of a response is driven
+on the seventh ``cfg_clk`` edge after the edge that takes the request's last
+flit, for a register and a slot-context access alike, because the node starts
+the response only once it sees the acknowledgement low and its input idle.
+Every path between the two domains is bounded by a maximum delay of one ``clk``
+period, so the held data settle before the synchronized request or
+acknowledgement is seen.
 
 Modes and test
 --------------
